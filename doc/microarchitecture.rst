@@ -150,7 +150,9 @@ Burst sync (``brx_burst_sync``, one per port)
 State: HUNT, SYNC (delineating), DONE (burst complete, waiting for burst-valid
 to fall). The gearbox keeps up to 320 bits and the fill count. In SYNC each
 delayed word is appended, the hit word from bit ``hit_offset`` + 1. At most one
-item (a payload block or a parity row) leaves per cycle. ``armed`` = HUNT and
+item (a payload block or a parity row) leaves per cycle. An item that is whole
+in the gearbox when the word with burst-valid 0 is read still leaves in that
+cycle, since it can be the last parity row of a complete codeword. ``armed`` = HUNT and
 ``enable`` and ``head_valid`` and ``head_open`` and not ``lane_reset``.
 
 =================== ===== ==== ===================================================
@@ -178,7 +180,8 @@ item_cw_first       1     out  codeword is the first of its burst
 item_cw_last        1     out  codeword is the last of its burst
 item_shortened      1     out  codeword has fewer than K payload blocks
 abort               1     out  the open codeword is abandoned (one cycle or held
-                               during a lane reset); no item of it follows
+                               during a lane reset); no item of it follows after
+                               the item of the abort cycle
 event_mark          1     out  count a burst found
 event_miss          1     out  count a grant retired without a delimiter
 event_trunc         1     out  count a truncated burst
@@ -194,10 +197,19 @@ fill offset f; stage B shifts by the coarse part of f (multiples of 64); stage C
 shifts by the fine part, merges into the port's partial row and registers a
 complete row. The shift and codec controls are registered and copied per 64-bit
 slice. The last block of a codeword flushes the partial row with zeros; when it
-also completes a full row, the two rows leave in consecutive cycles. An
-``abort`` of port p empties its queues, clears its partial row and squashes
-its blocks in flight, and is passed on one cycle later as ``abort_out[p]``.
-Port arrays are unpacked, index = port.
+also completes a full row, the two rows leave in consecutive cycles. Port
+arrays are unpacked, index = port.
+
+An ``abort`` of port p drops only the open codeword. It empties the payload
+queue, clears the partial row and squashes the port's blocks in flight, which
+all belong to the open codeword. The parity queue can still hold rows of a
+complete codeword when the burst ends a few cycles after its last parity row,
+so it is cut back to the pointer behind the newest last row
+(``parity_closed``), and the rows in front of it (``parity_kept``) drain to the
+buffer as usual. ``abort_out[p]`` follows one cycle after the flush once
+``parity_kept`` is zero, so the complete codeword is already marked complete
+when the buffer releases the open one. Until then the port's payload queue is
+held out of the arbiter.
 
 =================== ======== ==== ===================================================
 Port                Width    Dir  Description
@@ -303,7 +315,8 @@ and each was cut in the RTL:
   on the buffer's registered fill state, never on ``row_ready`` directly.
 * Parity queue heads are registered in the packer.
 * ``abort`` is registered in the packer before it flushes anything, and
-  ``abort_out`` follows one cycle later.
+  ``abort_out`` follows one cycle later, or later still while rows of a
+  complete codeword are queued.
 * The codeword buffer finds the next free groups and each port's permission
   under the guarantee rule one cycle ahead.
 * The hand-off chooses the codec to present from registered state (buffer not

@@ -490,7 +490,14 @@ package brx_model_pkg;
     function void truncate_after_blocks(int blocks);
       int last_bit;
       last_bit = codeword[0].first_bit + blocks * block_bits(codec) - 1;
-      cut_word = last_bit / width + 1;
+      truncate_at_word(last_bit / width + 1);
+    endfunction
+
+    // Let burst-valid fall at the given word. Only the codeword that is still
+    // open there is aborted, and every codeword whose last word was sent
+    // before it is handed off as if the burst had run on.
+    function void truncate_at_word(int index);
+      cut_word = index;
       truncated = 1'b1;
       foreach (codeword[i]) begin
         if (codeword[i].last_word >= cut_word) begin

@@ -273,12 +273,14 @@ module brx_burst_sync
     end
   end
 
-  // Register the item
+  // Register the item. An item that is whole in the gearbox when the burst
+  // is truncated still leaves, because it may be the last parity row of a
+  // complete codeword. The packer drops it with the open codeword otherwise.
   always_ff @(posedge clk) begin
     if (rst) begin
       item_valid <= 1'b0;
     end else begin
-      item_valid <= emit && !truncate && !lane_reset;
+      item_valid <= emit && !lane_reset;
     end
   end
 

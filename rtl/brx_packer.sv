@@ -90,6 +90,7 @@ module brx_packer
 
   // aborts
   logic                            flush [PORTS];
+  logic                            abort_wait [PORTS];
 
   // payload queues
   block_t                          payload_memory [PORTS][PAYLOAD_QUEUE_DEPTH];
@@ -106,6 +107,10 @@ module brx_packer
   logic [PARITY_POINTER_BITS-1:0]  parity_read [PORTS];
   logic [PARITY_POINTER_BITS:0]    parity_count [PORTS];
   logic [5:0]                      parity_next_index [PORTS];
+  logic [PARITY_POINTER_BITS-1:0]  parity_closed [PORTS];
+  logic [PARITY_POINTER_BITS-1:0]  parity_closed_next [PORTS];
+  logic [PARITY_POINTER_BITS:0]    parity_kept [PORTS];
+  logic [PARITY_POINTER_BITS:0]    parity_kept_next [PORTS];
   logic                            parity_push [PORTS];
   logic                            parity_take [PORTS];
   logic                            parity_deeper;
@@ -204,16 +209,28 @@ module brx_packer
     parity_tag_t                    parity_item_tag;
     logic [ROW_BITS-1:0]            partial_row;
 
-    // Register abort before it flushes anything. The burst sync sends no item
-    // in the abort cycle or the next, and items it sent before belong to the
-    // aborted codeword, so flushing a cycle later drops the same items.
+    // Register abort before it flushes anything. The burst sync sends at
+    // most one item in the abort cycle and none in the next, so flushing a
+    // cycle later drops the same items.
     always_ff @(posedge clk) begin
       if (rst) begin
         flush[p] <= 1'b0;
-        abort_out[p] <= 1'b0;
       end else begin
         flush[p] <= abort[p];
-        abort_out[p] <= flush[p];
+      end
+    end
+
+    // Pass the abort on once the parity rows of complete codewords have left.
+    // The buffer releases the open codeword it holds unless that one is
+    // complete, so a complete codeword must have all its rows in the buffer
+    // by then.
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        abort_wait[p] <= 1'b0;
+        abort_out[p] <= 1'b0;
+      end else begin
+        abort_wait[p] <= (flush[p] || abort_wait[p]) && (parity_kept_next[p] != '0);
+        abort_out[p] <= (flush[p] || abort_wait[p]) && (parity_kept_next[p] == '0);
       end
     end
 
@@ -259,7 +276,7 @@ module brx_packer
     end
 
     assign payload_head[p] = payload_memory[p][payload_read[p]];
-    assign request[p] = (payload_count[p] != '0) & ~flush[p];
+    assign request[p] = (payload_count[p] != '0) & ~flush[p] & ~abort_wait[p];
 
     // Queue parity rows
     assign parity_item.data = item_data[p][PARITY_BITS-1:0];
@@ -272,13 +289,49 @@ module brx_packer
       end
     end
 
+    // Track the rows of complete codewords. parity_closed is the write
+    // pointer behind the newest last row, or the read pointer once those rows
+    // have left, and parity_kept counts the rows in front of it.
+    always_comb begin
+      if (parity_push[p] && item_last[p]) begin
+        parity_closed_next[p] = parity_write[p] + 1'b1;
+        parity_kept_next[p] = parity_take[p] ? parity_count[p] : parity_count[p] + 1'b1;
+      end else if (parity_take[p] && parity_kept[p] == '0) begin
+        parity_closed_next[p] = parity_next_read;
+        parity_kept_next[p] = '0;
+      end else begin
+        parity_closed_next[p] = parity_closed[p];
+        parity_kept_next[p] = parity_kept[p] - (PARITY_POINTER_BITS+1)'(parity_take[p]);
+      end
+    end
+
     always_ff @(posedge clk) begin
-      if (rst || flush[p]) begin
+      if (rst) begin
+        parity_closed[p] <= '0;
+        parity_kept[p] <= '0;
+      end else begin
+        parity_closed[p] <= parity_closed_next[p];
+        parity_kept[p] <= parity_kept_next[p];
+      end
+    end
+
+    // Cut the queue back to the complete codewords on a flush. Their rows
+    // drain as usual, and only the open codeword's rows are dropped.
+    always_ff @(posedge clk) begin
+      if (rst) begin
         parity_write[p] <= '0;
         parity_read[p] <= '0;
         parity_count[p] <= '0;
         parity_valid[p] <= 1'b0;
         parity_next_index[p] <= '0;
+      end else if (flush[p]) begin
+        parity_write[p] <= parity_closed_next[p];
+        parity_count[p] <= parity_kept_next[p];
+        parity_valid[p] <= (parity_kept_next[p] != '0);
+        parity_next_index[p] <= '0;
+        if (parity_take[p]) begin
+          parity_read[p] <= parity_next_read;
+        end
       end else begin
         if (parity_push[p]) begin
           parity_write[p] <= parity_write[p] + 1'b1;
@@ -289,7 +342,7 @@ module brx_packer
           parity_next_index[p] <= parity_next_index[p] + 1'b1;
         end
         if (parity_take[p]) begin
-          parity_read[p] <= parity_read[p] + 1'b1;
+          parity_read[p] <= parity_next_read;
         end
         if (parity_push[p] && !parity_take[p]) begin
           parity_count[p] <= parity_count[p] + 1'b1;
@@ -326,6 +379,9 @@ module brx_packer
       if (!rst && !flush[p]) begin
         assert (!(payload_push[p] && !payload_pop[p] && payload_count[p] == (PAYLOAD_POINTER_BITS+1)'(PAYLOAD_QUEUE_DEPTH)));
         assert (!(parity_push[p] && !parity_take[p] && parity_count[p] == (PARITY_POINTER_BITS+1)'(PARITY_QUEUE_DEPTH)));
+      end
+      if (!rst) begin
+        assert (!(flush[p] && item_valid[p]));
       end
     end
 
