@@ -63,10 +63,16 @@ set_output_delay {*}$cfg_side -min 0 $cfg_outputs
 
 # grants, local time, hand-off, marks, test controls and the core_clk chains
 set core_side [at_mean_arrival core_clk]
-set core_inputs [get_ports {gr_valid gr_desc[*] lt_time[*] ho_ready[*] core_rst_n
-  scan_en test_mode scan_in[5] scan_in[6] scan_in[7]}]
-set core_outputs [get_ports {gr_ready ho_valid[*] ho_payload[*] ho_parity[*] ho_tag[*]
-  mk_valid[*] mk_codec[*] mk_time[*] scan_out[5] scan_out[6] scan_out[7]}]
+set core_scan_in {}
+set core_scan_out {}
+for {set chain 5} {$chain <= 16} {incr chain} {
+  lappend core_scan_in "scan_in\[$chain\]"
+  lappend core_scan_out "scan_out\[$chain\]"
+}
+set core_inputs [get_ports [concat {gr_valid gr_desc[*] lt_time[*] ho_ready[*] core_rst_n
+  scan_en test_mode} $core_scan_in]]
+set core_outputs [get_ports [concat {gr_ready ho_valid[*] ho_payload[*] ho_parity[*] ho_tag[*]
+  mk_valid[*] mk_codec[*] mk_time[*]} $core_scan_out]]
 set_input_delay {*}$core_side -max $budget $core_inputs
 set_input_delay {*}$core_side -min 0 $core_inputs
 set_output_delay {*}$core_side -max $budget $core_outputs

@@ -79,14 +79,23 @@ core_rst_n     1     in     core reset, active low, asynchronous
 cfg_rst_n      1     in     register reset, active low, asynchronous
 scan_en        1     in     scan shift enable
 test_mode      1     in     1 in test modes: every clock gate open
-scan_in        8     in     scan chain inputs
-scan_out       8     out    scan chain outputs
+scan_in        17    in     scan chain inputs
+scan_out       17    out    scan chain outputs
 ============== ===== ====== =====================================================
 
-Scan chains: bits 0 to 3 are lanes 0 to 3 (rx_clkN), bit 4 is cfg_clk, and
-bits 5 to 7 are core_clk. In the RTL the scan outputs are tied to 0 and the
-chains are stitched after synthesis. Hold ``scan_en`` and ``test_mode`` at 0 in
-functional operation.
+Each scan chain holds the flip-flops of one clock domain. In the RTL the scan
+outputs are tied to 0, and the chains are stitched after global placement:
+
+======= ========= ============================================================
+Bits    Clock     Flip-flops
+======= ========= ============================================================
+0 to 3  rx_clkN   every rx_clkN flip-flop
+4       cfg_clk   every cfg_clk flip-flop
+5 to 16 core_clk  one slab each of equal count, chain 5 westmost, 16 eastmost
+======= ========= ============================================================
+
+A core_clk chain holds about 1,650 flip-flops, so a pattern shifts in about
+1,650 cycles. Hold ``scan_en`` and ``test_mode`` at 0 in functional operation.
 
 Grant descriptor
 ----------------

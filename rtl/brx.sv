@@ -59,8 +59,8 @@ module brx
 
   input  logic          scan_en,
   input  logic          test_mode,
-  input  logic [7:0]    scan_in,
-  output logic [7:0]    scan_out
+  input  logic [16:0]   scan_in,
+  output logic [16:0]   scan_out
 );
 
   // resets

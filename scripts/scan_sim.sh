@@ -24,10 +24,13 @@ mkdir -p "$out"
 rm -f "$out/brx_scan.v" "$out/scan.vvp" "$out/scan.log" "$out/scan.status"
 
 # read the chain lengths from the stitching report
+chains=17
 awk '$1 == "chain" { print $2, $4 }' "$report" > "$out/lengths"
-test "$(wc -l < "$out/lengths")" -eq 8 || fail "$report does not list 8 chains"
-for chain in 0 1 2 3 4 5 6 7; do
+test "$(wc -l < "$out/lengths")" -eq $chains || fail "$report does not list $chains chains"
+chain=0
+while [ $chain -lt $chains ]; do
     grep -q "^$chain [0-9][0-9]*\$" "$out/lengths" || fail "no length for chain $chain in $report"
+    chain=$((chain + 1))
 done
 lengths=$(awk '{ printf " +length%s=%s", $1, $2 }' "$out/lengths")
 
@@ -48,6 +51,8 @@ openroad -no_init -exit "$out/write_netlist.tcl" > "$out/write_netlist.log" 2>&1
     || { tail -n 20 "$out/write_netlist.log"; fail "openroad could not write the netlist"; }
 test -s "$out/brx_placed.v" || fail "openroad wrote no netlist"
 sed -E '/^ +[A-Za-z0-9_]+ +[^ (]+ *\(\);$/d' "$out/brx_placed.v" > "$out/brx_scan.v"
+grep -Eq "^ *input \[$((chains - 1)):0\] scan_in;" "$out/brx_scan.v" \
+    || fail "the netlist has no $chains-bit scan_in port"
 echo "scan_sim: $(grep -c '^ *SDFH' "$out/brx_scan.v") scan flops in the netlist"
 
 # build the cell models once
@@ -55,7 +60,7 @@ test -f "$cells/cells.v" || scripts/sim_cells.sh "$cells" || fail "no cell model
 
 # compile with Icarus
 echo "scan_sim: compiling"
-iverilog -o "$out/scan.vvp" -s brx_scan_tb \
+iverilog -o "$out/scan.vvp" -s brx_scan_tb -P brx_scan_tb.CHAINS=$chains \
     "$cells/cells.v" tests/models/icg_cells.v \
     model/fakeram_256x128.v model/fakeram_256x64.v model/fakeram7_64x28.v \
     "$out/brx_scan.v" tests/scan/brx_scan_tb.v > "$out/compile.log" 2>&1 \
@@ -81,6 +86,6 @@ while read -r chain length; do
         wrong=$((wrong + 1))
     fi
 done < "$out/lengths"
-test "$wrong" -eq 0 || fail "$wrong of 8 chains differ from $report"
-grep -q "^scan: PASS" "$out/scan.log" || fail "no pass line in $out/scan.log"
-echo "scan_sim: PASS, 8 chains match $report in $(( $(date +%s) - start )) s"
+test "$wrong" -eq 0 || fail "$wrong of $chains chains differ from $report"
+grep -q "^scan: PASS, $chains chains shift" "$out/scan.log" || fail "no pass line in $out/scan.log"
+echo "scan_sim: PASS, $chains chains match $report in $(( $(date +%s) - start )) s"

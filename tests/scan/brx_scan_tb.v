@@ -2,12 +2,12 @@
 `timescale 1ps/1ps
 module brx_scan_tb;
 
-  localparam CHAINS = 8;
+  parameter CHAINS = 17;
   localparam MAX_SHIFTS = 16384;
   localparam WINDOW = 256;
 
   reg test_clock = 1'b0;
-  reg [7:0] scan_in = 8'd0;
+  reg [CHAINS-1:0] scan_in = {CHAINS{1'b0}};
 
   wire gr_ready;
   wire s_axi_awready;
@@ -25,7 +25,7 @@ module brx_scan_tb;
   wire [3:0] mk_valid;
   wire [3:0] mk_codec;
   wire [191:0] mk_time;
-  wire [7:0] scan_out;
+  wire [CHAINS-1:0] scan_out;
 
   integer shifts;
   integer shift;

@@ -25,7 +25,7 @@ module brx_xcheck_tb;
   wire [3:0] mk_valid;
   wire [3:0] mk_codec;
   wire [191:0] mk_time;
-  wire [7:0] scan_out;
+  wire [16:0] scan_out;
 
   integer cycle;
   integer errors;
@@ -53,7 +53,7 @@ module brx_xcheck_tb;
     .s_axi_rvalid(s_axi_rvalid), .s_axi_rready(1'b1), .s_axi_rdata(s_axi_rdata), .s_axi_rresp(s_axi_rresp),
     .ho_valid(ho_valid), .ho_ready(2'b11), .ho_payload(ho_payload), .ho_parity(ho_parity), .ho_tag(ho_tag),
     .mk_valid(mk_valid), .mk_codec(mk_codec), .mk_time(mk_time),
-    .scan_en(1'b0), .test_mode(1'b0), .scan_in(8'd0), .scan_out(scan_out)
+    .scan_en(1'b0), .test_mode(1'b0), .scan_in(17'd0), .scan_out(scan_out)
   );
 
   // control outputs as one vector
