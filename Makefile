@@ -59,7 +59,8 @@ ci-flow: place check-floorplan
 check-floorplan: $(BUILD_DIR)/5_place.odb $(BUILD_DIR)/2_floorplan.odb scripts/check_floorplan.tcl
 	$(OPENROAD) scripts/check_floorplan.tcl
 
-# Prove that the check fails on a pin moved south and on a wrong layer
+# Prove that the check fails on a pin moved south, a wrong layer, a macro
+# turned the wrong way and two pins out of order
 check-floorplan-bad: $(BUILD_DIR)/5_place.odb $(BUILD_DIR)/2_floorplan.odb scripts/check_floorplan.tcl
 	@mkdir -p $(BUILD_DIR)/bad
 	@echo "== moving gr_valid to the south edge"
@@ -75,27 +76,59 @@ check-floorplan-bad: $(BUILD_DIR)/5_place.odb $(BUILD_DIR)/2_floorplan.odb scrip
 	if CHECK_SETTINGS=$(BUILD_DIR)/bad/settings.tcl $(OPENROAD) scripts/check_floorplan.tcl > $(BUILD_DIR)/bad/layer_check.log 2>&1; then \
 	  echo "the check passed M8 as a signal layer"; exit 1; fi
 	grep '^FAIL routing_layers' $(BUILD_DIR)/bad/layer_check.log
-	@echo "the floorplan check fails on both bad inputs, as it must"
+	@echo "== turning u_payload_low1's macro from R0 to MY in place"
+	printf '%s\n' 'read_db $(BUILD_DIR)/5_place.odb' \
+	  'set macro [[ord::get_db_block] findInst u_buffer.u_payload_low1.u_macro]' \
+	  'set x [[$$macro getBBox] xMin]' \
+	  'set y [[$$macro getBBox] yMin]' \
+	  'set status [$$macro getPlacementStatus]' \
+	  '$$macro setPlacementStatus PLACED' \
+	  '$$macro setOrient MY' \
+	  '$$macro setLocation $$x $$y' \
+	  '$$macro setPlacementStatus $$status' \
+	  'write_db $(BUILD_DIR)/bad/turned_macro.odb' > $(BUILD_DIR)/bad/turned_macro.tcl
+	$(OPENROAD) $(BUILD_DIR)/bad/turned_macro.tcl > $(BUILD_DIR)/bad/turned_macro.log 2>&1
+	if CHECK_DB=$(BUILD_DIR)/bad/turned_macro.odb $(OPENROAD) scripts/check_floorplan.tcl > $(BUILD_DIR)/bad/turned_check.log 2>&1; then \
+	  echo "the check passed a macro turned the wrong way"; exit 1; fi
+	grep '^FAIL orientations: u_payload_low1 is MY' $(BUILD_DIR)/bad/turned_check.log
+	grep '^FAIL macro_pins: u_payload_low1' $(BUILD_DIR)/bad/turned_check.log
+	@echo "== swapping the pins of ho_tag[0] and ho_tag[1]"
+	printf '%s\n' 'read_db $(BUILD_DIR)/5_place.odb' \
+	  'set block [ord::get_db_block]' \
+	  'set east [ord::dbu_to_microns [[$$block getDieArea] xMax]]' \
+	  'set first [[$$block findBTerm {ho_tag[0]}] getBBox]' \
+	  'set second [[$$block findBTerm {ho_tag[1]}] getBBox]' \
+	  'place_pin -pin_name {ho_tag[0]} -layer M4 -location [list $$east [ord::dbu_to_microns [expr {([$$second yMin] + [$$second yMax]) / 2}]]] -force_to_die_boundary' \
+	  'place_pin -pin_name {ho_tag[1]} -layer M4 -location [list $$east [ord::dbu_to_microns [expr {([$$first yMin] + [$$first yMax]) / 2}]]] -force_to_die_boundary' \
+	  'write_db $(BUILD_DIR)/bad/swapped_pins.odb' > $(BUILD_DIR)/bad/swapped_pins.tcl
+	$(OPENROAD) $(BUILD_DIR)/bad/swapped_pins.tcl > $(BUILD_DIR)/bad/swapped_pins.log 2>&1
+	if CHECK_DB=$(BUILD_DIR)/bad/swapped_pins.odb $(OPENROAD) scripts/check_floorplan.tcl > $(BUILD_DIR)/bad/swapped_check.log 2>&1; then \
+	  echo "the check passed two pins out of order"; exit 1; fi
+	grep '^FAIL pin_order: .*ho_tag\[1\] is not past ho_tag\[0\]' $(BUILD_DIR)/bad/swapped_check.log
+	@echo "the floorplan check fails on every bad input, as it must"
 
 clean:
 	rm -rf $(BUILD_DIR)
 
 # clock tree, routing and finishing
-.PHONY: cts route eco finish signoff check-clock check-clock-bad
+.PHONY: cts global route eco finish signoff check-clock check-clock-bad
 
 cts:    $(BUILD_DIR)/6_cts.odb
+global: $(BUILD_DIR)/7_global.odb
 route:  $(BUILD_DIR)/7_route.odb
 eco:    $(BUILD_DIR)/7_eco.odb
 finish: $(BUILD_DIR)/final.gds
 
 $(BUILD_DIR)/6_cts.odb: $(BUILD_DIR)/5_place.odb
-$(BUILD_DIR)/7_route.odb: $(BUILD_DIR)/6_cts.odb
+$(BUILD_DIR)/7_global.odb: $(BUILD_DIR)/6_cts.odb
+$(BUILD_DIR)/7_route.odb: $(BUILD_DIR)/7_global.odb
 
-# The repair of the routed design is not yet part of the chain to the GDS
+# The repair of the routed design passes the database on unchanged when the
+# extracted design meets its limits
 $(BUILD_DIR)/7_eco.odb: $(BUILD_DIR)/7_route.odb
 
 # The final views, the SPEF and the GDS come from one stage
-$(BUILD_DIR)/final.gds: flow/8_finish.tcl flow/stream_gds.py $(BUILD_DIR)/7_route.odb $(FLOW_COMMON) $(CONSTRAINTS)
+$(BUILD_DIR)/final.gds: flow/8_finish.tcl flow/stream_gds.py $(BUILD_DIR)/7_eco.odb $(FLOW_COMMON) $(CONSTRAINTS)
 	$(call run_stage,8_finish,$(OPENROAD) flow/8_finish.tcl)
 
 # final views that the project's own checks read
@@ -333,18 +366,54 @@ picture-route: $(BUILD_DIR)/final.gds flow/report_route.tcl
 	convert $(BUILD_DIR)/reports/final.png -resize 800x -colors 64 runs/r06_route.png
 
 # Continuous integration: the RTL and bench sign-off beside the flow
-# through placement, its checks and the early sign-off of the placed design.
-.PHONY: ci ci-signoff ci-checks ci-early
+# through global placement, the floorplan check with its bad inputs and the
+# early sign-off of the placed design.
+# The flow runs on one core but for global placement, so the sign-off gets
+# most of the 15 cores. Make keeps going after a failure, so that every
+# part reports before CI fails.
+CI_PLACED       := $(BUILD_DIR)/5_global_place.odb
+CI_THREADS      ?= 4
+CI_SIGNOFF_JOBS ?= 10
+CI_EARLY_JOBS   ?= 4
+
+.PHONY: ci ci-signoff ci-checks ci-floorplan ci-floorplan-bad ci-early
 ci:
-	$(MAKE) -j2 ci-signoff ci-checks
+	$(MAKE) -k -j4 NUM_THREADS=$(CI_THREADS) ci-signoff ci-checks
 
 ci-signoff:
-	signoff run signoff/brx.toml --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/ci
+	signoff run signoff/brx.toml --only lock,design,bench,coverage,mutants -j $(CI_SIGNOFF_JOBS) --out build/signoff/ci
 
-ci-checks: ci-flow ci-early check-floorplan-bad
+ci-checks: ci-floorplan ci-floorplan-bad ci-early
 
-ci-early: $(BUILD_DIR)/5_place.odb
-	signoff run signoff/brx.toml --early $(BUILD_DIR)/5_place.odb -j 4 --out build/signoff/ci-early
+# Place globally, stitch and legalize, without the repair of the full stage
+$(CI_PLACED): flow/5_place.tcl $(BUILD_DIR)/4_scan_swap.odb $(FLOW_COMMON) $(CONSTRAINTS)
+	$(call run_stage,5_global_place,PLACE_GLOBAL_ONLY=1 $(OPENROAD) flow/5_place.tcl)
+
+ci-floorplan: $(CI_PLACED) $(BUILD_DIR)/2_floorplan.odb scripts/check_floorplan.tcl
+	CHECK_DB=$(CI_PLACED) $(OPENROAD) scripts/check_floorplan.tcl
+
+# Prove on the same database that the check fails on a pin moved south and
+# on a wrong layer, as check-floorplan-bad does on the full placement
+ci-floorplan-bad: $(CI_PLACED) $(BUILD_DIR)/2_floorplan.odb scripts/check_floorplan.tcl
+	@mkdir -p $(BUILD_DIR)/bad/global
+	@echo "== moving gr_valid to the south edge of the global placement"
+	printf '%s\n' 'read_db $(CI_PLACED)' \
+	  'place_pin -pin_name gr_valid -layer M5 -location {20 0} -force_to_die_boundary' \
+	  'write_db $(BUILD_DIR)/bad/global/south_pin.odb' > $(BUILD_DIR)/bad/global/south_pin.tcl
+	$(OPENROAD) $(BUILD_DIR)/bad/global/south_pin.tcl > $(BUILD_DIR)/bad/global/south_pin.log 2>&1
+	if CHECK_DB=$(BUILD_DIR)/bad/global/south_pin.odb $(OPENROAD) scripts/check_floorplan.tcl > $(BUILD_DIR)/bad/global/south_check.log 2>&1; then \
+	  echo "the check passed a pin on the south edge"; exit 1; fi
+	grep '^FAIL south_edge' $(BUILD_DIR)/bad/global/south_check.log
+	@echo "== raising the top signal layer to M8"
+	sed 's/^set signal_layers .*/set signal_layers {M2 M8}/' $(SETTINGS) > $(BUILD_DIR)/bad/global/settings.tcl
+	if CHECK_DB=$(CI_PLACED) CHECK_SETTINGS=$(BUILD_DIR)/bad/global/settings.tcl $(OPENROAD) scripts/check_floorplan.tcl \
+	    > $(BUILD_DIR)/bad/global/layer_check.log 2>&1; then \
+	  echo "the check passed M8 as a signal layer"; exit 1; fi
+	grep '^FAIL routing_layers' $(BUILD_DIR)/bad/global/layer_check.log
+	@echo "the floorplan check fails on both bad inputs, as it must"
+
+ci-early: $(CI_PLACED)
+	signoff run signoff/brx.toml --early $(CI_PLACED) -j $(CI_EARLY_JOBS) --out build/signoff/ci-early
 
 # hand-off views
 .PHONY: views check-views-bad

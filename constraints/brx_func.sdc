@@ -98,12 +98,15 @@ set_output_delay {*}$core_side -min 0 $east_outputs
 # scan ports
 # They carry data only in shift (brx_shift.sdc). In function scan_en holds
 # every SI deselected, so each port is only bounded by one period of its
-# chain's clock (chains 0 to 3 the lane clocks, 4 cfg_clk, 5 to 7
+# chain's clock (chains 0 to 3 the lane clocks, 4 cfg_clk, 5 to 16
 # core_clk), with no hold relation. The flow's own copy times them against
 # those clocks instead, which gives the ends of each chain hold repair.
-foreach {chain clock period} [list 0 rx_clk0 $rx_period 1 rx_clk1 $rx_period 2 rx_clk2 $rx_period \
-    3 rx_clk3 $rx_period 4 cfg_clk $cfg_period 5 core_clk $core_period 6 core_clk $core_period \
-    7 core_clk $core_period] {
+set chain_clocks [list 0 rx_clk0 $rx_period 1 rx_clk1 $rx_period 2 rx_clk2 $rx_period \
+  3 rx_clk3 $rx_period 4 cfg_clk $cfg_period]
+for {set chain 5} {$chain <= 16} {incr chain} {
+  lappend chain_clocks $chain core_clk $core_period
+}
+foreach {chain clock period} $chain_clocks {
   if {[info exists brx_test_inputs_free] && $brx_test_inputs_free} {
     set chain_side [at_mean_arrival $clock]
     set_input_delay {*}$chain_side 0 [get_ports scan_in[$chain]]
@@ -120,14 +123,21 @@ foreach {chain clock period} [list 0 rx_clk0 $rx_period 1 rx_clk1 $rx_period 2 r
 # Every reset pin is asynchronous and feeds only a two-stage synchronizer in
 # its own domain. One period of that clock bounds the path regardless of the
 # tree, which keeps assertion and release within the synchronizer's latency.
-# There is no hold relation.
-set_max_delay -ignore_clock_latency $core_period -from [get_ports core_rst_n]
-set_false_path -hold -from [get_ports core_rst_n]
-set_max_delay -ignore_clock_latency $cfg_period -from [get_ports cfg_rst_n]
-set_false_path -hold -from [get_ports cfg_rst_n]
+# There is no hold relation in function. In shift the tester drives the
+# resets against the test clock (brx_shift.sdc), so the flow's own copy times
+# their hold from the mean clock arrival as shift does, and the flow repairs
+# it at both corners.
+set reset_clocks [list core_rst_n core_clk $core_period cfg_rst_n cfg_clk $cfg_period]
 foreach lane $lanes {
-  set_max_delay -ignore_clock_latency $rx_period -from [get_ports rx_rst_n$lane]
-  set_false_path -hold -from [get_ports rx_rst_n$lane]
+  lappend reset_clocks rx_rst_n$lane rx_clk$lane $rx_period
+}
+foreach {reset clock period} $reset_clocks {
+  set_max_delay -ignore_clock_latency $period -from [get_ports $reset]
+  if {[info exists brx_test_inputs_free] && $brx_test_inputs_free} {
+    set_input_delay {*}[at_mean_arrival $clock] -min 0 [get_ports $reset]
+  } else {
+    set_false_path -hold -from [get_ports $reset]
+  }
 }
 
 # lane to core crossings

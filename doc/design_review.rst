@@ -83,3 +83,59 @@ Case  Failing case                                 Severity Fix                 
       its bank, after its own last parity row               bank. The displaced write waits one cycle.   ports finishing codewords a few cycles apart.
       waited three, giving 22.75 cycles.
 ===== ============================================ ======== ============================================ ===============================================
+
+After the first sign-off
+------------------------
+
+===== ============================================ ======== ============================================ ===============================================
+ID    Failing case                                 Severity Fix                                          Covered by
+===== ============================================ ======== ============================================ ===============================================
+R13   Routed core_clk setup of -149.9 ps at SS     high     Bands derived from the measured unit areas,  Timing on the global routes before detailed
+      (r07). The bands were sized for a 212 um             the payload banks as two columns facing a    routing (stage ``7_global``), then the full
+      core, the packer's 20 um band held a fifth           shared channel, the packer west of it and    sign-off run.
+      of the logic, and 768 row and read bits              the hand-off east (specification,
+      crossed the macros on M6 over half the core          "Floorplan"), reviewed below.
+      height.
+R14   A burst truncated a few cycles after a       medium   Only the open codeword is aborted. A ready   ``truncate``: a burst cut at each cycle from
+      codeword's last parity row loses that                 item still leaves the burst sync, and the    the last parity row of one codeword to the first
+      complete codeword, because the abort empties          packer keeps the complete codeword's         block of the next, at 10G and 25G.
+      the port's whole parity queue.                        queued parity rows.
+R15   core_clk chains of 6,593 flops against lane  low      core_clk split into twelve chains of about   Scan shift simulation through every chain.
+      chains of 381, so every pattern shifts               1,650 flops, one domain per chain, 17
+      6,594 cycles.                                        chains in all.
+===== ============================================ ======== ============================================ ===============================================
+
+Review of the revised floorplan
+-------------------------------
+
+The revised floorplan was read before its first run by a reader who had only
+the requirements and the revised specification. The reader recomputed the
+track counts over each macro column, the pin counts per edge, the row, read
+and parity paths against 888.9 ps, and the clock's reach from its pin, and
+found these faults. The timing paths kept at least 220 ps of slack in the
+reader's estimate, the M6 crossings took at most 54% of the free tracks,
+and every edge had at least 7 tracks per pin.
+
+===== ============================================ ======== ============================================ ===============================================
+Case  Failing case                                 Severity Fix                                          Covered by
+===== ============================================ ======== ============================================ ===============================================
+1     The band table left 2,565 um2 (12.5%) of     medium   The hand-off band takes every unit east of   The floorplan stage stops below 98% coverage
+      the cells in no band, and the west bands at          the banks. All bands share the one density   or above a density of 0.55. Its report gives
+      0.55 had no room for 10 to 20% growth, while         that fills the core (0.503), which moves     the figures of each run.
+      the hand-off band sat at 0.14.                       the macro group 15 um east.
+2     The channel rule counted plain flops at the  medium   Channels sized from the write pin rows: a    The floorplan report (pin pitch and channel
+      column's average density. A row beside the           scan register, a select and two hold         width), and hold at FF on the macro inputs
+      write pins holds 1.9 registers and their             buffers per pin at 0.6, so 11.4 um in place  after the global route repair.
+      hold buffers, 0.54 to 0.79 of the channel.           of 9.3 and 9.7 um.
+3     The lane resets sat on the west edge,        low      ``rx_rst_n0`` to ``rx_rst_n3`` moved to the  The floorplan check (pin sides from the pin
+      against the rule that control enters on the          north edge over the capture band.            order files).
+      north edge.
+4     The die was 1.489 times as wide as it was    low      The west and east margins are widened so     The floorplan report (die 288.792 by
+      tall, because equal margins break the core's         the die is 1.5 times as wide as it is tall.  192.510 um) and the outline goal in the
+      ratio.                                                                                              sign-off.
+5     The first-beat column of the latency table   low      The sampling edge counts as in the mark      ``alternate`` and ``workload``: measured
+      added to one cycle more than its total.              column, so the row gives 1.                  codeword latency against the total.
+6     The east pin order did not say from which    low      The files and the specification state the    The floorplan check (pin order along each
+      end it runs. From the north, read bits 0 to          direction: west and east from the south,     edge).
+      127 would run 170 um north to their pins.            north from the west.
+===== ============================================ ======== ============================================ ===============================================

@@ -31,8 +31,8 @@ hold at SS and FF.
 
 The block has two modes. In ``func`` the clocks above run. In ``shift`` every
 clock port carries the 100 MHz test clock, ``scan_en`` is 1 and ``test_mode`` is
-1. There are eight scan chains, one for each lane clock, one for cfg_clk and
-three for core_clk. No chain crosses a clock domain, so shift needs no lockup
+1. There are seventeen scan chains, one for each lane clock, one for cfg_clk
+and twelve for core_clk. No chain crosses a clock domain, so shift needs no lockup
 latch, and no chain ends on the first stage of a synchronizer. ``test_mode``
 forces every clock gate open. There is no at-speed capture mode.
 
@@ -145,6 +145,13 @@ is complete, or the lane is reset, the open codeword is aborted. Its partial
 rows and queued parity rows are discarded, its row groups are freed, the burst
 is counted as truncated, the grant is retired and the burst sync returns to
 hunting. The next burst is never joined to the truncated one.
+
+Only the open codeword is aborted. A block or parity row whose last bit was
+read before the word with burst-valid 0 is still delineated, so every codeword
+whose bits all arrived before burst-valid fell is complete. Its rows that are
+still queued are written, and it is stored, described and handed off exactly as
+if the burst had run on, however soon after its last parity row the burst
+ends.
 
 Codeword buffer
 ---------------
@@ -264,7 +271,7 @@ C+9: descriptor to hand-off                                           1
 C+10: read request register                                           1
 C+11: macro read; C+12: read data register                            2
 C+13: west-to-east register; C+14: beat buffer                        2
-C+15: output register; C+16: sampled                                  2
+C+15: output register; C+16: sampled                                  1
 C+6, C+7: west-to-east registers; C+8: sampled          2
 total                                                   9.745 to      17.745 to
                                                         10.745        18.745
@@ -341,27 +348,130 @@ port is enabled after reset), and leaves the core running.
 Floorplan
 ---------
 
-The core is a rectangle 1.5 times as wide (west to east) as tall, sized at 52%
-utilization of the synthesized cell area plus the macros, and at least 130 um
-tall. Data flows west to east in bands.
+The core is a rectangle 1.5 times as wide (west to east) as it is tall,
+sized at 52% utilization of the synthesized cells and macros, and the die
+keeps the same ratio. Synthesis gives 20,502 um2 of cells and 7,110 um2 of
+macros, so the core is 282.3 by 188.2 um and the die 288.8 by 192.5 um
+(55,595 um2). Data flows west to east through bands, and the macros stand in
+one group between the packer and the hand-off.
 
-============================ ============================================================
-Band (x from the west)       Contents
-============================ ============================================================
-0 to 8 um                    lane capture regions, each facing its pins, lane 0 southmost
-8 to 80 um                   one horizontal band per port: FIFO read side, delimiter search,
-                             burst sync
-80 to 100 um                 packer and parity queues, core_clk and cfg_clk roots
-100 to 181 um                buffer macros in two back-to-back pairs with a 12 um channel
-181 um to the east edge      hand-off and mark output stage under the east pins
-============================ ============================================================
+.. code-block:: text
 
-In each pair the bits 127:0 macro is placed R0 (pins facing west) and the bits
-255:128 macro MY (pins facing east). Each payload column is capped by its
-bank's parity macro, and the descriptor macro sits at the top of the east
-column. Signals route on M2 to M7, and the power grid's top straps are on M8 and
-M9. The flow scripts give the exact coordinates, derived from the macros' LEF
-sizes.
+     north: lane resets and chains | grants | AXI | clocks, resets | core chains
+    +---+--------------------+-------------+----+---+----+----------------------+
+    | c | port 3             |             | H0 |   | H1 |                      |
+    | a +--------------------+             |    | c |    |  P0  pc  P1          |
+    | p | port 2             |   packer    |    | h |    |  (mid height)        |
+    | t +--------------------+             | L0 |   | L1 |        hand-off      |
+    | u | port 1             |             |    |   |    |                      |
+    | r +--------------------+             |    |   |    |                      |
+    | e | port 0             |             |    |   |    |                      |
+    +---+--------------------+-------------+----+---+----+----------------------+
+     west: lanes 0 to 3, lane 0 south                    east: hand-off, marks
+
+Band widths
+~~~~~~~~~~~
+
+A band is as wide as its units' synthesized area needs, at the one density
+at which the bands together fill the core outside the macro group. A unit's
+area is that of its registers and of the logic that feeds them, which the
+floorplan stage measures on the synthesized netlist, because synthesis
+flattens the design and only registers keep their unit's name. A gate that
+feeds two units counts once, with the first. The stage stops if the units
+cover less than 98% of the cell area, or if the density exceeds 0.55, which
+keeps room for the 10 to 20% that scan, repair and the clock tree add.
+
+==================== ============= ================ ======================================
+Band                 Area (um2)    x (um from west) Contents
+==================== ============= ================ ======================================
+capture              fixed         0 to 8           lane capture regions at their pins
+ports                11,142        8 to 126         one horizontal band per port: FIFO
+                                                    read side, delimiter search, burst sync,
+                                                    grant queue
+packer               4,994         126 to 179       aligner, partial rows, parity queues
+macros               7,110         181 to 274       payload banks and their channel, parity
+                                                    pair and its channel
+hand-off             4,062         227 to 282       hand-off, codeword buffer control,
+                                                    registers and counters, output
+                                                    registers, around the parity pair
+==================== ============= ================ ======================================
+
+With this synthesis the density is 0.503. The hand-off band holds every unit
+that works east of the payload banks. The floorplan report of each run gives
+its measured areas and band edges.
+
+Macro columns
+~~~~~~~~~~~~~
+
+Each payload bank is one column of its two 256x128 macros, bits 127:0 south
+and bits 255:128 north, 170.4 um tall with the 2.4 um gap that keeps the
+north macro's pins on the row and M4 grids. Bank 0 is placed MY, so its pins
+face east, and bank 1 is placed R0, so its pins face west. Both face the
+payload channel between them. Every write pin of bank 0 lies at the same
+height as the same pin of bank 1, and every read pin opposite its twin, so a
+write register sits at its pin and the read select joins two pins that face
+each other.
+
+The parity pair repeats the pattern east of bank 1: parity 0 (MY) and
+parity 1 (R0) face the parity channel at mid height, and the descriptor
+macro stands on the parity 1 column, one halo above it, with its pins in the
+same channel. A bank column with its parity macro would need 219 um with
+halos against the core's 188 um, so the parity macros form their own pair.
+Every macro has a 2 um halo.
+
+A channel is sized from the rows beside the write pins, the densest ones.
+The pins are 0.288 um apart, so a 0.27 um row faces 0.94 pins of each
+macro, and each pin needs its register (SDFHx1), a select and two hold
+buffers, since the macros want 50 ps of hold. That is 2.4 um of cells per
+pin, or 4.5 um per row for both macros, which at a density of 0.6 needs
+7.4 um. With both halos each channel is 11.4 um wide.
+
+Routing over the macros
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The macros block M1 to M4, so signals cross them on M5 to M7, and M6 is the
+only horizontal layer. M6 has a track every 0.064 um, 2,660 tracks over a
+bank column, and the power straps take about 13% of them, which leaves about
+2,300. Bank 0 is crossed by the 256-bit row from the packer to both banks'
+write registers, the two 64-bit parity write lanes, the four 48-bit marks on
+their way east, the write addresses, the descriptor write and bypass, and
+the allocator's, counters' and status signals, about 760 nets or 33% of the
+free tracks. Bank 1 carries the 256 selected read bits east instead of the
+row, about 720 nets or 31%. Over the parity pair, between heights 71 and
+125 um, about 310 nets share some 570 free tracks (54%). No wide bus runs
+north to south over a macro.
+
+Pins
+~~~~
+
+The pin order files in ``pins/`` give the order of the pins on each edge and
+the band over which each group is spread. The floorplan stage places every
+port from them and stops on a port that no file names or that a file names
+twice. The west and east edges are listed from south to north, and the north
+edge from west to east.
+
+======= ========================================================= =====================
+Edge    Groups, in order                                          Over
+======= ========================================================= =====================
+west    four lanes from the south, each with data bits 19:0, its  its own quarter of
+        clock, data bits 39:20 and burst-valid                    the core height
+north   lane resets and lane scan chains                          capture band
+north   ``gr_*`` and ``lt_time``                                  west half of the ports
+north   AXI4-Lite port and the cfg_clk scan chain                 east part of the ports
+north   ``core_clk``, ``cfg_clk``, ``core_rst_n``, ``cfg_rst_n``, middle of the packer
+        ``scan_en``, ``test_mode``
+north   core_clk scan chains, westmost chain first                ports band to east edge
+east    ``ho_valid``, ``ho_ready``, ``ho_tag``, ``ho_payload``,   full core height
+        ``ho_parity``, then each port's mark
+======= ========================================================= =====================
+
+The lane resets are control, so they enter on the north edge over the
+capture band. Each passes a two-stage synchronizer in its lane, so the wire
+down to the lane does not matter. The core_clk pin stands over the packer,
+about 150 um from the west edge, near the middle of the core. The farthest
+registers, at the south-west and south-east corners, are about 330 um of
+wire away, which the clock tree has to reach within its 350 ps. Signals
+route on M2 to M7, and the power grid's top straps are on M8 and M9.
 
 Lane capture budget
 -------------------
@@ -401,3 +511,12 @@ replaces the estimate. The four delimiter searches are about a third of it
 (12,900 cells each), since each tests 40 windows of 66 bits in carry-save
 trees. The packer's queues and aligner and the hand-off's beat buffers are
 most of the rest.
+
+The requirements accept a search of 20 to 40 end offsets per word. With 20,
+the lock comes one word later and the bound on the mark latency is one cycle
+longer. This design keeps the full search and pays for it in cells, for the
+reasons given under `Delimiter search`_. A 20-offset search tests fewer
+offsets per core cycle than a 25G lane needs on average, and words can leave
+the lane FIFO on consecutive cycles, so it would fall behind through the
+preamble and find the delimiter later the longer the preamble was. The mark
+latency must not depend on the preamble's length.

@@ -62,9 +62,11 @@ if {$slvt_share > $synth_slvt_max_share} {
 }
 
 # Clean up and tie constants
+# Every constant input gets a tie cell of its own, which placement puts at
+# its load. One shared tie per polarity left a 12-load net across the die.
 splitnets
 opt_clean -purge
-hilomap -singleton -hicell {*}$synth_tie_high -locell {*}$synth_tie_low
+hilomap -hicell {*}$synth_tie_high -locell {*}$synth_tie_low
 insbuf -buf BUFx2_ASAP7_75t_L A Y
 check -assert -mapped
 

@@ -3,6 +3,7 @@ source flow/common.tcl
 load_stage 4_scan_swap
 set db [ord::get_db]
 set block [ord::get_db_block]
+set global_only [expr {[info exists ::env(PLACE_GLOBAL_ONLY)] && $::env(PLACE_GLOBAL_ONLY) eq "1"}]
 set_dont_use $place_dont_use
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 
@@ -161,6 +162,19 @@ dict for {clock chains} $scan_chains {
 close $report
 puts [exec cat $build_dir/reports/5_scan_chains.rpt]
 global_connect
+
+# Stop after stitching when only the global placement is wanted
+# CI checks the floorplan, the chains and the constraints on this database,
+# so it skips the repair and reports of the full stage. The cells are still
+# legalized and checked, because the floorplan check counts any cell that
+# the global placer left in a macro halo.
+if {$global_only} {
+  set_placement_padding -global -left 0 -right 0
+  detailed_placement
+  check_placement -verbose
+  write_db $build_dir/5_global_place.odb
+  exit
+}
 
 # Collect the sinks of a net through its buffer and inverter tree
 # Each sink comes with its polarity, and the tree cells are listed in

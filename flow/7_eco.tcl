@@ -59,54 +59,72 @@ proc net_signatures {} {
 }
 set before [net_signatures]
 
-# Repair on the routed parasitics
+# Stop here when the extracted design already meets its limits
+# The stage then passes the routed database on unchanged.
+proc violations {} {
+  set setup [expr {[sta::worst_slack_cmd max] < 0}]
+  set hold [expr {[sta::worst_slack_cmd min] < 0}]
+  set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
+    + [sta::max_fanout_violation_count]}]
+  return [list $setup $hold $electrical]
+}
+lassign [violations] setup_miss hold_miss electrical_miss
+puts "routed design: setup miss $setup_miss, hold miss $hold_miss, $electrical_miss electrical pins"
+if {!$setup_miss && !$hold_miss && $electrical_miss == 0} {
+  puts "nothing to repair"
+  save_stage 7_eco
+  exit
+}
+
+# Remember each cell's master and place
+proc cell_states {} {
+  set states [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set states [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+  return $states
+}
+set cells_before [cell_states]
+
+# Repair on the extracted parasitics
 # Changed nets are estimated from their global routes until they are routed.
-# The reserve on each layer is the routing stage's.
-set hold_margin_ps 10
+# The reserve on each layer is the global routing stage's.
 set_global_routing_layer_adjustment [join $signal_layers -] 0.25
 set_global_routing_layer_adjustment M6 0.0
 global_route -start_incremental
-
-# Give every constant load a tie cell of its own
-# Synthesis left one TIELO driving 28 loads across the die, among them the
-# port buffers of the unused scan outputs and descriptor bits, with slews
-# of over a nanosecond.
-repair_tie_fanout -separation 1 [lindex $synth_tie_low 0]/[lindex $synth_tie_low 1]
-repair_tie_fanout -separation 1 [lindex $synth_tie_high 0]/[lindex $synth_tie_high 1]
 repair_design
 repair_timing -setup -skip_last_gasp -verbose
-repair_timing -hold -hold_margin $hold_margin_ps -verbose
+repair_timing -hold -hold_margin $eco_hold_margin_ps -verbose
 
-# Delay each reset input for scan shift
-# In shift a reset port is an ordinary input on the test clock, counted from
-# the mean clock arrival, and core_clk's synchronizer was clocked 44 ps after
-# that mean at FF with 16 ps of path. The functional constraints cut its hold,
-# so the flow never repaired it. Buffers go in ahead of each first stage until
-# the path takes 80 ps at FF, well inside the one-period functional bound.
-set reset_delay_ps 80
-proc reset_path_delay {port} {
-  set path [find_timing_paths -from [get_ports $port] -path_delay max -scenes fast]
-  set points [get_property $path points]
-  set last [lindex $points end]
-  set delay [expr {[get_property $last arrival] - [get_property [lindex $points 0] arrival]}]
-  return [list [get_full_name [get_property $last pin]] $delay]
-}
-foreach port {core_rst_n cfg_rst_n rx_rst_n0 rx_rst_n1 rx_rst_n2 rx_rst_n3} {
-  lassign [reset_path_delay $port] pin delay
-  set added 0
-  while {$delay < $reset_delay_ps} {
-    if {$added == 12} {
-      error "$port still reaches $pin in [format %.1f $delay] ps after $added buffers"
-    }
-    insert_buffer -load_pins [list [get_pins $pin]] -buffer_cell BUFx2_ASAP7_75t_L \
-      -buffer_name ${port}_hold -net_name ${port}_hold
-    estimate_parasitics -placement
-    lassign [reset_path_delay $port] pin delay
-    incr added
+# Count the changed cells
+# A repair of more than a few hundred cells belongs to the global route
+# stage, since routing that many changes again disturbs the whole layout.
+set changed_cells {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $cells_before $name] || [lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName]} {
+    lappend changed_cells $inst
   }
-  puts [format "%s delayed by %d buffers to %.1f ps at FF" $port $added $delay]
+}
+puts "repair changed [llength $changed_cells] cells"
+if {[llength $changed_cells] > $eco_max_cells} {
+  error "the repair changed [llength $changed_cells] cells, more than $eco_max_cells"
+}
+
+# Legalize only the new and resized cells
+# Every other cell is locked while the placer runs, so no routed wire moves
+# with it.
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $changed_cells} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
 }
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 
 # Free the wires of every changed net

@@ -49,39 +49,64 @@ set synth_tie_low {TIELOx1_ASAP7_75t_L L}
 set synth_slvt_max_share 0.35
 
 # floorplan outline
+# The core is 1.5 times as wide as it is tall, and the die keeps that ratio,
+# so its west and east margins are wider than the north and south ones. The
+# height must take a payload bank column of two 84 um macros with their
+# halos.
 set core_utilization 0.52
 set core_aspect 1.5
-set core_min_height 130.0
+set core_min_height 176.0
 set core_margin 2.16
+set core_margin_grid 0.108
 set site asap7sc7p5t
 set placement_grid 2.16
 
-# floorplan bands, x in um from the core's west edge
-set band_capture {0 8}
-set band_ports {8 80}
-set band_packer {80 100}
-set band_macros {100 181}
-set macro_channel 12.0
+# floorplan bands
+# Each band's width is its units' synthesized area, fan-in logic included,
+# at the one density at which the bands fill the core outside the macros.
+# The hand-off band holds every unit east of the payload banks: hand-off,
+# codeword buffer control, registers and counters. The units must cover
+# nearly all the cell area, and the density must leave room for the growth
+# of scan, repair and the clock tree.
+set capture_width 8.0
+set band_units {
+  ports   {g_port*}
+  packer  {u_packer.*}
+  handoff {u_handoff.* u_buffer.* u_regs.* u_counters.* u_core_reset.* u_cfg_reset.* ho_* mk_* counts* s_axi_* data_* desc_* link_* read_* parity_* free_* drop* abort_* delay_data*}
+}
+set band_coverage 0.98
+set band_density_max 0.55
+
+# macro channels
+# A channel holds the registers at the pins of the two macros that face it.
+# It is sized from the rows beside the write pins, where each pin of both
+# macros needs its register, a select and two hold buffers, since the
+# macros want 50 ps of hold.
+set payload_channel_registers {u_buffer.payload_write_data* data_payload*}
+set parity_channel_registers {u_buffer.parity_write_data* data_parity* u_buffer.descriptor_wdata*}
+set channel_cells_per_pin {SDFHx1_ASAP7_75t_L 1 AO22x1_ASAP7_75t_L 1 BUFx2_ASAP7_75t_L 2}
+set channel_density 0.6
 set macro_halo 2.0
 
-# macro plan: wrapper instance, column from the west, tier, orientation
-# Bits 127:0 face west (R0) and bits 255:128 face east (MY), so each pair
-# stands back to back. Each payload column is capped by its bank's parity
-# macro, and the descriptor caps the east column.
+# macro plan: wrapper instance, column, tier, orientation
+# Bank 0 is placed MY with its pins east and bank 1 R0 with its pins west, so
+# both face the payload channel. The parity pair faces its own channel east
+# of bank 1, and the descriptor macro sits on the parity 1 column.
 set macro_plan {
-  u_payload_low0  0 base R0
-  u_payload_high0 1 base MY
-  u_payload_low1  2 base R0
-  u_payload_high1 3 base MY
-  u_parity0       0 cap  R0
-  u_parity1       2 cap  R0
-  u_descriptor    3 cap  MY
+  u_payload_low0  bank0   south  MY
+  u_payload_high0 bank0   north  MY
+  u_payload_low1  bank1   south  R0
+  u_payload_high1 bank1   north  R0
+  u_parity0       parity0 middle MY
+  u_parity1       parity1 middle R0
+  u_descriptor    parity1 above  R0
 }
 
 # pins
 set pin_layer_west M4
 set pin_layer_east M4
 set pin_layer_north M5
+set pin_order_files {pins/brx_west.pins pins/brx_north.pins pins/brx_east.pins}
 
 # capture regions
 set capture_pattern {g_port\[(\d)\]\.u_lane\.capture_(data|valid)}
@@ -116,7 +141,7 @@ set scan_chains {
   rx_clk2  {2}
   rx_clk3  {3}
   cfg_clk  {4}
-  core_clk {5 6 7}
+  core_clk {5 6 7 8 9 10 11 12 13 14 15 16}
 }
 set scan_first_stage_pattern {*stage1*}
 
@@ -141,3 +166,16 @@ set hfns_fanout 12
 set hfns_leaf BUFx4f_ASAP7_75t_L
 set hfns_trunk BUFx12f_ASAP7_75t_L
 set hfns_inverter INVx8_ASAP7_75t_L
+
+# global routing and repair
+# The gate is 1% of the core_clk period. Slew and capacitance are repaired
+# with 20% margin against the slow corner's limits.
+set route_slew_margin 20
+set route_cap_margin 20
+set route_setup_margin_ps 5
+set route_hold_margin_ps 10
+set route_setup_gate_ps 8.9
+
+# repair of the routed design
+set eco_hold_margin_ps 5
+set eco_max_cells 300

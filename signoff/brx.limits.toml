@@ -108,3 +108,11 @@ max = 1
 [[goal]]
 figure = "bench_max_codeword_latency_cycles"
 max = 22
+
+# Outline at RTL freeze: 1.5:1 at 52% starting utilization of the
+# synthesized cells and macros, measured on the frozen RTL (die 286.632 by
+# 192.510 um), within 3%.
+[[goal]]
+figure = "die_area_um2"
+min = 53500
+max = 56800
