@@ -1,0 +1,363 @@
+Snowbrush-BRX integration
+=========================
+
+``brx`` is the upstream burst receiver of four PON ports. You place four of
+these blocks on the chip, each with its four PMAs abutting the west edge and
+the RS and LDPC decoders abutting the east edge. Grants, local time, the
+register port, clocks, resets and test controls enter from the north. The
+behaviour is in ``specification.rst``, and the ports and registers are in
+``interface.rst``.
+
+The block is not yet signed off. The latest complete sign-off run, r07, failed
+on slack, electrical rules and clocks, and a new floorplan is being
+implemented. Every measured figure is therefore kept in the table under
+`Status and measured figures`_, with the run that made it, and will be
+replaced by the next run's.
+
+Edges and abutment
+------------------
+
+Data flows west to east through the block.
+
+======= ========= =========================================================== =====================
+Edge    Pin layer Ports                                                       Abuts
+======= ========= =========================================================== =====================
+west    M4        ``rx_dataN``, ``rx_clkN`` and ``rx_validN`` of lanes 0 to   the four PMAs
+                  3, lane 0 southmost
+north   M5        lane resets, grants and local time, AXI4-Lite,              chip routing
+                  ``core_clk``, ``cfg_clk``, ``core_rst_n``, ``cfg_rst_n``,
+                  ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+east    M4        hand-off bus (``ho_*``) and burst-start marks (``mk_*``)    RS and LDPC decoders
+south   none      no pins
+======= ========= =========================================================== =====================
+
+The block routes its signals on M2 to M7 and its power grid on M5 to M9. The
+abstract LEF covers every layer from M1 to M9 with one obstruction over the
+whole block, so you cannot route anything across it. The RS and LDPC decoders
+share ``ho_payload``, ``ho_parity`` and ``ho_tag``, and each has its own bit of
+``ho_valid`` and ``ho_ready`` (bit 0 RS, bit 1 LDPC).
+
+Pin order
+---------
+
+Three hand-written files give the order of the pins on each edge. The
+floorplan stage (``flow/2_floorplan.tcl``, run by ``make floorplan``) places
+every port from them.
+
+======================= ====== ============== ===========================================
+File                    Edge   Listed from    Order
+======================= ====== ============== ===========================================
+``pins/brx_west.pins``  west   south to north lanes in PMA order, lane 0 first, each over
+                                              its own quarter of the core height: data
+                                              bits 0 to 19, the lane clock, bits 20 to
+                                              39, burst-valid
+``pins/brx_north.pins`` north  west to east   lane resets and lane chains over the
+                                              capture band, grants and local time,
+                                              AXI4-Lite with the cfg_clk chain, then the
+                                              clocks, core and cfg resets and test
+                                              controls over the packer, and the core_clk
+                                              chains from the ports band to the east
+                                              edge
+``pins/brx_east.pins``  east   south to north ``ho_valid``, ``ho_ready``, ``ho_tag``,
+                                              ``ho_payload`` and ``ho_parity`` in the
+                                              decoders' bit order, bit 0 first, then
+                                              each port's ``mk_valid``, ``mk_codec`` and
+                                              ``mk_time``, port 0 first
+======================= ====== ============== ===========================================
+
+Each file is a list of lines:
+
+========================== ===================================================================
+Line                       Meaning
+========================== ===================================================================
+``edge west``              the edge that the file fills (``west``, ``north`` or ``east``)
+``span BAND``              starts a group spread evenly over the band
+``span BAND FROM TO``      starts a group spread over the part of the band from fraction
+                           FROM to fraction TO (``span ports 0.05 0.55``)
+port names                 the group's ports in order, one or more to a line
+``name[a:b]``              a bus range, taken in the order written (``rx_data0[0:19]`` puts
+                           bit 0 first)
+``#``                      a comment to the end of the line
+========================== ===================================================================
+
+On the west and east edges a band is ``lane0`` to ``lane3`` (a quarter of the
+core height each, kept 2 um clear of its ends) or ``edge`` (the full core
+height, 1 um clear of each corner). On the north edge a band is one of the
+floorplan's bands, ``capture``, ``ports``, ``packer``, ``macros`` and
+``handoff``, or ``core``, which runs from the east side of the capture band to
+the east edge. The band edges follow from the synthesized areas, and the
+floorplan report (``build/brx/reports/2_floorplan.rpt``) gives them for each
+run.
+
+The floorplan stage reads the three files, expands the bus ranges and gives
+each port of a group an equal share of its span. It then takes the pins of
+an edge in order of position and puts each on the next free track of the
+edge's layer at the die boundary. Spans may overlap, as ``core`` does on the
+north edge, and their pins then interleave. The stage stops on a port that no
+file names, a port that is named twice, a name that is not a port, a line it
+cannot read, a port before the first span line, an unknown band or an edge
+that runs out of tracks.
+
+To change an order, edit the file, keep every port named exactly once, and
+rerun the flow from the floorplan. The Makefile does not list the pin order
+files as inputs of the floorplan, so remove ``build/brx/2_floorplan.odb``
+first, and every later stage is then rebuilt from it.
+``make check-floorplan`` checks the result: lane pins on the west (lane
+resets excepted), ``ho_*`` and ``mk_*`` on the east, all others on the north,
+no pin on the south edge, each pin on its edge's layer, every port in file
+order within its span, and lane 0 southmost with each lane clock amid its
+data bits.
+
+Clocks
+------
+
+============ ============= ============ ========= ===================================================
+Clock        Frequency     Period       Pin       Source and relation
+============ ============= ============ ========= ===================================================
+core_clk     1.125 GHz     888.889 ps   north     chip clock unit
+cfg_clk      562.5 MHz     1777.778 ps  north     core_clk divided by two in the chip clock unit,
+                                                  rising edges aligned with core_clk's
+rx_clk0..3   644.53125 MHz 1551.515 ps  west      forwarded by each PMA with its lane, asynchronous to
+                                                  the core and to each other, duty cycle 45 to 55%
+============ ============= ============ ========= ===================================================
+
+The block times the paths between core_clk and cfg_clk as synchronous.
+Its constraints create both clocks at their pins with rising edges at the
+same time, and its clock tree delays cfg_clk so that its registers are
+clocked within 80 ps of the core_clk registers. In your constraints the
+cfg_clk pin must therefore carry the divided clock itself, as a clock
+generated from core_clk, and not an independent clock of the same
+frequency. Deliver both clocks to their pins with the same arrival. The
+block was timed with no skew between the two pins, so any skew that you
+leave there comes off the margins of the paths between the two domains.
+
+Each PMA forwards its lane clock beside its data. Keep the lane clock and its
+data wires matched from the PMA to the block, since the lane timing is
+counted at the block's pins (see `Port timing budgets`_).
+
+The block's clock tree targets are in the specification (Clock targets), and
+the measured insertion delays and skews are in the table under `Status and
+measured figures`_.
+
+Resets
+------
+
+Every reset is active low and asynchronous, and passes a two-stage
+synchronizer in its own domain, so its assertion and its release take effect
+on edges of that domain's clock, a few cycles after the pin changes. The
+clocks must run while a reset is asserted.
+
+=========== ============= ============ ============================================================
+Reset       Pin           Minimum      What it clears
+=========== ============= ============ ============================================================
+core_rst_n  north         16 core_clk  grant queues, searches, burst syncs, packer, codeword buffer,
+                          cycles       hand-off and counters, and it flushes every lane FIFO
+cfg_rst_n   north         8 cfg_clk    AXI4-Lite slave and configuration registers, which return
+                          cycles       to their reset values
+rx_rst_nN   north, over   16 rx_clkN   lane N's capture flops and FIFO write side. The core side
+            the capture   cycles       then flushes the lane FIFO, aborts the port's open codeword
+            band                       and resets the port's burst sync
+=========== ============= ============ ============================================================
+
+The specification defines what each reset does alone, so no order between
+them is required, and you can assert any of them in mid-traffic. At power-up,
+assert all of them with every clock running for at least the minimum above.
+The outputs of a domain are undefined until its reset has been asserted for
+two cycles of its clock. The bench releases core_rst_n first, then cfg_rst_n,
+then the four lane resets.
+
+While a domain is in reset, its valid and ready outputs are 0, so no port
+takes a transfer. A core reset drops every queued grant and any burst in
+flight, and bursts are searched again only after the scheduler has queued
+new grants. A lane reset aborts the port's open codeword and counts it in
+``COUNT_TRUNC``, and words that arrive in the first three lane cycles after
+the release are discarded. A cfg reset leaves the core running with every
+port enabled.
+
+Port timing budgets
+-------------------
+
+The functional constraints (``constraints/brx_func.sdc``) split each
+interface's period between the block and your side. An input delay is the
+part of the period that your side takes before the pin, and an output delay
+the part that your side needs after it.
+
+================ =========================================== ========= =========== ============
+Interface        Ports                                       Clock     Input delay Output delay
+================ =========================================== ========= =========== ============
+lanes            ``rx_dataN``, ``rx_validN``                 rx_clkN   window      none
+grants and time  ``gr_valid``, ``gr_desc``, ``lt_time`` in,  core_clk  45%         45%
+                 ``gr_ready`` out
+AXI4-Lite        ``s_axi_*``                                 cfg_clk   50%         50%
+hand-off, marks  ``ho_ready`` in, ``ho_*`` and ``mk_*`` out  core_clk  40%         40%
+================ =========================================== ========= =========== ============
+
+Every minimum input and output delay is 0, so your side holds each input
+until the edge, and the block holds each output until the edge. The block
+was timed with a BUFx4_ASAP7_75t_L driving every input and 5 fF on every
+port.
+
+These budgets count from the mean clock arrival, not from the clock pin. Each
+is referenced to the block's register whose clock arrives nearest the mean
+insertion delay of that clock's registers. Your registers at the other end of
+an interface are in step with the block when your clock tree delivers their
+edge at that mean arrival. The Liberty views are written from the propagated
+clock tree, so their arcs count from the clock pins and include the
+insertion delay.
+
+The lanes are the exception. Each word and its burst-valid bit are stable at
+the pins from 200 ps before to 200 ps after every rising edge of the lane
+clock at its pin, at SS and at FF, and the block counts its capture from the
+lane clock pin. Inside that window the block keeps each bit's pin-to-D delay
+within 70 ps of its capture flop's pin-to-clock delay, and the lane report at
+each corner gives the figures for every bit.
+
+The remaining ports have no budget in function. ``scan_en`` and ``test_mode``
+must be held at 0. ``scan_in`` and ``scan_out`` and the resets are bounded by
+one period of their clock, with no hold check.
+
+Scan
+----
+
+The block has 17 scan chains, each inside one clock domain, so shift needs no
+lockup latch. The chains are stitched after global placement, and the scan
+outputs are tied to 0 in the RTL.
+
+============================= ======== ===========================================
+Chain (``scan_in[k]``,        Clock    Flip-flops
+``scan_out[k]``)
+============================= ======== ===========================================
+0 to 3                        rx_clkN  every rx_clkN flip-flop
+4                             cfg_clk  every cfg_clk flip-flop
+5 to 16                       core_clk one slab each, chain 5 westmost
+============================= ======== ===========================================
+
+In shift, ``scan_en`` and ``test_mode`` are 1, which selects the scan input of
+every flip-flop and opens every clock gate. Every clock port (``core_clk``,
+``cfg_clk``, ``rx_clk0`` to ``rx_clk3``) must carry the same 100 MHz test
+clock. The shift constraints (``constraints/brx_shift.sdc``) give every input
+and output, the resets included, 40% of the test period from the mean arrival
+of its clock. No chain ends on the first stage of a synchronizer. There is no
+at-speed capture mode.
+
+Power grid
+----------
+
+The grid has rails on M1 and M2 along the rows, straps on M5 and M6 that carry
+them up, and a mesh on M7 to M9. Each strap of the table is a VDD and VSS pair
+per pitch, the spacing lies between the two, and the figures are those of
+``flow/settings.tcl``.
+
+===== =========== ========== ============ ========== ===========
+Layer Direction   Width (um) Spacing (um) Pitch (um) Offset (um)
+===== =========== ========== ============ ========== ===========
+M1    along rows  0.018                   each row
+M2    along rows  0.018                   each row
+M5    vertical    0.12       0.072        5.4        0.3
+M6    horizontal  0.288      0.096        5.4        0.513
+M7    vertical    0.544      4.856        10.8       1.0
+M8    horizontal  1.6        3.8          10.8       2.0
+M9    vertical    1.6        3.8          10.8       2.0
+===== =========== ========== ============ ========== ===========
+
+Your grid meets the block at its top mesh on M8 and M9. The grid stage makes
+the M9 straps the block's VDD and VSS pins, joined to the M8 straps at every
+crossing, so you connect to the M9 straps. Inside the block the SRAM macros
+take their supply from their M4 pins through the M5 straps.
+
+The specification's limit on static IR drop is 3%. In the chip that limit is
+shared between the levels, because the drop in your grid down to the block's
+pins adds to the drop inside the block. The block's own drop was computed
+with every M9 strap held at the supply, at the sign-off's workload, and the
+table under `Status and measured figures`_ gives it with the share of the 3%
+that it takes and what is left for your grid. That figure is an estimate,
+since it rests on the SRAM macros' typical-only views and on stated macro
+powers.
+
+SRAM views
+----------
+
+The seven SRAM macros (four fakeram_256x128, two fakeram_256x64 and one
+fakeram7_64x28) have a Liberty view at the typical corner only. Both modes'
+constraints derate their delays by 10%, early and late, at every corner.
+Every figure that rests on them is an estimate: the timing of paths through
+the macros, the power and the IR drop. The macros have no layout in the
+kit, so they are empty cells in the block's GDS, and you must merge their
+layouts at the chip.
+
+Hand-off views
+--------------
+
+``make views`` writes the views from the final database into
+``build/brx/views/``, one OpenROAD session per corner, and runs the flow
+through the GDS first if needed. ``make signoff`` also writes them, and then
+runs the sign-off and the project's checks.
+
+===================================== ========================== ===============================================
+File                                  Written by                 Use
+===================================== ========================== ===============================================
+``build/brx/final.gds``               ``make finish``            layout for chip assembly, SRAM cells empty
+``build/brx/views/brx.lef``           ``make views`` (SS)        abstract for placement and routing: outline,
+                                                                 pins and obstructions
+``build/brx/views/brx_slow.lib``      ``make views`` (SS)        timing model for setup at SS
+``build/brx/views/brx_fast.lib``      ``make views`` (FF)        timing model for hold at FF
+``build/brx/views/brx.v``             ``make views`` (SS)        final netlist with the scan chains, fillers
+                                                                 removed, for LVS and gate-level simulation
+``build/brx/views/brx.spef``          ``make views`` (SS)        extracted parasitics for flat chip timing with
+                                                                 the netlist (one SPEF serves both corners)
+``build/brx/views/brx_func.sdc``      ``make views`` (SS)        the block's functional constraints and budgets
+``build/brx/views/brx_shift.sdc``     ``make views`` (SS)        the block's scan shift constraints
+``build/brx/reports/lane_slow.rpt``   ``make own-checks``        lane capture report at SS
+``build/brx/reports/lane_fast.rpt``   ``make own-checks``        lane capture report at FF
+``pins/brx_*.pins``                   by hand                    pin order of each edge
+===================================== ========================== ===============================================
+
+The Liberty views are written without input drivers, so your timing supplies
+the real ones. Both SDC files source the ``signoff`` command's ``sdc.tcl`` for
+``at_mean_arrival``, so read them where that command is installed. The lane
+report gives, for every bit of every lane, the pin-to-D delay minus the
+pin-to-clock delay of its capture flop, and each lane's clock spread. Use it
+to check the PMA's window at the block's pins.
+
+Status and measured figures
+---------------------------
+
+Run r07 (``runs/r07_signoff.rst``) rebuilt the block from an empty build
+folder and ran ``make signoff``, which wrote the views and reports above.
+The verdict was SIGNOFF FAIL, with 24 checks passed and slack, electrical,
+clocks and crossings failed. The crossings miss was a wrongly named entry that has since
+been corrected and passed on the r07 netlist. The other three stand in
+``signoff/pending``. All seven of the project's own checks passed. The repair
+of the routed design (r08) was stopped in detailed routing and has no routed
+result.
+
+The r07 views are not for chip integration. They have eight scan chains
+(``scan_in[7:0]``) where the block now has 17, they come from the old
+floorplan and pin placement, and their core_clk setup fails. A new floorplan,
+with the pin order files above, is being implemented and has not yet been
+through a recorded run.
+
+Every figure below will change with the next run.
+
+=============================== ==================== ======================================== ====
+Figure                          Limit                Measured                                 Run
+=============================== ==================== ======================================== ====
+die                             1.5:1 at 52%         286.632 by 192.510 um (55,179.5 um2)     r07
+core_clk setup, SS              no negative slack    -149.9 ps, 949 endpoints                 r07
+cfg_clk setup, SS               no negative slack    +4.8 ps                                  r07
+rx_clk0..3 setup, SS            no negative slack    +117.4 ps                                r07
+hold, FF                        no negative slack    -22.5 ps on 38 scan inputs (func),       r07
+                                                     -43.1 ps on reset inputs (shift)
+core_clk insertion and skew     350 ps, 80 ps        258.6 to 337.3 ps, 78.7 ps at SS,        r07
+                                                     180.3 to 256.8 ps, 76.4 ps at FF
+cfg_clk against core_clk        within 80 ps         means 18.0 ps apart at SS, 22.7 ps at FF r07
+rx_clk0..3 insertion and skew   350 ps, 80 ps        at most 100.8 ps and 51.0 ps at SS       r07
+lane capture, pin-to-D minus    within 70 ps,        worst 13.5 ps (SS) and 5.0 ps (FF),      r07
+pin-to-clock, and spread        at most 25 ps        spread at most 3.5 ps
+clock pin slew, TT              at most 60 ps        123.9 ps on 14 packer clock pins         r07
+signal slew, SS                 at most 0.32 ns      over on 1,653 pins, worst 1.43 ns        r07
+static IR drop (estimate)       3% shared with       1.78% (12.4 mV), 59% of the limit,       r07
+                                the chip             which leaves 1.22% for your grid
+power (estimate)                                     124.6 mW at the sign-off's workload      r07
+scan chains                     17                   8, shifted in simulation                 r07
+=============================== ==================== ======================================== ====

@@ -53,9 +53,6 @@ it.
 
 ### Known weaknesses
 
-- A burst truncated within a few cycles after a codeword's last parity row
-  was delineated can lose that codeword, because the abort empties the port's
-  whole parity queue.
 - Back-to-back one-block 25G bursts on all four ports fill the pool, since
   every LDPC codeword takes 57 beats, and codewords are then dropped by the
   guarantee rule and counted.
@@ -93,7 +90,7 @@ stage's checkpoint, so you can restart from the stage whose inputs changed.
 
 | Folder | Contents |
 |---|---|
-| `doc/` | specification, interface and register map, micro-architecture, design review |
+| `doc/` | specification, interface and register map, micro-architecture, design review, chip integration guide (`integration.rst`) |
 | `rtl/` | SystemVerilog, one module per file |
 | `model/` | reference model and the SRAM macro models |
 | `tb/` | self-checking top-level bench |
