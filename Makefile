@@ -45,7 +45,7 @@ $(BUILD_DIR)/1_synth.v: flow/1_synth.tcl $(SETTINGS) $(RTL)
 	$(call run_stage,1_synth,$(YOSYS) -c flow/1_synth.tcl)
 
 # Each OpenROAD stage reads the checkpoint before it
-$(BUILD_DIR)/2_floorplan.odb: $(BUILD_DIR)/1_synth.v
+$(BUILD_DIR)/2_floorplan.odb: $(BUILD_DIR)/1_synth.v $(wildcard pins/*.pins)
 $(BUILD_DIR)/3_pdn.odb: $(BUILD_DIR)/2_floorplan.odb
 $(BUILD_DIR)/4_scan_swap.odb: $(BUILD_DIR)/3_pdn.odb
 $(BUILD_DIR)/5_place.odb: $(BUILD_DIR)/4_scan_swap.odb flow/report_place.tcl

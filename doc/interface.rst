@@ -11,13 +11,14 @@ Ports
 All inputs are sampled and all outputs are launched on the rising edge of the
 clock given. Valid and ready outputs are 0 while their domain is in reset.
 
-Lanes (west edge, lane 0 southmost, N = 0 to 3)
+Lanes (west edge, lane 0 southmost, N = 0 to 3; the lane resets enter on the
+north edge over the capture band)
 
 ============== ===== ====== ========= =====================================================
 Port           Width Dir    Clock     Description
 ============== ===== ====== ========= =====================================================
 rx_clkN        1     in               forwarded lane clock, 644.53125 MHz
-rx_rst_nN      1     in     async     lane reset, active low
+rx_rst_nN      1     in     async     lane reset, active low (north edge)
 rx_dataN       40    in     rx_clkN   lane word, bit 0 first on the line (10G: bits 15:0)
 rx_validN      1     in     rx_clkN   burst-valid, 1 for every word of a burst
 ============== ===== ====== ========= =====================================================
