@@ -98,15 +98,15 @@
       "+test=workload +seed=1",
       "+test=alternate +seed=1",
       "+test=offsets +seed=1",
-      "+test=shortened +seed=1",
-      "+test=backpressure +seed=1",
+      "+test=shortened+backpressure +seed=1",
       "+test=resets +seed=1",
-      "+test=grants +seed=1",
-      "+test=regs +seed=1",
+      "+test=regs+grants +seed=1",
       "+test=random +seed=1",
       "+test=alternate +seed=2",
       "+test=random +seed=2",
-      "+test=handoff +seed=1"
+      "+test=handoff +seed=1",
+      "+test=truncate +seed=1",
+      "+test=reset_each+reset_phase+reset_all +seed=1"
     ]
   },
   "spec": "doc/specification.rst",

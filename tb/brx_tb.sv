@@ -64,7 +64,7 @@ module brx_tb;
   logic s_axi_rready = 1'b0;
   logic [31:0] s_axi_rdata;
   logic [1:0] s_axi_rresp;
-  logic [7:0] scan_out;
+  logic [16:0] scan_out;
 
   // bench state
   logic [47:0] lt_base;
@@ -109,6 +109,13 @@ module brx_tb;
   longint last_issue_edge [PORTS];
   longint write_taken_edge;
   longint read_taken_edge;
+  string test_list;
+  longint watchdog_edge;
+  bit lane_prompt [PORTS];
+  realtime lane_release [PORTS];
+  real port_mark_max [PORTS];
+  real port_mark_min [PORTS];
+  int port_mark_count [PORTS];
 
   brx dut (
     .core_clk     (core_clk),
@@ -162,7 +169,7 @@ module brx_tb;
     .mk_time      (mk_time),
     .scan_en      (1'b0),
     .test_mode    (1'b0),
-    .scan_in      (8'h00),
+    .scan_in      (17'h0),
     .scan_out     (scan_out)
   );
 
@@ -280,10 +287,12 @@ module brx_tb;
 
     // start the next burst after its planned time and an idle gap
     if (lane_current[p] == null && lane_jobs[p].size() > 0) begin
-      if ($realtime >= lane_jobs[p][0].start_time && lane_idle[p] >= (lane_after_reset[p] ? 8 : 1)) begin
+      if ($realtime >= lane_jobs[p][0].start_time && (lane_prompt[p] && lane_after_reset[p] ||
+                                                      lane_idle[p] >= (lane_after_reset[p] ? 8 : 1))) begin
         lane_current[p] = lane_jobs[p].pop_front();
         lane_index[p] = 0;
         lane_after_reset[p] = 1'b0;
+        lane_prompt[p] = 1'b0;
       end
     end
 
@@ -545,6 +554,7 @@ module brx_tb;
     end
     for (int p = 0; p < PORTS; p++) begin
       mark_queue[p].delete();
+      last_issue_edge[p] = 0;
     end
     current[0] = null;
     current[1] = null;
@@ -608,8 +618,13 @@ module brx_tb;
     string text;
     text = $sformatf("port %0d codec %0d, %0d blocks, codeword %0d of a %0d-block burst starting %.3f ns, ", cw.port,
                      cw.codec, cw.blocks, cw.index, cw.burst.length, cw.burst.start_time);
-    return {text, $sformatf("delimiter at bit %0d of word %0d with %0d errors",
+    text = {text, $sformatf("delimiter at bit %0d of word %0d with %0d errors",
                             cw.burst.delimiter_end % cw.burst.width, cw.burst.delimiter_word, cw.burst.errors)};
+    if (cw.burst.cut_word >= 0) begin
+      text = {text, $sformatf(", codeword ends in word %0d, burst-valid falls at word %0d", cw.last_word,
+                              cw.burst.cut_word)};
+    end
+    return text;
   endfunction
 
   function automatic void report_beat(brx_codeword cw, int index, beat_t got);
@@ -765,6 +780,13 @@ module brx_tb;
         mark_latency_min = latency;
       end
       mark_count++;
+      if (port_mark_count[p] == 0 || latency > port_mark_max[p]) begin
+        port_mark_max[p] = latency;
+      end
+      if (port_mark_count[p] == 0 || latency < port_mark_min[p]) begin
+        port_mark_min[p] = latency;
+      end
+      port_mark_count[p]++;
     end
   endfunction
 
@@ -796,7 +818,10 @@ module brx_tb;
       g.taken = 1'b1;
       g.taken_edge = m;
       grant_offer = null;
-      if (g.must_take_edge >= 0) begin
+      if (g.must_take_edge >= 0 && m != g.must_take_edge) begin
+        fail($sformatf("grant taken at edge %0d, not in the first cycle after the core reset (edge %0d)", m,
+                       g.must_take_edge));
+      end else if (g.must_take_edge >= 0) begin
         note($sformatf("grant taken at edge %0d, the first cycle after the core reset", m));
       end
       if (g.burst != null && m > g.burst_edge - 10) begin
@@ -969,9 +994,10 @@ module brx_tb;
     if (current[0] != null || current[1] != null) begin
       return 1'b1;
     end
+    // a required codeword that was passed over has already failed, so wait no longer for it
     foreach (all_codewords[i]) begin
       if (!all_codewords[i].voided && all_codewords[i].fate == FATE_REQUIRED &&
-          all_codewords[i].state != CW_DELIVERED) begin
+          all_codewords[i].state != CW_DELIVERED && all_codewords[i].state != CW_SKIPPED) begin
         return 1'b1;
       end
     end
@@ -1198,6 +1224,35 @@ module brx_tb;
     end
   endtask
 
+  // Print the worst mark latency, mark spread and first beat of each port
+  task automatic print_port_latency();
+    real worst [PORTS];
+    int count [PORTS];
+    real latency;
+    brx_codeword cw;
+    foreach (all_codewords[i]) begin
+      cw = all_codewords[i];
+      if (latency_qualifies(cw)) begin
+        latency = codeword_latency(cw);
+        if (count[cw.port] == 0 || latency > worst[cw.port]) begin
+          worst[cw.port] = latency;
+        end
+        count[cw.port]++;
+      end
+    end
+    note("latency per port, in core cycles");
+    $display("  port  marks  mark latency  mark spread  codewords  first beat");
+    for (int p = 0; p < PORTS; p++) begin
+      if (port_mark_count[p] == 0 || count[p] == 0) begin
+        fail($sformatf("port %0d has %0d marks and %0d codewords for its latency figures", p, port_mark_count[p],
+                       count[p]));
+        continue;
+      end
+      $display("  %4d  %5d  %12.3f  %11.3f  %9d  %10.3f", p, port_mark_count[p], port_mark_max[p],
+               port_mark_max[p] - port_mark_min[p], count[p], worst[p]);
+    end
+  endtask
+
   // Line rate of intact full 25G codewords in one phase, summed over ports
   task automatic print_line_rate(int which);
     real total;
@@ -1256,6 +1311,7 @@ module brx_tb;
 
   task automatic assert_lane_reset(int p, realtime length);
     rx_rst_n[p] = 1'b0;
+    lane_release[p] = $realtime + length;
     #(length);
     rx_rst_n[p] = 1'b1;
   endtask
@@ -1408,6 +1464,28 @@ module brx_tb;
     done = cw.state == CW_DELIVERED;
   endtask
 
+  // Counts of marks or misses that a counter read loaded at load_edge may return. Drops and truncations are
+  // given as none, which holds only in the first cycles after a core reset.
+  function automatic void count_bounds(int p, int k, longint load_edge, output int low, output int high);
+    low = 0;
+    high = 0;
+    if (k == COUNT_MARK) begin
+      foreach (all_bursts[i]) begin
+        if (all_bursts[i].port == p && !all_bursts[i].voided && all_bursts[i].mark_edge >= 0) begin
+          low += all_bursts[i].mark_edge <= load_edge - 6;
+          high += all_bursts[i].mark_edge <= load_edge + 2;
+        end
+      end
+    end else if (k == COUNT_MISS) begin
+      foreach (all_grants[i]) begin
+        if (all_grants[i].port == p && !all_grants[i].voided && all_grants[i].expect_miss) begin
+          low += all_grants[i].stop_edge <= load_edge - 12;
+          high += all_grants[i].stop_edge <= load_edge - 1;
+        end
+      end
+    end
+  endfunction
+
   // Read marks and misses while they count and check each read against the events around it
   task automatic counter_reads(ref bit stop);
     logic [31:0] data;
@@ -1423,23 +1501,7 @@ module brx_tb;
       k = random_range(0, 1);
       axi_read(counter_address(p, k), data, load_edge);
       core_wait(3);
-      low = 0;
-      high = 0;
-      if (k == COUNT_MARK) begin
-        foreach (all_bursts[i]) begin
-          if (all_bursts[i].port == p && !all_bursts[i].voided && all_bursts[i].mark_edge >= 0) begin
-            low += all_bursts[i].mark_edge <= load_edge - 6;
-            high += all_bursts[i].mark_edge <= load_edge + 2;
-          end
-        end
-      end else begin
-        foreach (all_grants[i]) begin
-          if (all_grants[i].port == p && !all_grants[i].voided && all_grants[i].expect_miss) begin
-            low += all_grants[i].stop_edge <= load_edge - 12;
-            high += all_grants[i].stop_edge <= load_edge - 1;
-          end
-        end
-      end
+      count_bounds(p, k, load_edge, low, high);
       if (int'(data) < low || int'(data) > high) begin
         fail($sformatf("%s%0d read %0d while counting, expected %0d to %0d", k == 0 ? "COUNT_MARK" : "COUNT_MISS",
                        p, data, low, high));
@@ -1527,6 +1589,7 @@ module brx_tb;
     end
     final_checks();
     print_latency_figures();
+    print_port_latency();
   endtask
 
   // Shuffle delimiter bursts and plan them on port p from time next, with near-miss copies of the pattern in front
@@ -2551,15 +2614,632 @@ module brx_tb;
     final_checks();
   endtask
 
+  // Truncation
+
+  // Let burst-valid fall at a word, so every codeword that ends at or after it is aborted
+  function automatic void cut_burst(brx_burst b, int index);
+    b.cut_word = index;
+    foreach (b.codeword[i]) begin
+      if (b.codeword[i].last_word >= index) begin
+        b.codeword[i].fate = FATE_ABORTED;
+        b.truncated = 1'b1;
+      end
+    end
+  endfunction
+
+  // Cut a burst at every word from the last parity row of one codeword to the end of the next codeword's first block
+  task automatic test_truncate();
+    realtime next [PORTS];
+    brx_burst b;
+    int boundary;
+    int end_offset;
+    int preamble;
+    int length;
+    int first;
+    int last;
+
+    for (int codec = 0; codec < 2; codec++) begin
+      phase = codec + 1;
+      for (int p = 0; p < PORTS; p++) begin
+        next[p] = cycles_from_now(100 + 9 * p);
+
+        // keep one alignment per port, so that each cut moves by exactly one word
+        boundary = codec ? 0 : p % 2;
+        end_offset = random_range(0, line_width(codec[0]) - 1);
+        preamble = random_range(2, 5);
+        length = codeword_blocks(codec[0]) * (boundary + 1) + random_range(1, codeword_blocks(codec[0]));
+        b = make_burst(p, codec[0], length, 0, end_offset, preamble, 0);
+        first = (b.codeword[boundary].last_bit - (PARITY_BITS - 1)) / b.width;
+        last = (b.codeword[boundary + 1].first_bit + block_bits(codec[0]) - 1) / b.width + 1;
+        note($sformatf("port %0d %s: codeword %0d's last parity row starts in word %0d and ends in word %0d, %s",
+                       p, codec ? "25G" : "10G", boundary, first, b.codeword[boundary].last_word,
+                       $sformatf("the first block of the next ends in word %0d, cuts at words %0d to %0d", last - 1,
+                                 first, last)));
+        for (int cut = first; cut <= last; cut++) begin
+          if (cut > first) begin
+            b = make_burst(p, codec[0], length, 0, end_offset, preamble, 0);
+          end
+          cut_burst(b, cut);
+          next[p] = plan_burst(b, next[p]) + handoff_gap(b) + random_range(1, 6) * lane_period[p];
+        end
+      end
+      settle();
+      check_status($sformatf("after the %s cuts", codec ? "25G" : "10G"));
+    end
+
+    // a whole burst on every port after the cuts
+    phase = 3;
+    for (int p = 0; p < PORTS; p++) begin
+      b = make_burst(p, p[0], full_length(p[0], 2) + random_range(1, 20));
+      void'(plan_burst(b, cycles_from_now(100 + 7 * p)));
+    end
+    note("whole bursts on every port after the cuts");
+    settle();
+    final_checks();
+  endtask
+
+  // Resets at the specification's minimum lengths
+
+  // Drop every AXI request and response handshake, as a master does in reset
+  function automatic void axi_master_reset();
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid = 1'b0;
+    s_axi_bready = 1'b0;
+    s_axi_arvalid = 1'b0;
+    s_axi_rready = 1'b0;
+  endfunction
+
+  // Write a register from the next cfg cycle on, and drop the request or the response handshake once the cfg
+  // reset is seen at a cfg edge
+  task automatic axi_write_or_drop(input logic [11:0] address, input logic [31:0] data, output bit taken,
+                                   output bit answered);
+    int count;
+    taken = 1'b0;
+    answered = 1'b0;
+    s_axi_awvalid = 1'b1;
+    s_axi_awaddr = address;
+    s_axi_wvalid = 1'b1;
+    s_axi_wdata = data;
+    s_axi_wstrb = 4'hF;
+    count = 0;
+    while (!taken && cfg_rst_n === 1'b1 && count < 40) begin
+      taken = s_axi_awready && s_axi_wready;
+      cfg_wait();
+      count++;
+    end
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid = 1'b0;
+    s_axi_bready = taken;
+    while (taken && !answered && cfg_rst_n === 1'b1 && count < 80) begin
+      answered = s_axi_bvalid;
+      cfg_wait();
+      count++;
+    end
+    s_axi_bready = 1'b0;
+    if (cfg_rst_n === 1'b1 && !answered) begin
+      fail($sformatf("write to %03h not completed with the cfg domain out of reset", address));
+    end
+  endtask
+
+  // Wait for a capture edge of lane p well inside a codeword
+  task automatic wait_mid_codeword(int p, output bit found);
+    brx_burst b;
+    longint deadline;
+    int depth;
+    deadline = core_edges + 20000;
+    depth = random_range(24, 60);
+    found = 1'b0;
+    while (!found && core_edges < deadline) begin
+      @(posedge rx_clk[p]);
+      b = lane_current[p];
+      if (b != null && b.found && !b.voided) begin
+        foreach (b.codeword[i]) begin
+          if (lane_index[p] >= b.codeword[i].first_word + depth && lane_index[p] + 24 <= b.codeword[i].last_word) begin
+            found = 1'b1;
+          end
+        end
+      end
+    end
+    if (!found) begin
+      fail($sformatf("lane %0d never reached the middle of a codeword", p));
+    end
+  endtask
+
+  // Plan lane p's next burst from the first lane cycle after its reset ends. Words of the first three lane cycles
+  // after the release are discarded, so the delimiter starts in word 8 or later.
+  function automatic brx_burst restart_lane(int p, bit codec, realtime release_time);
+    brx_burst b;
+    b = make_burst(p, codec, codec ? random_range(1, 70) : random_range(1, 40), 0, -1, 8, random_range(0, 2));
+    void'(plan_burst(b, release_time));
+    lane_prompt[p] = 1'b1;
+    return b;
+  endfunction
+
+  // Offer a grant that a core reset must flush while the reset is asserted
+  function automatic void hold_grant_across_reset();
+    if (grant_queue.size() == 0 && grant_offer == null) begin
+      dummy_from = core_edges + 1;
+      dummy_to = 64'h7FFF_FFFF_FFFF_FFFF;
+    end
+  endfunction
+
+  // Fresh traffic once a core reset is released. The grant of port first is offered in the first cycle after the
+  // release and the other ports follow, each burst as soon as its lane is free. STATUS and every counter are read
+  // from the first cfg cycle on. A port whose bit of searched is 0 must miss its burst.
+  task automatic after_core_reset(input int first, input logic [3:0] searched, output brx_burst lead);
+    realtime start;
+    logic [31:0] data;
+    longint load_edge;
+    brx_burst b;
+    bit codec;
+    int p;
+    int preamble;
+    int low;
+    int high;
+    while (core_rst_n !== 1'b1) begin
+      core_wait();
+    end
+
+    // plan before the first cycle after the release
+    for (int i = 0; i < PORTS; i++) begin
+      p = (first + i) % PORTS;
+      codec = random_range(0, 1) == 1;
+      start = time_of_edge(core_zero_hi + 12 + 4 * i);
+      preamble = 2;
+      if (lane_free_time(p) > $realtime && lane_free_time(p) + 60 * core_period > start) begin
+        start = lane_free_time(p) + 60 * core_period;
+      end
+      if (lane_release[p] + 8 * lane_period[p] > start) begin
+        start = (lane_release[p] > start) ? lane_release[p] : start;
+        preamble = 8;
+        lane_prompt[p] = 1'b1;
+      end
+      b = make_burst(p, codec, random_range(1, (i == 0 ? 1 : 2) * codeword_blocks(codec)), 0, -1, preamble,
+                     random_range(0, 2));
+      void'(plan_burst(b, start, 200, 80, searched[p], core_zero_hi + 1 + i));
+      if (i == 0) begin
+        b.grant.must_take_edge = core_zero_hi + 1;
+        lead = b;
+      end
+    end
+
+    // STATUS in the first cfg cycle, then every counter
+    read_reg(REG_STATUS, data);
+    if (data[6:0] != 7'd64 || data[19:16] != 4'd0 || data[31:20] != 0 || data[15:12] != 0 || data[7] != 0) begin
+      fail($sformatf("STATUS %08h in the first cfg cycle after the core reset, expected 64 free groups and no queue",
+                     data));
+    end
+    for (int q = 0; q < PORTS; q++) begin
+      for (int k = 0; k < 4; k++) begin
+        axi_read(counter_address(q, k), data, load_edge);
+        core_wait(3);
+        count_bounds(q, k, load_edge, low, high);
+        if (int'(data) < low || int'(data) > high) begin
+          fail($sformatf("counter %03h read %0d after the core reset, expected %0d to %0d", counter_address(q, k),
+                         data, low, high));
+        end
+      end
+    end
+  endtask
+
+  // Hold the first codeword after a reset to the first-beat bound, when nothing else of its codec was due
+  task automatic check_first_beat(brx_codeword cw, string after);
+    bit done;
+    real latency;
+    wait_delivered(cw, 8000, done);
+    if (!done) begin
+      fail($sformatf("first codeword after %s not handed off (%s)", after, describe(cw)));
+      return;
+    end
+    latency = codeword_latency(cw);
+    if (!latency_qualifies(cw)) begin
+      note($sformatf("first codeword after %s waited behind another, first beat %.3f cycles", after, latency));
+      return;
+    end
+    note($sformatf("first codeword after %s: first beat %.3f cycles after its last word", after, latency));
+    if (latency > 22.0) begin
+      fail($sformatf("first codeword after %s: first beat %.3f cycles after its last word, bound 22", after,
+                     latency));
+    end
+  endtask
+
+  // Port whose lane is free soonest
+  function automatic int quiet_port();
+    int best;
+    best = 0;
+    for (int p = 1; p < PORTS; p++) begin
+      if (lane_free_time(p) < lane_free_time(best)) begin
+        best = p;
+      end
+    end
+    return best;
+  endfunction
+
+  // Core reset for 16 cycles while three ports receive and a codeword is being handed off
+  task automatic core_reset_alone();
+    realtime start;
+    longint deadline;
+    brx_burst b;
+    brx_burst lead;
+
+    // port 0 finishes before the reset, ports 1 to 3 run across it
+    phase++;
+    ready_percent[0] = 100;
+    ready_percent[1] = 100;
+    start = cycles_from_now(60);
+    b = make_burst(0, 1'b0, codeword_blocks(1'b0), 0, -1, 2, 0);
+    void'(plan_burst(b, start));
+    for (int p = 1; p < PORTS; p++) begin
+      b = make_burst(p, p[0], full_length(p[0], 4));
+      void'(plan_burst(b, start + random_range(0, 30) * core_period));
+    end
+    deadline = core_edges + 8000;
+    while (!(lane_free_time(0) <= $realtime && grant_queue.size() == 0 && grant_offer == null &&
+             current[1] != null && current_beat[1] > 10) && core_edges < deadline) begin
+      core_wait();
+    end
+    if (core_edges >= deadline) begin
+      fail("no LDPC codeword was being handed off with lane 0 quiet");
+    end
+
+    // assert just after an edge that launched a beat
+    do begin
+      @(posedge core_clk);
+      #(0.05 * core_period);
+    end while (ho_valid === 2'b00 && core_edges < deadline + 400);
+    hold_grant_across_reset();
+    note($sformatf("core reset for 16 cycles with lanes 1 to 3 in bursts, ho_valid %b", ho_valid));
+    assert_core_reset(16 * core_period);
+    after_core_reset(0, 4'hF, lead);
+    check_first_beat(lead.codeword[0], "the core reset");
+    settle();
+    dummy_from = -1;
+    check_counters();
+    check_status("after the core reset alone");
+  endtask
+
+  // cfg reset for 8 cfg cycles while ports 0 to 2 receive and AXI responses are pending. Port 3 is disabled before
+  // it, so its burst afterwards shows that the reset returned PORT_ENABLE to all ports.
+  task automatic cfg_reset_alone();
+    realtime start;
+    longint deadline;
+    logic [31:0] data;
+    brx_burst b;
+
+    phase++;
+    axi_write(REG_PORT_ENABLE, 32'h7);
+    start = cycles_from_now(60);
+    for (int p = 0; p < PORTS - 1; p++) begin
+      b = make_burst(p, p[0], full_length(p[0], 2));
+      void'(plan_burst(b, start + random_range(0, 30) * core_period));
+    end
+    deadline = core_edges + 6000;
+    while (!(current[0] != null || current[1] != null) && core_edges < deadline) begin
+      core_wait();
+    end
+    axi_open_transfers();
+    @(posedge cfg_clk);
+    #(0.05 * core_period);
+    note("cfg reset for 8 cfg cycles with bursts arriving, beats leaving and AXI responses pending");
+    axi_master_reset();
+    assert_cfg_reset(16 * core_period);
+
+    // a read and a write offered in the first cfg cycle after the release
+    fork
+      expect_reg(REG_PORT_ENABLE, 32'hF, "PORT_ENABLE in the first cfg cycle after the cfg reset");
+      axi_write(REG_THRESHOLD, 32'h0);
+    join
+    note($sformatf("read taken %0d and write taken %0d cfg cycles after the release", read_taken_edge - cfg_zero_hi + 2,
+                   write_taken_edge - cfg_zero_hi + 2));
+    b = make_burst(3, 1'b1, random_range(1, 70));
+    void'(plan_burst(b, cycles_from_now(60)));
+    settle();
+    check_counters();
+    expect_reg(REG_PATTERN25_0, PATTERN25_RESET[31:0], "PATTERN25_0 after the cfg reset");
+  endtask
+
+  // Reset lane p for 16 lane cycles in the middle of a codeword while every port receives, and start its next burst
+  // in the first lane cycle after the release
+  task automatic lane_reset_alone(int p);
+    realtime start;
+    bit found;
+    brx_burst b;
+    bit codec;
+
+    phase++;
+    start = cycles_from_now(60);
+    for (int q = 0; q < PORTS; q++) begin
+      codec = random_range(0, 1) == 1;
+      b = make_burst(q, codec, full_length(codec, q == p ? 2 : 1) + random_range(1, 20));
+      void'(plan_burst(b, start + random_range(0, 30) * core_period));
+    end
+    wait_mid_codeword(p, found);
+    if (!found) begin
+      return;
+    end
+    #(0.05 * lane_period[p]);
+    b = restart_lane(p, random_range(0, 1) == 1, $realtime + 16 * lane_period[p]);
+    note($sformatf("lane %0d reset for 16 lane cycles at word %0d, next burst from the first lane cycle after", p,
+                   lane_index[p]));
+    assert_lane_reset(p, 16 * lane_period[p]);
+    settle();
+    check_counters();
+  endtask
+
+  task automatic test_reset_each();
+    phase = 0;
+    core_reset_alone();
+    cfg_reset_alone();
+    for (int p = 0; p < PORTS; p++) begin
+      lane_reset_alone(p);
+    end
+    final_checks();
+  endtask
+
+  // Core or lane reset in a given core cycle after lane p captured a word in the middle of a codeword, so the
+  // reset meets the word in the FIFO write, the pointer synchronizer or the read
+  task automatic reset_across_word(bit core, int cycle);
+    realtime start;
+    realtime wait_time;
+    bit found;
+    brx_burst b;
+    brx_burst lead;
+    bit codec;
+    int p;
+    int word;
+
+    phase++;
+    p = cycle % PORTS;
+    start = cycles_from_now(40);
+    for (int q = 0; q < PORTS; q++) begin
+      codec = random_range(0, 1) == 1;
+      if (q == p) begin
+        b = make_burst(q, codec, full_length(codec, 1) + random_range(1, 10));
+      end else begin
+        b = make_burst(q, codec, random_range(1, codec ? 60 : 30));
+      end
+      void'(plan_burst(b, start + random_range(0, 30) * core_period));
+    end
+    wait_mid_codeword(p, found);
+    if (!found) begin
+      return;
+    end
+    word = lane_index[p] - 1;
+
+    // cycle 0 ends at the first core edge after the capture
+    if (cycle == 0) begin
+      wait_time = core_edge_time + core_period - $realtime;
+      #(random_real(0.05, 0.9) * wait_time);
+    end else begin
+      repeat (cycle) begin
+        @(posedge core_clk);
+      end
+      #(random_real(0.05, 0.9) * core_period);
+    end
+    note($sformatf("%s reset in core cycle %0d after lane %0d captured word %0d", core ? "core" : "lane", cycle, p,
+                   word));
+    if (core) begin
+      hold_grant_across_reset();
+      assert_core_reset(16 * core_period);
+      after_core_reset(quiet_port(), 4'hF, lead);
+      check_first_beat(lead.codeword[0], "the core reset");
+      settle();
+      dummy_from = -1;
+    end else begin
+      void'(restart_lane(p, random_range(0, 1) == 1, $realtime + 16 * lane_period[p]));
+      assert_lane_reset(p, 16 * lane_period[p]);
+      settle();
+    end
+    check_counters();
+  endtask
+
+  function automatic string reset_name(bit cfg);
+    return cfg ? "cfg" : "core";
+  endfunction
+
+  // cfg or core reset in a given core cycle of an AXI write of PORT_ENABLE that disables port 3, counted from the
+  // core cycle before the request is first sampled
+  task automatic reset_across_write(bit cfg, int cycle);
+    realtime start;
+    longint request_edge;
+    logic [31:0] data;
+    brx_burst b;
+    brx_burst lead;
+    bit codec;
+    bit taken;
+    bit answered;
+
+    // traffic on ports 0 to 2 while port 3 is quiet
+    phase++;
+    start = cycles_from_now(40);
+    for (int p = 0; p < PORTS - 1; p++) begin
+      codec = random_range(0, 1) == 1;
+      b = make_burst(p, codec, random_range(1, codec ? 80 : 40));
+      void'(plan_burst(b, start + random_range(0, 30) * core_period));
+    end
+    core_wait(random_range(80, 240));
+
+    cfg_wait();
+    request_edge = core_edges + 1;
+    fork
+      axi_write_or_drop(REG_PORT_ENABLE, 32'h7, taken, answered);
+      begin
+        while (core_edges < request_edge - 1 + cycle) begin
+          @(posedge core_clk);
+        end
+        #(random_real(0.05, cycle == 0 ? 0.4 : 0.9) * core_period);
+        note($sformatf("%s reset in core cycle %0d of a PORT_ENABLE write", reset_name(cfg), cycle));
+        if (cfg) begin
+          assert_cfg_reset(16 * core_period);
+        end else begin
+          hold_grant_across_reset();
+          assert_core_reset(16 * core_period);
+        end
+      end
+    join
+    if (!cfg && !answered) begin
+      fail("PORT_ENABLE write not completed across the core reset");
+    end
+
+    // cfg reset: PORT_ENABLE is back to its reset value, read in the first cfg cycle
+    if (cfg) begin
+      if (!taken) begin
+        note("write not taken before the reset");
+      end else if (!answered) begin
+        note("write taken but not answered before the reset");
+      end else begin
+        note("write taken and answered before the reset");
+      end
+      axi_master_reset();
+      expect_reg(REG_PORT_ENABLE, 32'hF, "PORT_ENABLE in the first cfg cycle after the cfg reset");
+      b = make_burst(3, 1'b0, random_range(1, 40));
+      void'(plan_burst(b, cycles_from_now(60)));
+      settle();
+      check_counters();
+      return;
+    end
+
+    // core reset: the write stands, so port 3 misses until it is enabled again
+    after_core_reset(quiet_port(), 4'h7, lead);
+    settle();
+    dummy_from = -1;
+    expect_reg(REG_PORT_ENABLE, 32'h7, "PORT_ENABLE written across the core reset");
+    axi_write(REG_PORT_ENABLE, 32'hF);
+    b = make_burst(3, 1'b1, random_range(1, 70));
+    void'(plan_burst(b, cycles_from_now(60)));
+    settle();
+    check_counters();
+  endtask
+
+  task automatic test_reset_phase();
+    phase = 0;
+    for (int cycle = 0; cycle < 8; cycle++) begin
+      reset_across_word(1'b1, cycle);
+      reset_across_word(1'b0, cycle);
+    end
+    for (int cycle = 0; cycle < 10; cycle++) begin
+      reset_across_write(1'b1, cycle);
+      reset_across_write(1'b0, cycle);
+    end
+    final_checks();
+  endtask
+
+  // Every reset at once at its minimum length, at a random time in random traffic
+  task automatic reset_all_round(int round);
+    realtime next [PORTS];
+    realtime horizon;
+    brx_burst b;
+    brx_burst lead;
+    bit codec;
+    bit pending;
+    int busy;
+    string state;
+
+    phase++;
+    ready_percent[0] = random_range(60, 100);
+    ready_percent[1] = random_range(60, 100);
+    horizon = cycles_from_now(random_range(600, 2500));
+    for (int p = 0; p < PORTS; p++) begin
+      next[p] = cycles_from_now(random_range(20, 300));
+      while (next[p] < horizon) begin
+        codec = random_range(0, 1) == 1;
+        b = make_burst(p, codec, random_range(1, codec ? 120 : 60));
+        next[p] = plan_burst(b, next[p]) + handoff_gap(b) + random_range(1, 80) * lane_period[p];
+      end
+    end
+    core_wait(random_range(100, int'((horizon - $realtime) / core_period)));
+    ready_hold_low[0] = random_range(0, 3) == 0;
+    ready_hold_low[1] = random_range(0, 3) == 0;
+    core_wait(random_range(0, 200));
+    pending = random_range(0, 1) == 1;
+    if (pending) begin
+      axi_open_transfers();
+    end
+    #(random_real(0.0, 1.0) * core_period);
+    busy = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      busy += lane_current[p] != null;
+    end
+    state = $sformatf("%0d lanes in bursts, %0d RS and %0d LDPC beats into their codewords, ready %b", busy,
+                      current[0] != null ? current_beat[0] : 0, current[1] != null ? current_beat[1] : 0,
+                      ~{ready_hold_low[1], ready_hold_low[0]});
+    if (pending) begin
+      state = {state, ", AXI responses pending"};
+    end
+    note($sformatf("round %0d: every reset at %.3f ns with %s", round, $realtime, state));
+
+    // assert together, each for its minimum length
+    hold_grant_across_reset();
+    axi_master_reset();
+    fork
+      assert_core_reset(16 * core_period);
+      assert_cfg_reset(16 * core_period);
+      assert_lane_reset(0, 16 * lane_period[0]);
+      assert_lane_reset(1, 16 * lane_period[1]);
+      assert_lane_reset(2, 16 * lane_period[2]);
+      assert_lane_reset(3, 16 * lane_period[3]);
+    join_none
+    #(0.1 * core_period);
+    for (int p = 0; p < PORTS; p++) begin
+      lane_jobs[p].delete();
+    end
+    wait (core_rst_n === 1'b1);
+    ready_hold_low[0] = 1'b0;
+    ready_hold_low[1] = 1'b0;
+    ready_percent[0] = 100;
+    ready_percent[1] = 100;
+    after_core_reset(random_range(0, PORTS - 1), 4'hF, lead);
+    expect_reg(REG_PORT_ENABLE, 32'hF, "PORT_ENABLE after every reset");
+    check_first_beat(lead.codeword[0], "every reset");
+    settle();
+    dummy_from = -1;
+    check_counters();
+    check_status($sformatf("after round %0d", round));
+  endtask
+
+  task automatic test_reset_all();
+    phase = 0;
+    for (int round = 1; round <= 5; round++) begin
+      reset_all_round(round);
+    end
+    final_checks();
+  endtask
+
   // Main
+
+  function automatic longint seed_for(string name);
+    return longint'(seed) * 1000003 + longint'(name.len()) * 7919 + longint'(name[0]);
+  endfunction
+
+  // Cycles that one test may take before the watchdog stops the run
+  function automatic longint test_budget(string name);
+    longint cycles;
+    cycles = (name == "offsets" || name == "reset_phase") ? 120000 : watchdog_cycles;
+    void'($value$plusargs("watchdog=%d", cycles));
+    return cycles;
+  endfunction
 
   initial begin
     real ppm_set [PORTS];
-    void'($value$plusargs("test=%s", test_name));
+    string tests [$];
+    int from;
+    int errors_before;
+    test_list = test_name;
+    void'($value$plusargs("test=%s", test_list));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", core_period));
     void'($value$plusargs("max_errors=%d", max_errors));
-    random_seed(longint'(seed) * 1000003 + longint'(test_name.len()) * 7919 + longint'(test_name[0]));
+
+    // split a run of several tests joined by +
+    from = 0;
+    for (int i = 0; i <= test_list.len(); i++) begin
+      if (i == test_list.len() || test_list[i] == "+") begin
+        tests.push_back(test_list.substr(from, i - 1));
+        from = i + 1;
+      end
+    end
+    test_name = tests[0];
+    random_seed(seed_for(test_name));
 
     // lane clocks: fixed offsets for the workload, random otherwise
     ppm_set = '{20.0, -35.0, 45.0, -15.0};
@@ -2583,7 +3263,7 @@ module brx_tb;
     core_zero_hi = 64'h7FFF_FFFF_FFFF_FFFF;
     cfg_zero_lo = 2;
     cfg_zero_hi = 64'h7FFF_FFFF_FFFF_FFFF;
-    $display("%s %s: seed %0d, core period %.4f ns, lanes %.3f %.3f %.3f %.3f ppm", now_text(), test_name, seed,
+    $display("%s %s: seed %0d, core period %.4f ns, lanes %.3f %.3f %.3f %.3f ppm", now_text(), test_list, seed,
              core_period, lane_ppm[0], lane_ppm[1], lane_ppm[2], lane_ppm[3]);
     setup_done = 1'b1;
 
@@ -2601,19 +3281,35 @@ module brx_tb;
     core_wait(40);
     watch_outputs = 1'b1;
 
-    case (test_name)
-      "workload": test_workload();
-      "alternate": test_alternate();
-      "offsets": test_offsets();
-      "shortened": test_shortened();
-      "backpressure": test_backpressure();
-      "resets": test_resets();
-      "grants": test_grants();
-      "regs": test_regs();
-      "random": test_random();
-      "handoff": test_handoff();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
+    foreach (tests[i]) begin
+      test_name = tests[i];
+      if (i > 0) begin
+        random_seed(seed_for(test_name));
+        note("start");
+      end
+      watchdog_edge = core_edges + test_budget(test_name);
+      errors_before = errors;
+      case (test_name)
+        "workload": test_workload();
+        "alternate": test_alternate();
+        "offsets": test_offsets();
+        "shortened": test_shortened();
+        "backpressure": test_backpressure();
+        "resets": test_resets();
+        "grants": test_grants();
+        "regs": test_regs();
+        "random": test_random();
+        "handoff": test_handoff();
+        "truncate": test_truncate();
+        "reset_each": test_reset_each();
+        "reset_phase": test_reset_phase();
+        "reset_all": test_reset_all();
+        default: fail($sformatf("unknown test %s", test_name));
+      endcase
+      if (tests.size() > 1) begin
+        note($sformatf("%0d errors after %0d core cycles", errors - errors_before, core_edges));
+      end
+    end
 
     note($sformatf("done after %0d core cycles, %0d RS and %0d LDPC beats", core_edges, beats_seen[0],
                    beats_seen[1]));
@@ -2626,17 +3322,18 @@ module brx_tb;
     $finish;
   end
 
-  // Stop a run that hangs
+  // Stop a run whose test hangs
   initial begin
     wait (setup_done);
-    if (test_name == "offsets") begin
-      watchdog_cycles = 120000;
+    watchdog_edge = test_budget(test_name);
+    forever begin
+      #(100.0 * core_period);
+      if (core_edges > watchdog_edge) begin
+        $display("%s ERROR: watchdog expired in %s at core cycle %0d", now_text(), test_name, core_edges);
+        $display("BENCH FAIL");
+        $finish;
+      end
     end
-    void'($value$plusargs("watchdog=%d", watchdog_cycles));
-    #(watchdog_cycles * core_period + 100.0);
-    $display("%s ERROR: watchdog expired after %0d core cycles", now_text(), watchdog_cycles);
-    $display("BENCH FAIL");
-    $finish;
   end
 
 endmodule
