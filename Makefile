@@ -418,7 +418,17 @@ ci-early: $(CI_PLACED)
 # hand-off views
 .PHONY: views check-views-bad
 
-views: $(BUILD_DIR)/views/brx_slow.lib $(BUILD_DIR)/views/brx_fast.lib
+views: $(BUILD_DIR)/views/brx_slow.lib $(BUILD_DIR)/views/brx_fast.lib \
+    $(BUILD_DIR)/views/brx_lane_slow.rpt $(BUILD_DIR)/views/brx_lane_fast.rpt
+
+# Write the lane capture report of each corner with the views
+# The report fails on a missed budget or a missing input, and an empty
+# report fails the target.
+$(BUILD_DIR)/views/brx_lane_%.rpt: scripts/lane_report.tcl $(BUILD_DIR)/final.gds
+	@mkdir -p $(BUILD_DIR)/views
+	ODB=$(FINAL_ODB) SPEF=$(FINAL_SPEF) CORNER=$* OUT=$@ $(OPENROAD) scripts/lane_report.tcl > $(BUILD_DIR)/views/brx_lane_$*.log 2>&1 \
+	  || { tail -n 5 $(BUILD_DIR)/views/brx_lane_$*.log; rm -f $@; exit 1; }
+	test -s $@
 
 # Write each corner's model in an OpenROAD session of its own
 # The slow session also writes the abstract and copies the netlist, the SPEF

@@ -35,16 +35,68 @@ foreach inst [$block getInsts] {
 }
 puts "holding [llength $sram_pins] SRAM and [llength [concat {*}[dict values $capture_pins]]] capture clock pins"
 
-# Build the trees
-# A single SLVT buffer of moderate size gives core_clk's 20,000 sinks the
-# least insertion at the slow corner. BUFx24 trees came out 30 ps later and
-# LVT trees 30 ps later again. Leaf clusters wider than 40 um left the
-# sparse lane band 20 ps late.
+# Split core_clk at the payload banks
+# A single tree over the whole core clocked the registers east of bank 0's
+# west edge 50 ps after the rest (r09), because its branches to them had
+# to pass the macro columns. The registers east of that edge, and those west
+# of it, each get a tap buffer of their own at the core_clk pin, and the
+# tree builder builds one tree below each tap.
 set clock_buffer BUFx16f_ASAP7_75t_SL
+set split_x ""
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [string match "*.$clock_split_macro.u_macro" [$inst getName]]} {
+    set split_x [[$inst getBBox] xMin]
+  }
+}
+set root_net [[$block findBTerm core_clk] getNet]
+set pin_box [[$block findBTerm core_clk] getBBox]
+set tap_y [expr {[[$block getCoreArea] yMax] - [dbu 1]}]
+foreach side {west east} {
+  set tap_net($side) [odb::dbNet_create $block core_clk_$side]
+  $tap_net($side) setSigType CLOCK
+  set tap($side) [odb::dbInst_create $block [$db findMaster $clock_buffer] core_clk_${side}_tap]
+  [$tap($side) findITerm Y] connect $tap_net($side)
+  set tap_x [expr {[$pin_box xMin] + ($side eq "east" ? [dbu 2] : -[dbu 2])}]
+  $tap($side) setLocation $tap_x $tap_y
+  $tap($side) setPlacementStatus PLACED
+}
+foreach iterm [$root_net getITerms] {
+  lassign [$iterm getAvgXY] found x y
+  set side [expr {$x >= $split_x ? "east" : "west"}]
+  $iterm disconnect
+  $iterm connect $tap_net($side)
+}
+foreach side {west east} {
+  [$tap($side) findITerm A] connect $root_net
+  puts "core_clk_$side: [expr {[llength [$tap_net($side) getITerms]] - 1}] clock pins"
+}
+detailed_placement
+
+# List every net that gets a tree
+# Given a list, the tree builder skips any net left out of it, so the
+# outputs of the clock gates are named and listed too.
+set tree_nets {core_clk_west core_clk_east cfg_clk rx_clk0 rx_clk1 rx_clk2 rx_clk3}
+set gate_count 0
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    set gated [[$inst findITerm GCLK] getNet]
+    if {$gated ne "NULL"} {
+      incr gate_count
+      $gated rename core_clk_gated$gate_count
+      lappend tree_nets [$gated getName]
+    }
+  }
+}
+
+# Build the trees
+# A single SLVT buffer of moderate size gives the least insertion at the
+# slow corner. BUFx24 trees came out 30 ps later and LVT trees 30 ps later
+# again. Leaf clusters wider than 40 um left the sparse lane band 20 ps late.
 repair_clock_inverters
 clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
   -buf_list $clock_buffer -root_buf $clock_buffer \
-  -sink_clustering_size 30 -sink_clustering_max_diameter 40
+  -sink_clustering_size 30 -sink_clustering_max_diameter 40 \
+  -clk_nets $tree_nets
 set_propagated_clock [all_clocks]
 
 # Drive core_clk from a buffer at its pin

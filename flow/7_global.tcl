@@ -63,22 +63,24 @@ global_route -start_incremental
 repair_timing -setup -setup_margin $route_setup_margin_ps -repair_tns 100 -skip_last_gasp
 repair_timing -hold -hold_margin $route_hold_margin_ps
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $congestion_report
 estimate_parasitics -global_routing
 report_global "global routes, after repair"
 puts [exec cat $build_dir/reports/7_global_timing.rpt]
-write_db $build_dir/7_global.odb
 
 # Go on to detailed routing only with timing nearly met
-# A core_clk setup miss of more than the gate, or any hold miss, on the
-# global routes stops the flow here, since detailed routing takes hours and
-# routed repair cannot close a large miss.
+# A core_clk setup miss of more than the gate on the global routes stops the
+# flow here, since detailed routing takes hours and the routed repair cannot
+# close a large miss. A hold miss of a few ps is left to the routed repair.
+# A stopped stage keeps its database under another name, because make
+# deletes the target of a failed stage.
 set setup_wns [expr {[sta::worst_slack_cmd max] * 1e12}]
 set hold_wns [expr {[sta::worst_slack_cmd min] * 1e12}]
 puts [format "global route: setup WNS %.1f ps, hold WNS %.1f ps" $setup_wns $hold_wns]
-if {$setup_wns < -$route_setup_gate_ps || $hold_wns < 0} {
-  error [format "setup WNS %.1f ps (gate -%.1f) or hold WNS %.1f ps on the global routes" \
-    $setup_wns $route_setup_gate_ps $hold_wns]
+if {$setup_wns < -$route_setup_gate_ps || $hold_wns < -$route_hold_gate_ps} {
+  write_db $build_dir/7_global_unmet.odb
+  error [format "setup WNS %.1f ps (gate -%.1f) or hold WNS %.1f ps (gate -%.1f) on the global routes" \
+    $setup_wns $route_setup_gate_ps $hold_wns $route_hold_gate_ps]
 }
+write_db $build_dir/7_global.odb

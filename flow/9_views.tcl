@@ -84,6 +84,8 @@ if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $lef_file
   puts "9_views: write_abstract_lef took [expr {[clock seconds] - $start}] s"
   file copy -force $build_dir/final.v $views_dir/$design.v
+  file copy -force $build_dir/final.gds $views_dir/$design.gds
+  lappend outputs $views_dir/$design.gds
   file copy -force constraints/brx_func.sdc constraints/brx_shift.sdc $views_dir
   lappend outputs $lef_file $views_dir/$design.v $views_dir/brx_func.sdc $views_dir/brx_shift.sdc
   if {$estimated} {

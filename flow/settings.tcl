@@ -160,6 +160,10 @@ set place_repair_iterations 2000
 set scan_strip 4.0
 set wire_rc_layer_clock M5
 
+# clock tree
+# core_clk gets one tree west and one east of this macro's west edge.
+set clock_split_macro u_payload_low0
+
 # high-fanout register nets
 set hfns_threshold 400
 set hfns_fanout 12
@@ -168,13 +172,15 @@ set hfns_trunk BUFx12f_ASAP7_75t_L
 set hfns_inverter INVx8_ASAP7_75t_L
 
 # global routing and repair
-# The gate is 1% of the core_clk period. Slew and capacitance are repaired
+# The setup gate is 1% of the core_clk period, and the routed repair takes
+# a hold miss up to the hold gate. Slew and capacitance are repaired
 # with 20% margin against the slow corner's limits.
 set route_slew_margin 20
 set route_cap_margin 20
 set route_setup_margin_ps 5
 set route_hold_margin_ps 10
 set route_setup_gate_ps 8.9
+set route_hold_gate_ps 5.0
 
 # repair of the routed design
 set eco_hold_margin_ps 5

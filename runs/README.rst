@@ -16,6 +16,10 @@ r05   global route          -132.9    -26,628      +6.2      0        n/a      2
 r06   detailed route        -150.0    -35,267      -22.1     0        0        23,543       r06_route_and_signoff.rst
 r07   sign-off              -149.9    -35,116      -43.1     0        0        23,543       r07_signoff.rst
 r08   repair, route stopped +0.05 est n/a          n/a       n/a      692,282  n/a          r08_routed_repair.rst
+r09   placement             -9.4      -113.7       +19.7     n/a      n/a      22,446       r09_floorplan.rst
+r09a  clock tree            -7.4      -15.5        -19.5     n/a      n/a      n/a          r09_floorplan.rst
+r09b  clock tree            -5.1      -12.2        +3.3      n/a      n/a      n/a          r09_floorplan.rst
+r09b  global route          -3.1      -11.5        -3.5      0        n/a      n/a          r09_floorplan.rst
 ===== ===================== ========= ============ ========= ======== ======== ============ ========================
 
 WNS and TNS are core_clk's, the worst clock, at SS. Hold is the worst hold

@@ -1,0 +1,95 @@
+r09: the revised floorplan, judged at global route
+==================================================
+
+Run r09 took the RTL with the truncation fix and the 17 scan chains
+through the revised floorplan to global routing on 8 threads, with the
+flow of commit 9ca40b8 and the clock tree and global route changes that
+followed it. The floorplan derives its bands from the measured unit areas
+and faces the payload banks across one channel (specification,
+"Floorplan"). Detailed routing was not reached in the first three passes of
+the global route stage, as told below.
+
+Floorplan
+---------
+
+Lines from ``reports/2_floorplan.rpt``::
+
+  cell area           20502.3 um2
+  macro area           7110.2 um2
+  core                282.312 x 188.190 um
+  die                 288.792 x 192.510 um
+  ports area          11142.3 um2
+  handoff area         4061.9 um2
+  packer area          4993.9 um2
+  payload channel       223.9 um2, pins 0.288 um apart, 11.43 um wide
+  band density          0.503
+  packer band          125.78 to 178.57 um
+  macros band          180.57 to 274.30 um
+
+Synthesis gave 153,808 cells (27,457 um2 with the macros). Every constant
+load now has its own tie cell (37 TIELO). Placement took 537 s and ended at
+56.0% utilization with core_clk setup at -9.4 ps on placement parasitics,
+on the new abort path from ``parity_index`` to ``abort_out``, and the
+floorplan check passed all 20 rules.
+
+Clock tree
+----------
+
+The first tree (r09a) was the stock one from the core_clk pin. It clocked
+every register east of bank 0's west edge 30 to 60 ps after the rest,
+because its branches to them had to pass the macro columns. Lines from the
+clock report at SS on placement parasitics::
+
+  core_clk      19812    259.0    295.6    362.7    103.6  FAIL
+
+Its hold repair added 12,603 buffers. A map of the mean latency over 40 um
+tiles showed the west and middle at 280 to 290 ps and the tiles east of
+x = 200 um at 315 to 352 ps. The second tree (r09b) splits core_clk at bank
+0's west edge, with one tap buffer for each side at the pin and one tree
+below each tap. The tiles then agree within about 40 ps, and skew fell::
+
+  core_clk      19812    275.8    306.0    359.1     83.2  FAIL
+
+It still misses both limits. The tiles around the payload channel are the
+latest (up to 354 ps), where the SRAM clock buffers load the nets that feed
+their neighbouring register leaves, and every tile came out about 40 ps
+later than right after the tree was built, which has not been explained.
+Hold repair still added 10,103 buffers at the clock tree stage.
+
+Global route
+------------
+
+The global route stage repairs on global-route parasitics at both corners.
+Its first pass (r09a tree) stopped with GRT-0229 (a usage of 65,535 on one
+edge) in the incremental route after ``optimize_mirroring`` had mirrored
+57,068 cells, so mirroring was taken out of that stage. The second pass
+(r09b tree) repaired and routed, and stopped at its own gate. Figures at SS
+unless marked, global-route parasitics:
+
+=============================== ============== ============== ==============
+Figure                          r05 (old plan) r09b, before   r09b, after
+                                               repair         repair
+=============================== ============== ============== ==============
+core_clk setup WNS              -132.9 ps      -36.0 ps       -3.1 ps
+core_clk setup TNS              -26,628 ps     -10,237 ps     -11.5 ps
+hold WNS, FF                    not repaired   -9.8 ps        -3.5 ps
+overflow                        0              0              0
+worst slew / limit              not read       not read       300 / 320 ps
+M6 use                          not read       8.7%           8.7%
+=============================== ============== ============== ==============
+
+The hold figure before repair was read after the setup repair. The repair
+resized 440 cells and added 15 buffers for setup, 241 buffers
+for slew and capacitance, and 88 hold buffers. The gate stopped the stage
+on the hold miss of -3.5 ps at FF (``u_buffer.open_mask[2][44]`` SI), and
+make then deleted the database that the stage had written before the gate.
+The gate now lets a hold miss of up to 5 ps pass to the routed repair and
+keeps a stopped stage's database as ``7_global_unmet.odb``. The third pass
+repeats the stage on the same tree.
+
+Not checked
+-----------
+
+Nothing was routed in detail, so no extracted figure, DRC count or
+sign-off verdict comes from this run. The clock targets are missed at the
+clock tree stage, as above.
