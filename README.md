@@ -9,27 +9,31 @@ the RS and LDPC decoders on the east edge, and every burst start is reported
 with its local time. The block is one flat ASAP7 design with a 1.125 GHz core
 clock and seven SRAM macros.
 
-![Routed layout of brx](runs/r06_route.png)
+![Placed layout of brx](runs/r09_place.png)
 
-The picture shows the signal wires of run r06 after routing; r07 routed the same placement. The six
-buffer macros and the descriptor macro stand in the middle of the core,
-under the M6 wires that cross them, and the four lane capture regions lie
-along the west edge.
+The picture shows run r09's placement of the revised floorplan. The two
+payload bank columns face their shared channel east of the middle, the
+parity pair faces its own channel at mid height, and the lane capture
+regions lie along the west edge. No routed picture of this floorplan exists
+yet. The last routed one, of the old floorplan, is `runs/r06_route.png`.
 
 ## Status
 
 The block is **not signed off**. The RTL, reference model, bench,
-constraints for both modes and the whole flow to GDS are in place, and the
-RTL is frozen at commit 8d228d9, which every run since r03 has used
-unchanged. Run r07 rebuilt the design from an empty build folder at commit
-5f56454 through `make signoff` (about 3 h 53 min on 8 threads). The verdict
-was SIGNOFF FAIL: 24 checks passed, and slack, electrical, clocks and
-crossings failed. The first three stand in `signoff/pending` with their
-figures and causes. The crossings miss was a configuration entry that named
-the Gray pointer register wrongly, and has been corrected since. All seven
-of the project's own checks passed. The routed design misses core_clk setup
-by 150 ps at SS, because the packer spreads across the macro band and its
-paths and the buffer's rows cross the macros on M6 (`runs/r07_signoff.rst`).
+constraints for both modes and the whole flow to GDS are in place. The last
+complete sign-off, r07 at commit 5f56454, gave SIGNOFF FAIL: 24 checks
+passed, and slack, electrical, clocks and crossings failed
+(`runs/r07_signoff.rst`). Its 150 ps setup miss came from a floorplan sized
+for the first estimate.
+
+Since then the floorplan has been redesigned from the measured unit areas,
+with the payload banks facing one channel, and reviewed again
+(`doc/design_review.rst`). Run r09 took it to global routing, where core_clk
+setup is -3.1 ps after repair on global-route parasitics, against -132.9 ps
+for the old plan (`runs/r09_floorplan.rst`). It has not yet been routed in
+detail or signed off, so the table below still gives r07's figures except
+where a row names r09. The RTL changed after r07: a truncation right after a
+complete codeword no longer loses it, and core_clk has twelve scan chains.
 Figures that rest on the SRAM macros' typical-only views are estimates.
 
 | Target | Specification | Measured | Run |
@@ -40,10 +44,10 @@ Figures that rest on the SRAM macros' typical-only views are estimates.
 | First-beat latency after the last block | at most 22 cycles | 18.66 cycles | bench `alternate` (r07 sign-off) |
 | Synthesized cells | about 50,000 planned, at most 150,000 logic cells | 154,131 (141,150 without buffers and ties) | r07 sign-off `size` |
 | SLVT share of cells | at most 35% | 9.90% of 167,105 cells | r07 cell report |
-| Outline | 1.5:1 at 52% utilization | core 282.312 by 188.190 um, die 286.632 by 192.510 um (55,179.5 um2), 51.98% at the floorplan | r07 cell report |
+| Outline | 1.5:1 at 52% utilization | core 282.312 by 188.190 um, die 288.792 by 192.510 um (55,595 um2), 51.97% at the floorplan | r09 floorplan report |
 | core_clk setup, SS | no negative slack | -149.9 ps, 949 endpoints | r07 sign-off |
 | hold, FF | no negative slack | -22.5 ps on scan inputs (func), -43.1 ps on reset inputs (shift) | r07 sign-off |
-| Clock insertion and skew | at most 350 ps and 80 ps | core_clk 337.3 ps and 78.7 ps, cfg_clk within 18.0 ps of core_clk (mean), rx clocks at most 100.8 ps and 51.0 ps, at SS | r07 clock report |
+| Clock insertion and skew | at most 350 ps and 80 ps | r09 after the tree (placement parasitics): core_clk 359.1 ps and 83.2 ps, missed. r07 routed: core_clk 337.3 ps and 78.7 ps, cfg_clk within 18.0 ps of core_clk (mean), rx clocks at most 100.8 ps and 51.0 ps, at SS | r07 clock report |
 | Lane capture budget | within 70 ps, spread at most 25 ps | worst 13.5 ps (SS), spread at most 3.5 ps (FF) | r07 lane report |
 | Static IR drop | at most 3% | 1.78% (estimate) | r07 sign-off `ir` |
 
@@ -60,11 +64,16 @@ it.
   when idle, so whether a read and a write meet in one cycle depends on the
   master's timing. The outcome when they do meet is the one in
   `doc/interface.rst`.
-- The floorplan bands were sized for 50,000 cells. The capture registers are
-  placed beside their pins and fixed, because placement with their regions
-  enforced diverged.
-- cfg_clk has 6.7 ps of setup margin at placement and 4.8 ps after routing on the AXI read path.
-- The repair of the routed design (`make eco`) is not yet in the chain to the GDS.
+- The capture registers are placed beside their pins and fixed, because
+  placement with their regions enforced diverged.
+- cfg_clk has 6.7 ps of setup margin at placement and 4.8 ps after routing
+  on the AXI read path (r07).
+- The core_clk tree misses its insertion and skew limits after the clock
+  tree stage (r09), and its hold repair adds about 10,000 buffers.
+- Three hand-made reset faults pass the reset runs in RTL simulation: the
+  lane write pointer cleared at once instead of after four lane cycles, the
+  core read side not held during a lane reset, and the core never seeing a
+  lane reset (which only the status check of `resets` catches).
 
 ## Building
 
@@ -77,8 +86,8 @@ command, which is the project's sign-off tool.
 | `.ci/run` | the test command: `make ci` |
 | `make ci` | sign-off of the RTL and bench (lock, design, bench, coverage, mutants), the flow through global placement, the floorplan and scan check, and `signoff --early` on the placed database |
 | `make synth floorplan pdn scan place` | the flow stage by stage, checkpoints in `build/brx/` |
-| `make cts route eco finish` | clock tree, routing, the repair of the routed design, fill, extraction and GDS |
-| `make views` | hand-off views: Liberty at each corner, abstract LEF, netlist, SPEF and both modes' SDC in `build/brx/views/` |
+| `make cts global route eco finish` | clock tree, global routing with repair on its parasitics, detailed routing, the repair of the routed design, fill, extraction and GDS |
+| `make views` | hand-off views: GDS, Liberty at each corner, abstract LEF, netlist, SPEF, both modes' SDC and the lane capture report at SS and FF in `build/brx/views/` |
 | `make signoff` | the whole flow and the views, then `signoff run signoff/brx.toml` and `make own-checks` (`RECORD=1` adds `--record`) |
 | `make own-checks` | the project's own checks on the final views: lane capture report and clock report at SS and FF, cell report (SLVT share, outline, utilization), four-state reset simulation, scan shift simulation |
 | `make check-floorplan-bad check-clock-bad check-lane-bad check-cells-bad check-xcheck-bad check-scan-bad check-views-bad` | each own check run once on a bad input, which it must fail |
@@ -95,6 +104,7 @@ stage's checkpoint, so you can restart from the stage whose inputs changed.
 | `model/` | reference model and the SRAM macro models |
 | `tb/` | self-checking top-level bench |
 | `constraints/` | SDC for the `func` and `shift` modes and for the flow |
+| `pins/` | pin order files, one per edge, which the floorplan stage places the ports from |
 | `flow/` | Yosys and OpenROAD scripts, one per stage |
 | `scripts/` | the project's own checks: floorplan and scan, lane capture, clocks, four-state reset, scan shift |
 | `tests/` | benches of those checks and cell models for netlist simulation |
