@@ -42,7 +42,7 @@ Figures that rest on the SRAM macros' typical-only views are estimates.
 | Burst-start mark latency | at most 12 cycles | 10.49 cycles | bench `alternate` (r07 sign-off) |
 | Mark latency spread between ports | at most 1 cycle | 0.57 cycles | bench `alternate` (r07 sign-off) |
 | First-beat latency after the last block | at most 22 cycles | 18.66 cycles | bench `alternate` (r07 sign-off) |
-| Synthesized cells | about 50,000 planned, at most 150,000 logic cells | 154,131 (141,150 without buffers and ties) | r07 sign-off `size` |
+| Synthesized cells | about 50,000 planned (`cells = 100000` in the limits) | 154,131 (141,150 without buffers and ties), passed by sign-off's `size` check; r09 synthesis 153,808 | r07 sign-off `size` |
 | SLVT share of cells | at most 35% | 9.90% of 167,105 cells | r07 cell report |
 | Outline | 1.5:1 at 52% utilization | core 282.312 by 188.190 um, die 288.792 by 192.510 um (55,595 um2), 51.97% at the floorplan | r09 floorplan report |
 | core_clk setup, SS | no negative slack | -149.9 ps, 949 endpoints | r07 sign-off |
