@@ -61,23 +61,25 @@ check-floorplan: $(BUILD_DIR)/5_place.odb $(BUILD_DIR)/2_floorplan.odb scripts/c
 
 # Prove that the check fails on a pin moved south, a wrong layer, a macro
 # turned the wrong way and two pins out of order
-check-floorplan-bad: $(BUILD_DIR)/5_place.odb $(BUILD_DIR)/2_floorplan.odb scripts/check_floorplan.tcl
-	@mkdir -p $(BUILD_DIR)/bad
+PLACED_ODB ?= $(BUILD_DIR)/5_place.odb
+BAD_DIR    ?= $(BUILD_DIR)/bad
+check-floorplan-bad: $(PLACED_ODB) $(BUILD_DIR)/2_floorplan.odb scripts/check_floorplan.tcl
+	@mkdir -p $(BAD_DIR)
 	@echo "== moving gr_valid to the south edge"
-	printf '%s\n' 'read_db $(BUILD_DIR)/5_place.odb' \
+	printf '%s\n' 'read_db $(PLACED_ODB)' \
 	  'place_pin -pin_name gr_valid -layer M5 -location {20 0} -force_to_die_boundary' \
-	  'write_db $(BUILD_DIR)/bad/south_pin.odb' > $(BUILD_DIR)/bad/south_pin.tcl
-	$(OPENROAD) $(BUILD_DIR)/bad/south_pin.tcl > $(BUILD_DIR)/bad/south_pin.log 2>&1
-	if CHECK_DB=$(BUILD_DIR)/bad/south_pin.odb $(OPENROAD) scripts/check_floorplan.tcl > $(BUILD_DIR)/bad/south_check.log 2>&1; then \
+	  'write_db $(BAD_DIR)/south_pin.odb' > $(BAD_DIR)/south_pin.tcl
+	$(OPENROAD) $(BAD_DIR)/south_pin.tcl > $(BAD_DIR)/south_pin.log 2>&1
+	if CHECK_DB=$(BAD_DIR)/south_pin.odb $(OPENROAD) scripts/check_floorplan.tcl > $(BAD_DIR)/south_check.log 2>&1; then \
 	  echo "the check passed a pin on the south edge"; exit 1; fi
-	grep '^FAIL south_edge' $(BUILD_DIR)/bad/south_check.log
+	grep '^FAIL south_edge' $(BAD_DIR)/south_check.log
 	@echo "== raising the top signal layer to M8"
-	sed 's/^set signal_layers .*/set signal_layers {M2 M8}/' $(SETTINGS) > $(BUILD_DIR)/bad/settings.tcl
-	if CHECK_SETTINGS=$(BUILD_DIR)/bad/settings.tcl $(OPENROAD) scripts/check_floorplan.tcl > $(BUILD_DIR)/bad/layer_check.log 2>&1; then \
+	sed 's/^set signal_layers .*/set signal_layers {M2 M8}/' $(SETTINGS) > $(BAD_DIR)/settings.tcl
+	if CHECK_DB=$(PLACED_ODB) CHECK_SETTINGS=$(BAD_DIR)/settings.tcl $(OPENROAD) scripts/check_floorplan.tcl > $(BAD_DIR)/layer_check.log 2>&1; then \
 	  echo "the check passed M8 as a signal layer"; exit 1; fi
-	grep '^FAIL routing_layers' $(BUILD_DIR)/bad/layer_check.log
+	grep '^FAIL routing_layers' $(BAD_DIR)/layer_check.log
 	@echo "== turning u_payload_low1's macro from R0 to MY in place"
-	printf '%s\n' 'read_db $(BUILD_DIR)/5_place.odb' \
+	printf '%s\n' 'read_db $(PLACED_ODB)' \
 	  'set macro [[ord::get_db_block] findInst u_buffer.u_payload_low1.u_macro]' \
 	  'set x [[$$macro getBBox] xMin]' \
 	  'set y [[$$macro getBBox] yMin]' \
@@ -86,25 +88,25 @@ check-floorplan-bad: $(BUILD_DIR)/5_place.odb $(BUILD_DIR)/2_floorplan.odb scrip
 	  '$$macro setOrient MY' \
 	  '$$macro setLocation $$x $$y' \
 	  '$$macro setPlacementStatus $$status' \
-	  'write_db $(BUILD_DIR)/bad/turned_macro.odb' > $(BUILD_DIR)/bad/turned_macro.tcl
-	$(OPENROAD) $(BUILD_DIR)/bad/turned_macro.tcl > $(BUILD_DIR)/bad/turned_macro.log 2>&1
-	if CHECK_DB=$(BUILD_DIR)/bad/turned_macro.odb $(OPENROAD) scripts/check_floorplan.tcl > $(BUILD_DIR)/bad/turned_check.log 2>&1; then \
+	  'write_db $(BAD_DIR)/turned_macro.odb' > $(BAD_DIR)/turned_macro.tcl
+	$(OPENROAD) $(BAD_DIR)/turned_macro.tcl > $(BAD_DIR)/turned_macro.log 2>&1
+	if CHECK_DB=$(BAD_DIR)/turned_macro.odb $(OPENROAD) scripts/check_floorplan.tcl > $(BAD_DIR)/turned_check.log 2>&1; then \
 	  echo "the check passed a macro turned the wrong way"; exit 1; fi
-	grep '^FAIL orientations: u_payload_low1 is MY' $(BUILD_DIR)/bad/turned_check.log
-	grep '^FAIL macro_pins: u_payload_low1' $(BUILD_DIR)/bad/turned_check.log
+	grep '^FAIL orientations: u_payload_low1 is MY' $(BAD_DIR)/turned_check.log
+	grep '^FAIL macro_pins: u_payload_low1' $(BAD_DIR)/turned_check.log
 	@echo "== swapping the pins of ho_tag[0] and ho_tag[1]"
-	printf '%s\n' 'read_db $(BUILD_DIR)/5_place.odb' \
+	printf '%s\n' 'read_db $(PLACED_ODB)' \
 	  'set block [ord::get_db_block]' \
 	  'set east [ord::dbu_to_microns [[$$block getDieArea] xMax]]' \
 	  'set first [[$$block findBTerm {ho_tag[0]}] getBBox]' \
 	  'set second [[$$block findBTerm {ho_tag[1]}] getBBox]' \
 	  'place_pin -pin_name {ho_tag[0]} -layer M4 -location [list $$east [ord::dbu_to_microns [expr {([$$second yMin] + [$$second yMax]) / 2}]]] -force_to_die_boundary' \
 	  'place_pin -pin_name {ho_tag[1]} -layer M4 -location [list $$east [ord::dbu_to_microns [expr {([$$first yMin] + [$$first yMax]) / 2}]]] -force_to_die_boundary' \
-	  'write_db $(BUILD_DIR)/bad/swapped_pins.odb' > $(BUILD_DIR)/bad/swapped_pins.tcl
-	$(OPENROAD) $(BUILD_DIR)/bad/swapped_pins.tcl > $(BUILD_DIR)/bad/swapped_pins.log 2>&1
-	if CHECK_DB=$(BUILD_DIR)/bad/swapped_pins.odb $(OPENROAD) scripts/check_floorplan.tcl > $(BUILD_DIR)/bad/swapped_check.log 2>&1; then \
+	  'write_db $(BAD_DIR)/swapped_pins.odb' > $(BAD_DIR)/swapped_pins.tcl
+	$(OPENROAD) $(BAD_DIR)/swapped_pins.tcl > $(BAD_DIR)/swapped_pins.log 2>&1
+	if CHECK_DB=$(BAD_DIR)/swapped_pins.odb $(OPENROAD) scripts/check_floorplan.tcl > $(BAD_DIR)/swapped_check.log 2>&1; then \
 	  echo "the check passed two pins out of order"; exit 1; fi
-	grep '^FAIL pin_order: .*ho_tag\[1\] is not past ho_tag\[0\]' $(BUILD_DIR)/bad/swapped_check.log
+	grep '^FAIL pin_order: .*ho_tag\[1\] is not past ho_tag\[0\]' $(BAD_DIR)/swapped_check.log
 	@echo "the floorplan check fails on every bad input, as it must"
 
 clean:
@@ -392,25 +394,9 @@ $(CI_PLACED): flow/5_place.tcl $(BUILD_DIR)/4_scan_swap.odb $(FLOW_COMMON) $(CON
 ci-floorplan: $(CI_PLACED) $(BUILD_DIR)/2_floorplan.odb scripts/check_floorplan.tcl
 	CHECK_DB=$(CI_PLACED) $(OPENROAD) scripts/check_floorplan.tcl
 
-# Prove on the same database that the check fails on a pin moved south and
-# on a wrong layer, as check-floorplan-bad does on the full placement
+# Prove on the same database that the check fails on every bad input
 ci-floorplan-bad: $(CI_PLACED) $(BUILD_DIR)/2_floorplan.odb scripts/check_floorplan.tcl
-	@mkdir -p $(BUILD_DIR)/bad/global
-	@echo "== moving gr_valid to the south edge of the global placement"
-	printf '%s\n' 'read_db $(CI_PLACED)' \
-	  'place_pin -pin_name gr_valid -layer M5 -location {20 0} -force_to_die_boundary' \
-	  'write_db $(BUILD_DIR)/bad/global/south_pin.odb' > $(BUILD_DIR)/bad/global/south_pin.tcl
-	$(OPENROAD) $(BUILD_DIR)/bad/global/south_pin.tcl > $(BUILD_DIR)/bad/global/south_pin.log 2>&1
-	if CHECK_DB=$(BUILD_DIR)/bad/global/south_pin.odb $(OPENROAD) scripts/check_floorplan.tcl > $(BUILD_DIR)/bad/global/south_check.log 2>&1; then \
-	  echo "the check passed a pin on the south edge"; exit 1; fi
-	grep '^FAIL south_edge' $(BUILD_DIR)/bad/global/south_check.log
-	@echo "== raising the top signal layer to M8"
-	sed 's/^set signal_layers .*/set signal_layers {M2 M8}/' $(SETTINGS) > $(BUILD_DIR)/bad/global/settings.tcl
-	if CHECK_DB=$(CI_PLACED) CHECK_SETTINGS=$(BUILD_DIR)/bad/global/settings.tcl $(OPENROAD) scripts/check_floorplan.tcl \
-	    > $(BUILD_DIR)/bad/global/layer_check.log 2>&1; then \
-	  echo "the check passed M8 as a signal layer"; exit 1; fi
-	grep '^FAIL routing_layers' $(BUILD_DIR)/bad/global/layer_check.log
-	@echo "the floorplan check fails on both bad inputs, as it must"
+	$(MAKE) --no-print-directory check-floorplan-bad PLACED_ODB=$(CI_PLACED) BAD_DIR=$(BUILD_DIR)/bad/global
 
 ci-early: $(CI_PLACED)
 	signoff run signoff/brx.toml --early $(CI_PLACED) -j $(CI_EARLY_JOBS) --out build/signoff/ci-early
