@@ -2,15 +2,13 @@ Snowbrush-BRX specification
 ===========================
 
 Snowbrush-BRX (``brx``) is the upstream burst receiver for four PON ports. Four
-PMAs feed it from the west, each with a 40-bit lane and its own forwarded clock.
-For every granted burst it finds the burst delimiter, locks the block
+PMAs feed it from the west, each with a 40-bit lane and a forwarded clock. For
+each granted burst the block finds the burst delimiter, locks the block
 boundaries, delineates the FEC codewords and hands each codeword, payload and
 parity, to the RS or LDPC decoder that abuts the east edge. It also reports the
-local time of each burst start. The block is built flat in ASAP7 with seven
-SRAM macros and a 1.125 GHz core clock.
-
-Port and register details are in ``interface.rst``. This document gives the
-behaviour, the micro-architecture, the sizes and the budgets.
+local time at which each burst starts. The block is built flat in ASAP7 with
+seven SRAM macros and a 1.125 GHz core clock. Ports and registers are described
+in ``interface.rst``.
 
 Clocks and modes
 ----------------
@@ -29,20 +27,20 @@ Setup uncertainty is 3% of each period (26.7, 53.3 and 46.5 ps) and hold
 uncertainty is 8 ps. Setup is signed off at SS (0.63 V, 100 C) with 5% OCV, and
 hold at SS and FF.
 
-The block has two modes. In ``func`` the clocks above run. In ``shift`` every
-clock port carries the 100 MHz test clock, ``scan_en`` is 1 and ``test_mode`` is
-1. There are seventeen scan chains, one for each lane clock, one for cfg_clk
-and twelve for core_clk. No chain crosses a clock domain, so shift needs no lockup
-latch, and no chain ends on the first stage of a synchronizer. ``test_mode``
-forces every clock gate open. There is no at-speed capture mode.
+The block has two modes. In ``func`` the clocks above run. In ``shift`` all
+clock ports carry the 100 MHz test clock, and ``scan_en`` and ``test_mode`` are
+both 1. ``test_mode`` forces the clock gates open. The seventeen scan chains
+(one for each lane clock, one for cfg_clk and twelve for core_clk) each stay
+inside one clock domain, which is why shift needs no lockup latch. No chain
+ends on the first stage of a synchronizer. There is no at-speed capture mode.
 
 Line format
 -----------
 
-Every lane word is captured on the rising edge of its lane clock. Bit 0 of
+Each lane word is captured on the rising edge of its lane clock. Bit 0 of
 ``rx_dataN`` is the first bit on the line. A 25G burst fills all 40 bits of each
 word. A 10G burst fills bits 15:0, and bits 39:16 are ignored. ``rx_validN`` is
-1 for every word of a burst, including its preamble, and 0 between bursts.
+1 for all words of a burst, including its preamble, and 0 between bursts.
 
 A burst is a preamble, a 66-bit delimiter and a sequence of codewords. The
 first bit of the first codeword follows the last bit of the delimiter. Within a
@@ -64,8 +62,8 @@ A 10G parity block carries a 2-bit header (block bits 1:0) and 64 parity bits
 section is cut into 42 parity rows of 64 bits in line order.
 
 The grant gives the burst length L in payload blocks. A burst carries
-ceil(L/K) codewords, with K = 27 at 10G and 56 at 25G. Every codeword but the
-last is full. The last one carries the remaining L - K(ceil(L/K) - 1) payload
+ceil(L/K) codewords, with K = 27 at 10G and 56 at 25G. All codewords but the
+last are full. The last one carries the remaining L - K(ceil(L/K) - 1) payload
 blocks, from 1 to K, and is called shortened when it carries fewer than K. A
 shortened codeword is followed by its full parity, 4 or 42 rows.
 
@@ -90,11 +88,11 @@ The head grant is retired in one of three ways:
   while the burst is being received. The burst is truncated.
 * Its window closes with no delimiter found. The grant is counted as missed.
 
-A grant whose burst never arrives, or whose delimiter has more errors than the
-threshold, is therefore retired at the end of its own window, and the next
-grant applies to the next burst.
+A grant whose burst does not arrive, or whose delimiter has more errors than
+the threshold, is therefore retired when its window closes, and the next grant
+applies to the next burst.
 
-``gr_ready`` is 1 while every port's queue has a free entry. A grant is taken
+``gr_ready`` is 1 while all four port queues have a free entry. A grant is taken
 in a cycle in which ``gr_valid`` and ``gr_ready`` are both 1, and enters its
 port's queue at the end of that cycle. The queue of a port whose lane is in
 reset still takes grants, and their windows still retire them.
@@ -102,31 +100,37 @@ reset still takes grants, and their windows still retire them.
 Delimiter search
 ----------------
 
-Each codec has its own 66-bit delimiter pattern and mismatch threshold (0 to
-15), set in the registers. A window of 66 consecutive burst bits matches when
+Each codec has a 66-bit delimiter pattern and a mismatch threshold (0 to 15),
+set in the registers. A window of 66 consecutive burst bits matches when
 the number of bits that differ from the pattern is at most the threshold.
 
 While the port is enabled and hunting and its head grant's window is open, the
-search tests every window that ends in the word just read: 40 end offsets at
-25G and 16 at 10G. Offset k means that the window's last bit is bit k of the
-word. Only windows that lie wholly inside the current burst, counted from its
-first word with burst-valid set, are tested. When several windows of one word
-match, the lowest offset wins. The window is evaluated for each word in the
-cycle in which the word is read from the lane FIFO, and the window test uses
-``lt_time`` of that cycle.
-
-The number of end offsets tested per word is ``SEARCH_OFFSETS = 40``. Fewer
-comparators cannot keep up. A 25G lane delivers 25.78125 Gb/s, which is 22.92
-bits per core cycle, so the search must test 22.92 offsets per core cycle on
-average. Words leave the lane FIFO on consecutive core cycles whenever the FIFO
-has a backlog, and the mark latency is fixed, so a word cannot wait for a second
-pass. A search of 20 offsets per cycle would need two cycles for each 40-bit
-word and would fall behind by 0.57 x 2 - 1 = 0.15 words a cycle throughout the
-preamble.
+search tests all windows that end in the word just read, which is 40 end
+offsets at 25G and 16 at 10G. Offset k means that the last bit of the window is
+bit k of the word. Only windows that lie wholly inside the current burst,
+counted from its first word with burst-valid set, are tested. When several
+windows of one word match, the lowest offset wins. The grant window is checked
+for each word in the cycle in which the word is read from the lane FIFO,
+against ``lt_time`` of that cycle.
 
 On a match the port reports a burst-start mark, locks on the block boundary
-that follows the window and starts delineating codewords. The search then
-rests until the burst ends.
+that follows the matching window and starts delineating codewords. The search is then
+idle until the burst ends.
+
+The search tests ``SEARCH_OFFSETS`` = 40 end offsets per word. A 25G lane
+delivers 25.78125 Gb/s, which is 22.92 bits, or 0.573 words, per core cycle,
+and the search must test 22.92 offsets per core cycle on average. Words leave the lane FIFO on consecutive core cycles whenever the FIFO has a
+backlog, and the mark latency is fixed, which means that a word cannot wait for
+a second pass. A search of 20 offsets would need two cycles for each 40-bit
+word. It would drain 0.5 words a cycle against 0.573 arriving, and its backlog
+would grow by about 0.073 words a cycle throughout the preamble. The delimiter
+would then be found later the longer the preamble was, while the mark latency
+must not depend on the length of the preamble.
+
+A search of 20 to 40 end offsets per word is allowed. With 20, the lock would
+come one word later and the bound on the mark latency would be one cycle
+longer. The full search is kept for the reason above, at the cost in cells
+given under `Size`_.
 
 Codeword delineation
 --------------------
@@ -144,14 +148,13 @@ If burst-valid falls (a word with ``rx_validN`` = 0 is read) before the burst
 is complete, or the lane is reset, the open codeword is aborted. Its partial
 rows and queued parity rows are discarded, its row groups are freed, the burst
 is counted as truncated, the grant is retired and the burst sync returns to
-hunting. The next burst is never joined to the truncated one.
+hunting. The next burst is not joined to the truncated one.
 
 Only the open codeword is aborted. A block or parity row whose last bit was
-read before the word with burst-valid 0 is still delineated, so every codeword
-whose bits all arrived before burst-valid fell is complete. Its rows that are
-still queued are written, and it is stored, described and handed off exactly as
-if the burst had run on, however soon after its last parity row the burst
-ends.
+read before the word with burst-valid 0 is still delineated. A codeword whose
+bits all arrived before burst-valid fell is therefore complete. Its queued rows
+are written, and it is stored, given a descriptor and handed off as if the
+burst had continued, however soon after its last parity row the burst ends.
 
 Codeword buffer
 ---------------
@@ -186,24 +189,24 @@ the remaining 16 groups are shared. A port that holds fewer than 12 groups
 always gets a group. A port that holds 12 or more gets one only while the
 number of free groups is greater than the sum, over the other three ports, of
 their unused guarantees (12 minus held, where positive). When a port is refused
-a group, its open codeword is dropped: its groups are freed, its remaining
+a group, its open codeword is dropped. Its groups are freed, its remaining
 blocks and parity rows are discarded, and the drop is counted. A group returns
 to the free map when the hand-off has read its last row, or when its codeword
 is dropped or aborted.
 
 A continuous 25G port holds about 9 groups, and about 11 while its codeword
-waits behind three others, so four 25G ports at full rate with ready decoders
-drop nothing.
+waits behind three others. Four 25G ports at full rate with ready decoders
+therefore drop nothing.
 
 A codeword is complete when its last payload row and its last parity row have
 been written. Its descriptor is then stored in the 64x28 descriptor macro at the
 address of its first group, and the codeword joins the completed list of its
-codec. Because every codeword owns its first group, the 64 entries always
-suffice, and a codeword is never dropped for lack of a descriptor entry. Each
+codec. Because no two codewords share a first group, the 64 entries are
+always enough, and no codeword is dropped for lack of a descriptor entry. Each
 codec keeps an ordered list of completed codewords, linked through a second
 64-entry table of 6-bit links by first group. When the hand-off of that codec is
 idle and its list is empty, the descriptor bypasses the macro. Completions are
-taken one per cycle, lowest port first, so a second codeword completing in the
+taken one per cycle, lowest port first. A second codeword that completes in the
 same cycle is listed one cycle later.
 
 Bank access
@@ -211,8 +214,8 @@ Bank access
 
 Each cycle a bank takes at most one payload row write (from the packer), one
 parity row write (from the parity lane of that bank) and one read (from the
-hand-off). A read uses the payload and parity macros of its bank together, so
-it cannot share a cycle with either write to that bank. The order is:
+hand-off). A read uses the payload and parity macros of its bank together and
+cannot share a cycle with either write to that bank. The order is:
 
 1. A read of the first row of a codeword goes first. The payload and parity
    writes to its bank wait one cycle in their registers and queues.
@@ -220,39 +223,39 @@ it cannot share a cycle with either write to that bank. The order is:
 3. Any other read waits until its bank has no write.
 
 Rule 1 bounds the first beat's latency when other ports are writing parity
-rows to the bank of row 0. A write displaced by rule 1 is held, never lost.
+rows to the bank of row 0. A write displaced by rule 1 is held, not lost.
 
 Hand-off
 --------
 
-The hand-off serves each codec from its own read position, so beats of an RS
-and an LDPC codeword interleave, and a stalled decoder never holds the other.
-Each decoder receives every codeword as exactly 7 (RS) or 57 (LDPC) beats of
-256 payload bits and 64 parity bits. Beat i carries payload row i if i < P and
+The hand-off keeps one read position per codec. Beats of an RS and an LDPC
+codeword therefore interleave, and a stalled decoder does not hold up the
+other. Each codeword reaches its decoder as 7 (RS) or 57 (LDPC) beats of 256
+payload bits and 64 parity bits. Beat i carries payload row i if i < P and
 zeros otherwise, and parity row i if i < Q and zeros otherwise. Codewords of one
 codec leave in the order in which they were completed.
 
 ``ho_ready`` has a ready latency of one cycle. A beat is offered to decoder c
 (``ho_valid[c]`` = 1) only in a cycle that follows a cycle in which
-``ho_ready[c]`` was 1, and the decoder must take every beat offered. At most one
+``ho_ready[c]`` was 1, and the decoder must take each beat offered. At most one
 beat is offered per cycle on the shared bus.
 
 Burst-start marks
 -----------------
 
-Each burst start produces one mark on its port: ``mk_valid[p]`` is 1 for one
-cycle, with ``mk_codec[p]`` and ``mk_time[48p+47:48p]``. The mark time is the
-value of ``lt_time`` sampled three cycles before the cycle in which the mark is
-presented, that is, at the edge at which the mark leaves the burst sync.
+Each burst start produces one mark on its port. ``mk_valid[p]`` is 1 for one
+cycle, and ``mk_codec[p]`` and ``mk_time[48p+47:48p]`` are valid with it. The
+mark time is the value of ``lt_time`` sampled three cycles before the cycle in
+which the mark is presented, that is, at the edge at which the mark leaves the
+burst sync.
 
 Latency
 -------
 
 Latencies are counted from the rising edge of the lane clock at which the word
 that holds the relevant bit is captured at the pins, to the core_clk edge at
-which the receiver samples the output. Every port has the same pipeline, so the
-only difference between ports is the synchronizer's uncertainty of one core
-cycle.
+which the receiver samples the output. All ports have the same pipeline, and
+they differ only by the uncertainty of one core cycle in the synchronizer.
 
 ======================================================= ============= ================
 Stage (edges of core_clk, C is the first synchronizer   Mark          First beat
@@ -284,39 +287,41 @@ which is 7.245 plus or minus 0.5 cycles after the delimiter's last bit was
 captured.
 
 The first-beat figure holds with ready decoders and no earlier codeword of the
-same codec waiting. Contention adds to it: the last parity row can wait behind
-other ports' rows on its bank for up to three cycles, and rule 1 of the bank
-order keeps the first read from waiting. The bound of 22 cycles leaves 3.25
-cycles for that wait.
+same codec waiting. Contention adds to it. The last parity row can wait behind
+rows of other ports on its bank for up to three cycles, while rule 1 under
+`Bank access`_ keeps the first read from waiting. The bound of 22 cycles leaves
+3.25 cycles for that wait.
 
 Registers and counters
 ----------------------
 
-The registers sit behind a 32-bit AXI4-Lite port on cfg_clk. Configuration
+The registers are behind a 32-bit AXI4-Lite port on cfg_clk. Configuration
 registers (port enables, patterns, thresholds) drive the core logic directly,
 and the counters and status in the core are read directly, because cfg_clk and
-core_clk are edge-aligned and timed against each other. Change a port's
-patterns or threshold only while that port is disabled. Counters count core
-events, wrap at 2\ :sup:`16`, and are cleared by the core reset.
+core_clk are edge-aligned and timed against each other. Because the patterns
+and thresholds serve all four ports, change them only while the ports are
+disabled. Counters count core events, wrap at 2\ :sup:`16`, and are cleared by
+the core reset.
 
 Resets
 ------
 
-Every reset input is active low and asynchronous to its clock. Each is passed
-through a two-stage synchronizer in its own domain, so both its assertion and
-its release take effect on clock edges. Every control flip-flop (state, valid
-bits, pointers, counters, configuration) has a synchronous reset from its
-domain's synchronized reset. Data registers whose contents are qualified by a
-valid bit that is reset (FIFO and queue words, pipeline data, rows, partial
-counts) are not reset, which saves about a tenth of the cells and most of the
-reset net's load. No flip-flop has an asynchronous reset, since ASAP7 has no
-scan flip-flop with one. Every valid and
-ready output of a domain is gated by that domain's synchronized reset, so no
-port takes a transfer while the logic behind it is in reset, and outputs to
-running neighbours never change between clock edges. The clocks must run while
-a reset is asserted. Because the assertion also passes the synchronizer,
-the outputs of a domain are undefined after power-up until its reset has
-been asserted for two cycles of its clock.
+The reset inputs are active low and asynchronous to their clocks. Each passes
+a two-stage synchronizer in its domain, and both its assertion and its release
+take effect on clock edges. Control flip-flops (state, valid bits, pointers,
+counters, configuration) have a synchronous reset from the synchronized reset
+of their domain. Data registers whose contents are qualified by a valid bit
+that is reset (FIFO and queue words, pipeline data, rows, partial counts) are
+not reset, which saves about a tenth of the cells and most of the load on the
+reset net. No flip-flop has an asynchronous reset, because ASAP7 has no scan
+flip-flop with one.
+
+The valid and ready outputs of a domain are gated by its synchronized reset.
+No port takes a transfer while the logic behind it is in reset, and outputs to
+running neighbours change only on clock edges. The clocks must run while a
+reset is asserted. Because the assertion also passes the synchronizer, the
+outputs of a domain are undefined after power-up until its reset has been
+asserted for two cycles of its clock.
 
 =========== ============================= ====================================================
 Reset       Minimum assertion             What it clears
@@ -332,28 +337,28 @@ rx_rst_nN   16 rx_clkN cycles             lane N: capture flops and FIFO write s
 
 A lane reset takes effect in the rx domain two to three lane clock cycles after
 assertion, and the rx side stops writing its FIFO. The write pointer returns to
-zero four cycles later, after the core side has seen the reset through its own
+zero four cycles later, after the core side has seen the reset through its
 two-stage synchronizer. That order keeps the core side from reading a pointer
 that jumps. The core side holds the port idle and keeps its read pointer equal
-to the synchronized write pointer until the release has been synchronized, so
-words that arrive in the first three lane cycles after the release are
+to the synchronized write pointer until the release has been synchronized.
+Words that arrive in the first three lane cycles after the release are
 discarded.
 
-A core reset alone clears all core state and flushes every lane FIFO, and the
-lanes run on. A grant or burst in flight is lost. After the release, bursts are
-searched again once new grants are queued. A cfg reset alone returns the
-configuration registers to their reset values, which disables nothing (every
-port is enabled after reset), and leaves the core running.
+A core reset alone clears all core state and flushes the lane FIFOs, while the
+lanes keep running. A grant or burst in flight is lost. After the release,
+bursts are searched again once new grants are queued. A cfg reset alone
+returns the configuration registers to their reset values and leaves the core
+running. It disables no port, because all ports are enabled after reset.
 
 Floorplan
 ---------
 
-The core is a rectangle 1.5 times as wide (west to east) as it is tall,
-sized at 52% utilization of the synthesized cells and macros, and the die
-keeps the same ratio. Synthesis gives 20,502 um2 of cells and 7,110 um2 of
-macros, so the core is 282.3 by 188.2 um and the die 288.8 by 192.5 um
-(55,595 um2). Data flows west to east through bands, and the macros stand in
-one group between the packer and the hand-off.
+The core is a rectangle 1.5 times as wide (west to east) as it is tall, sized
+at 52% utilization of the synthesized cells and macros. The die has the same
+ratio. Synthesis gives 20,502 um2 of cells and 7,110 um2 of macros, so the core
+is 282.3 by 188.2 um and the die 288.8 by 192.5 um (55,595 um2). Data flows
+west to east through bands, and the macros are placed in one group between the
+packer and the hand-off.
 
 .. code-block:: text
 
@@ -372,14 +377,15 @@ one group between the packer and the hand-off.
 Band widths
 ~~~~~~~~~~~
 
-A band is as wide as its units' synthesized area needs, at the one density
-at which the bands together fill the core outside the macro group. A unit's
-area is that of its registers and of the logic that feeds them, which the
-floorplan stage measures on the synthesized netlist, because synthesis
-flattens the design and only registers keep their unit's name. A gate that
-feeds two units counts once, with the first. The stage stops if the units
-cover less than 98% of the cell area, or if the density exceeds 0.55, which
-keeps room for the 10 to 20% that scan, repair and the clock tree add.
+Each band is as wide as the synthesized area of its units needs at a common
+density, chosen so that the bands together fill the core outside the macro
+group. The area of a unit is that of its registers and of the logic that feeds
+them. The floorplan stage measures it this way on the synthesized netlist
+because synthesis flattens the design and only the registers keep the unit
+name. A gate that feeds two units is counted once, with the first. The stage
+stops if the units cover less than 98% of the cell area or if the density
+exceeds 0.55, which keeps room for the 10 to 20% that scan, repair and the
+clock tree add.
 
 ==================== ============= ================ ======================================
 Band                 Area (um2)    x (um from west) Contents
@@ -396,40 +402,40 @@ hand-off             4,062         227 to 282       hand-off, codeword buffer co
                                                     registers, around the parity pair
 ==================== ============= ================ ======================================
 
-With this synthesis the density is 0.503. The hand-off band holds every unit
-that works east of the payload banks. The floorplan report of each run gives
-its measured areas and band edges.
+With this synthesis the density is 0.503. The hand-off band contains all units
+that work east of the payload banks. The floorplan report of each run gives the
+measured areas and band edges.
 
 Macro columns
 ~~~~~~~~~~~~~
 
-Each payload bank is one column of its two 256x128 macros, bits 127:0 south
-and bits 255:128 north, 170.4 um tall with the 2.4 um gap that keeps the
-north macro's pins on the row and M4 grids. Bank 0 is placed MY, so its pins
-face east, and bank 1 is placed R0, so its pins face west. Both face the
-payload channel between them. Every write pin of bank 0 lies at the same
-height as the same pin of bank 1, and every read pin opposite its twin, so a
-write register sits at its pin and the read select joins two pins that face
-each other.
+Each payload bank is a column of two 256x128 macros, with bits 127:0 to the
+south and bits 255:128 to the north. The column is 170.4 um tall, including a
+2.4 um gap that keeps the pins of the north macro on the row and M4 grids.
+Bank 0 is placed MY with its pins facing east, and bank 1 is placed R0 with its
+pins facing west, both toward the payload channel between them. Each write pin
+of bank 0 lies at the same height as the same pin of bank 1, and each read pin
+faces the matching pin of the other bank. A write register can then be placed
+at its pin, and the read select joins two pins that face each other.
 
-The parity pair repeats the pattern east of bank 1: parity 0 (MY) and
-parity 1 (R0) face the parity channel at mid height, and the descriptor
-macro stands on the parity 1 column, one halo above it, with its pins in the
-same channel. A bank column with its parity macro would need 219 um with
-halos against the core's 188 um, so the parity macros form their own pair.
-Every macro has a 2 um halo.
+East of bank 1 the parity macros are arranged the same way. Parity 0 (MY) and
+parity 1 (R0) face the parity channel at mid height, and the descriptor macro
+is placed above parity 1, one halo away, with its pins in the same channel. The
+parity macros form a separate pair because a bank column with its parity macro
+would need 219 um with halos, against a core height of 188 um. Each macro has
+a 2 um halo.
 
-A channel is sized from the rows beside the write pins, the densest ones.
-The pins are 0.288 um apart, so a 0.27 um row faces 0.94 pins of each
-macro, and each pin needs its register (SDFHx1), a select and two hold
-buffers, since the macros want 50 ps of hold. That is 2.4 um of cells per
-pin, or 4.5 um per row for both macros, which at a density of 0.6 needs
-7.4 um. With both halos each channel is 11.4 um wide.
+A channel is sized from the rows beside the write pins, which are the densest.
+The pins are 0.288 um apart, and a 0.27 um row faces 0.94 pins of each macro.
+Each pin needs its register (SDFHx1), a select and two hold buffers, because
+the macros need 50 ps of hold. That is 2.4 um of cells per pin, or 4.5 um per
+row for both macros, which needs 7.4 um at a density of 0.6. With both halos
+each channel is 11.4 um wide.
 
 Routing over the macros
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The macros block M1 to M4, so signals cross them on M5 to M7, and M6 is the
+The macros block M1 to M4. Signals cross them on M5 to M7, of which M6 is the
 only horizontal layer. M6 has a track every 0.064 um, 2,660 tracks over a
 bank column, and the power straps take about 13% of them, which leaves about
 2,300. Bank 0 is crossed by the 256-bit row from the packer to both banks'
@@ -445,16 +451,17 @@ Pins
 ~~~~
 
 The pin order files in ``pins/`` give the order of the pins on each edge and
-the band over which each group is spread. The floorplan stage places every
-port from them and stops on a port that no file names or that a file names
-twice. The west and east edges are listed from south to north, and the north
-edge from west to east.
+the band over which each group is spread. Their format is described in
+``integration.rst`` (Pin order). The floorplan stage places all ports from
+these files and stops on a port that no file names or that a file names twice.
+The west and east edges are listed from south to north, and the north edge
+from west to east.
 
 ======= ========================================================= =====================
 Edge    Groups, in order                                          Over
 ======= ========================================================= =====================
-west    four lanes from the south, each with data bits 19:0, its  its own quarter of
-        clock, data bits 39:20 and burst-valid                    the core height
+west    four lanes, lane 0 first, each with data bits 0 to 19,    a quarter of the core
+        its clock, data bits 20 to 39 and burst-valid             height for each lane
 north   lane resets and lane scan chains                          capture band
 north   ``gr_*`` and ``lt_time``                                  west half of the ports
 north   AXI4-Lite port and the cfg_clk scan chain                 east part of the ports
@@ -462,16 +469,19 @@ north   ``core_clk``, ``cfg_clk``, ``core_rst_n``, ``cfg_rst_n``, middle of the 
         ``scan_en``, ``test_mode``
 north   core_clk scan chains, westmost chain first                ports band to east edge
 east    ``ho_valid``, ``ho_ready``, ``ho_tag``, ``ho_payload``,   full core height
-        ``ho_parity``, then each port's mark
+        ``ho_parity`` in the decoders' bit order, bit 0 first,
+        then the mark of each port (``mk_valid``, ``mk_codec``,
+        ``mk_time``), port 0 first
 ======= ========================================================= =====================
 
-The lane resets are control, so they enter on the north edge over the
-capture band. Each passes a two-stage synchronizer in its lane, so the wire
-down to the lane does not matter. The core_clk pin stands over the packer,
-about 150 um from the west edge, near the middle of the core. The farthest
-registers, at the south-west and south-east corners, are about 330 um of
-wire away, which the clock tree has to reach within its 350 ps. Signals
-route on M2 to M7, and the power grid's top straps are on M8 and M9.
+The lane resets are control signals and enter on the north edge over the
+capture band. Each passes a two-stage synchronizer in its lane, and the length
+of the wire down to the lane does not matter. The core_clk pin is
+placed over the packer, about 150 um from the west edge, near the middle of the
+core. The farthest registers, at the south-west and south-east corners, are
+about 330 um of wire away, and the clock tree must reach them within its
+insertion delay target (`Clock targets`_). Signals route on M2 to M7, and the
+top straps of the power grid are on M8 and M9.
 
 Lane capture budget
 -------------------
@@ -479,16 +489,17 @@ Lane capture budget
 Lane data and burst-valid are stable at the pins from 200 ps before to 200 ps
 after each rising edge of the lane clock, at both corners. The method follows
 *A Timing-Path-Based Method for Testing FPGA Interface Timing* (Aerospace
-Control, 2017, section 2.4.2): each bit's path is checked against the sender's
-valid window, at the slow corner for setup and the fast corner for hold. With
-the capture flop's clock arriving D_clk after the clock pin, and the bit arriving
-D_data after its data pin, setup holds when D_data - D_clk + t_setup < 200 ps
-and hold holds when D_data - D_clk - t_hold > -200 ps.
+Control, 2017, section 2.4.2), in which the path of each bit is checked against
+the valid window of the sender, at the slow corner for setup and at the fast
+corner for hold. With the clock of the capture flop arriving D_clk after the
+clock pin, and the bit arriving D_data after its data pin, setup is met when
+D_data - D_clk + t_setup < 200 ps and hold is met when
+D_data - D_clk - t_hold > -200 ps.
 
-The block's own budget is tighter than the window: every bit's pin-to-D delay
-stays within 70 ps of its flop's pin-to-CK delay, and the capture flops of one
-lane are clocked within 25 ps of each other. The capture flops sit in a region
-at their pins, on their own short branch of the lane clock tree.
+The block budget is tighter than the window. The pin-to-D delay of each bit
+stays within 70 ps of the pin-to-CK delay of its flop, and the capture flops of
+one lane are clocked within 25 ps of each other. The capture flops are placed
+in a region at their pins, on a short branch of the lane clock tree.
 
 Clock targets
 -------------
@@ -498,25 +509,17 @@ Clock      Insertion delay    Skew
 ========== ================== ===================================================
 core_clk   350 ps or less     80 ps or less
 cfg_clk    350 ps or less     within 80 ps of core_clk
-rx_clkN    350 ps or less     80 ps or less, capture flops within 25 ps
+rx_clkN    350 ps or less     80 ps or less, capture flops as in `Lane capture
+                              budget`_
 ========== ================== ===================================================
 
 Size
 ----
 
-The plan estimated about 50,000 cells. The first synthesis gave 161,670 cells
-(run r01), and the block now synthesizes to 154,138 cells, of which 141,159
-are logic cells without buffers and ties (run r03). This measured count
-replaces the estimate. The four delimiter searches are about a third of it
-(12,900 cells each), since each tests 40 windows of 66 bits in carry-save
-trees. The packer's queues and aligner and the hand-off's beat buffers are
-most of the rest.
-
-The requirements accept a search of 20 to 40 end offsets per word. With 20,
-the lock comes one word later and the bound on the mark latency is one cycle
-longer. This design keeps the full search and pays for it in cells, for the
-reasons given under `Delimiter search`_. A 20-offset search tests fewer
-offsets per core cycle than a 25G lane needs on average, and words can leave
-the lane FIFO on consecutive cycles, so it would fall behind through the
-preamble and find the delimiter later the longer the preamble was. The mark
-latency must not depend on the preamble's length.
+The block synthesizes to 154,138 cells, of which 141,159 are logic cells
+without buffers and ties (run r03). The first synthesis gave 161,670 cells
+(run r01), far above the early estimate of about 50,000, and the measured count
+replaces that estimate. The four delimiter searches are about a third of it
+(12,900 cells each), because each tests 40 windows of 66 bits in carry-save
+trees (see `Delimiter search`_). The packer queues and aligner and the hand-off
+beat buffers are most of the rest.

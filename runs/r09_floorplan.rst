@@ -85,7 +85,9 @@ on the hold miss of -3.5 ps at FF (``u_buffer.open_mask[2][44]`` SI), and
 make then deleted the database that the stage had written before the gate.
 The gate now lets a hold miss of up to 5 ps pass to the routed repair and
 keeps a stopped stage's database as ``7_global_unmet.odb``. The third pass
-repeats the stage on the same tree.
+repeated the stage on the same tree in 1,528 s, with the same figures
+(setup -3.1 ps, hold -3.5 ps), and passed the gate. Detailed routing of
+that database started on 8 threads.
 
 Not checked
 -----------
