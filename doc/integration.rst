@@ -8,11 +8,9 @@ register port, clocks, resets and test controls enter from the north. The
 behaviour is in ``specification.rst``, and the ports and registers are in
 ``interface.rst``.
 
-The block is not yet signed off. The latest complete sign-off run, r07, failed
-on slack, electrical rules and clocks, and a new floorplan is being
-implemented. Every measured figure is therefore kept in the table under
-`Status and measured figures`_, with the run that made it, and will be
-replaced by the next run's.
+The block is not yet signed off. The measured figures are kept in one table
+under `Status and measured figures`_, each with the run that made it, and will
+be replaced by those of the next run.
 
 Edges and abutment
 ------------------
@@ -34,36 +32,17 @@ south   none      no pins
 The block routes its signals on M2 to M7 and its power grid on M5 to M9. The
 abstract LEF covers every layer from M1 to M9 with one obstruction over the
 whole block, so you cannot route anything across it. The RS and LDPC decoders
-share ``ho_payload``, ``ho_parity`` and ``ho_tag``, and each has its own bit of
+share ``ho_payload``, ``ho_parity`` and ``ho_tag``, and each has one bit of
 ``ho_valid`` and ``ho_ready`` (bit 0 RS, bit 1 LDPC).
 
 Pin order
 ---------
 
-Three hand-written files give the order of the pins on each edge. The
-floorplan stage (``flow/2_floorplan.tcl``, run by ``make floorplan``) places
-every port from them.
-
-======================= ====== ============== ===========================================
-File                    Edge   Listed from    Order
-======================= ====== ============== ===========================================
-``pins/brx_west.pins``  west   south to north lanes in PMA order, lane 0 first, each over
-                                              its own quarter of the core height: data
-                                              bits 0 to 19, the lane clock, bits 20 to
-                                              39, burst-valid
-``pins/brx_north.pins`` north  west to east   lane resets and lane chains over the
-                                              capture band, grants and local time,
-                                              AXI4-Lite with the cfg_clk chain, then the
-                                              clocks, core and cfg resets and test
-                                              controls over the packer, and the core_clk
-                                              chains from the ports band to the east
-                                              edge
-``pins/brx_east.pins``  east   south to north ``ho_valid``, ``ho_ready``, ``ho_tag``,
-                                              ``ho_payload`` and ``ho_parity`` in the
-                                              decoders' bit order, bit 0 first, then
-                                              each port's ``mk_valid``, ``mk_codec`` and
-                                              ``mk_time``, port 0 first
-======================= ====== ============== ===========================================
+Three hand-written files, ``pins/brx_west.pins``, ``pins/brx_north.pins`` and
+``pins/brx_east.pins``, give the order of the pins on each edge. The floorplan
+stage (``flow/2_floorplan.tcl``, run by ``make floorplan``) places all ports
+from them. The resulting order, and the band over which each group is spread,
+are listed in the specification (Pins, under Floorplan).
 
 Each file is a list of lines:
 
@@ -98,33 +77,40 @@ file names, a port that is named twice, a name that is not a port, a line it
 cannot read, a port before the first span line, an unknown band or an edge
 that runs out of tracks.
 
-To change an order, edit the file, keep every port named exactly once, and
-rerun the flow from the floorplan. The Makefile does not list the pin order
-files as inputs of the floorplan, so remove ``build/brx/2_floorplan.odb``
-first, and every later stage is then rebuilt from it.
-``make check-floorplan`` checks the result: lane pins on the west (lane
-resets excepted), ``ho_*`` and ``mk_*`` on the east, all others on the north,
-no pin on the south edge, each pin on its edge's layer, every port in file
-order within its span, and lane 0 southmost with each lane clock amid its
-data bits.
+To change an order, edit the file so that each port is still named once,
+remove ``build/brx/2_floorplan.odb`` and rerun the flow from the floorplan. The
+database must be removed by hand because the Makefile does not list the pin
+order files as inputs of the floorplan. All later stages are then rebuilt from
+the new floorplan.
+
+``make check-floorplan`` checks the result:
+
+* lane pins on the west (lane resets excepted), ``ho_*`` and ``mk_*`` on the
+  east, all others on the north, and no pin on the south edge
+* each pin on the layer of its edge
+* each port in file order within its span
+* lane 0 southmost, with each lane clock amid its data bits
 
 Clocks
 ------
 
-============ ============= ============ ========= ===================================================
-Clock        Frequency     Period       Pin       Source and relation
-============ ============= ============ ========= ===================================================
-core_clk     1.125 GHz     888.889 ps   north     chip clock unit
-cfg_clk      562.5 MHz     1777.778 ps  north     core_clk divided by two in the chip clock unit,
-                                                  rising edges aligned with core_clk's
-rx_clk0..3   644.53125 MHz 1551.515 ps  west      forwarded by each PMA with its lane, asynchronous to
-                                                  the core and to each other, duty cycle 45 to 55%
-============ ============= ============ ========= ===================================================
+============ ========= ========================================================
+Clock        Pin       Source and relation
+============ ========= ========================================================
+core_clk     north     chip clock unit
+cfg_clk      north     core_clk divided by two in the chip clock unit, rising
+                       edges aligned with those of core_clk
+rx_clk0..3   west      forwarded by each PMA with its lane, asynchronous to the
+                       core and to each other
+============ ========= ========================================================
+
+The frequencies, duty cycle and uncertainties are given in the specification
+(Clocks and modes).
 
 The block times the paths between core_clk and cfg_clk as synchronous.
 Its constraints create both clocks at their pins with rising edges at the
-same time, and its clock tree delays cfg_clk so that its registers are
-clocked within 80 ps of the core_clk registers. In your constraints the
+same time, and its clock tree delays cfg_clk to meet the skew target against
+core_clk (specification, Clock targets). In your constraints the
 cfg_clk pin must therefore carry the divided clock itself, as a clock
 generated from core_clk, and not an independent clock of the same
 frequency. Deliver both clocks to their pins with the same arrival. The
@@ -135,44 +121,28 @@ Each PMA forwards its lane clock beside its data. Keep the lane clock and its
 data wires matched from the PMA to the block, since the lane timing is
 counted at the block's pins (see `Port timing budgets`_).
 
-The block's clock tree targets are in the specification (Clock targets), and
-the measured insertion delays and skews are in the table under `Status and
+The measured insertion delays and skews are in the table under `Status and
 measured figures`_.
 
 Resets
 ------
 
-Every reset is active low and asynchronous, and passes a two-stage
-synchronizer in its own domain, so its assertion and its release take effect
-on edges of that domain's clock, a few cycles after the pin changes. The
-clocks must run while a reset is asserted.
+The resets (``core_rst_n``, ``cfg_rst_n`` and ``rx_rst_n0`` to ``rx_rst_n3``)
+enter on the north edge, the lane resets over the capture band. They are
+active low and asynchronous, and each passes a two-stage synchronizer in its
+domain. The minimum assertion of each reset and what it clears are given in
+the specification (Resets).
 
-=========== ============= ============ ============================================================
-Reset       Pin           Minimum      What it clears
-=========== ============= ============ ============================================================
-core_rst_n  north         16 core_clk  grant queues, searches, burst syncs, packer, codeword buffer,
-                          cycles       hand-off and counters, and it flushes every lane FIFO
-cfg_rst_n   north         8 cfg_clk    AXI4-Lite slave and configuration registers, which return
-                          cycles       to their reset values
-rx_rst_nN   north, over   16 rx_clkN   lane N's capture flops and FIFO write side. The core side
-            the capture   cycles       then flushes the lane FIFO, aborts the port's open codeword
-            band                       and resets the port's burst sync
-=========== ============= ============ ============================================================
+The specification defines what each reset does alone. No order between them
+is required, and you can assert any of them in mid-traffic. At power-up, assert
+all of them with the clocks running for at least their minimum assertion,
+because the outputs of a domain are undefined until its reset has been
+asserted for two cycles of its clock. The bench releases core_rst_n first, then
+cfg_rst_n, then the four lane resets.
 
-The specification defines what each reset does alone, so no order between
-them is required, and you can assert any of them in mid-traffic. At power-up,
-assert all of them with every clock running for at least the minimum above.
-The outputs of a domain are undefined until its reset has been asserted for
-two cycles of its clock. The bench releases core_rst_n first, then cfg_rst_n,
-then the four lane resets.
-
-While a domain is in reset, its valid and ready outputs are 0, so no port
-takes a transfer. A core reset drops every queued grant and any burst in
-flight, and bursts are searched again only after the scheduler has queued
-new grants. A lane reset aborts the port's open codeword and counts it in
-``COUNT_TRUNC``, and words that arrive in the first three lane cycles after
-the release are discarded. A cfg reset leaves the core running with every
-port enabled.
+A core reset drops all queued grants, and bursts are searched again only after
+the scheduler has queued new grants. Lane and cfg resets leave the grant queues
+as they are.
 
 Port timing budgets
 -------------------

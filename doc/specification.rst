@@ -114,18 +114,19 @@ for each word in the cycle in which the word is read from the lane FIFO,
 against ``lt_time`` of that cycle.
 
 On a match the port reports a burst-start mark, locks on the block boundary
-that follows the matching window and starts delineating codewords. The search is then
-idle until the burst ends.
+that follows the matching window and starts delineating codewords. The search
+is then idle until the burst ends.
 
 The search tests ``SEARCH_OFFSETS`` = 40 end offsets per word. A 25G lane
 delivers 25.78125 Gb/s, which is 22.92 bits, or 0.573 words, per core cycle,
-and the search must test 22.92 offsets per core cycle on average. Words leave the lane FIFO on consecutive core cycles whenever the FIFO has a
-backlog, and the mark latency is fixed, which means that a word cannot wait for
-a second pass. A search of 20 offsets would need two cycles for each 40-bit
-word. It would drain 0.5 words a cycle against 0.573 arriving, and its backlog
-would grow by about 0.073 words a cycle throughout the preamble. The delimiter
-would then be found later the longer the preamble was, while the mark latency
-must not depend on the length of the preamble.
+and the search must test 22.92 offsets per core cycle on average. Words leave
+the lane FIFO on consecutive core cycles whenever the FIFO has a backlog, and
+the mark latency is fixed, which means that a word cannot wait for a second
+pass. A search of 20 offsets would need two cycles for each 40-bit word. It
+would drain 0.5 words a cycle against 0.573 arriving, and its backlog would
+grow by about 0.073 words a cycle throughout the preamble. The delimiter would
+then be found later the longer the preamble was, while the mark latency must
+not depend on the length of the preamble.
 
 A search of 20 to 40 end offsets per word is allowed. With 20, the lock would
 come one word later and the bound on the mark latency would be one cycle
@@ -451,17 +452,17 @@ Pins
 ~~~~
 
 The pin order files in ``pins/`` give the order of the pins on each edge and
-the band over which each group is spread. Their format is described in
-``integration.rst`` (Pin order). The floorplan stage places all ports from
-these files and stops on a port that no file names or that a file names twice.
-The west and east edges are listed from south to north, and the north edge
-from west to east.
+the band over which each group is spread. The floorplan stage places all ports
+from these files, and ``integration.rst`` (Pin order) describes their format
+and the checks that the stage makes on them. The west and east edges are
+listed from south to north, and the north edge from west to east.
 
 ======= ========================================================= =====================
 Edge    Groups, in order                                          Over
 ======= ========================================================= =====================
-west    four lanes, lane 0 first, each with data bits 0 to 19,    a quarter of the core
-        its clock, data bits 20 to 39 and burst-valid             height for each lane
+west    four lanes in PMA order, lane 0 first, each with data     a quarter of the core
+        bits 0 to 19, its clock, data bits 20 to 39 and           height for each lane
+        burst-valid
 north   lane resets and lane scan chains                          capture band
 north   ``gr_*`` and ``lt_time``                                  west half of the ports
 north   AXI4-Lite port and the cfg_clk scan chain                 east part of the ports

@@ -52,9 +52,31 @@ below each tap. The tiles then agree within about 40 ps, and skew fell::
 
 It still misses both limits. The tiles around the payload channel are the
 latest (up to 354 ps), where the SRAM clock buffers load the nets that feed
-their neighbouring register leaves, and every tile came out about 40 ps
-later than right after the tree was built, which has not been explained.
-Hold repair still added 10,103 buffers at the clock tree stage.
+their neighbouring register leaves. Hold repair still added 10,103 buffers
+at the clock tree stage.
+
+The clock path of a gated search register shows where the insertion goes::
+
+  11.0  899.9 ^ core_clk (in)
+  21.0  921.0 ^ core_clk_pin_buffer1683/Y (BUFx16f_ASAP7_75t_SL)
+  40.8  961.8 ^ wire1682/Y (BUFx16f_ASAP7_75t_SL)
+  44.8 1006.6 ^ core_clk_west_tap/Y (BUFx16f_ASAP7_75t_SL)
+  20.5 1027.1 ^ clkbuf_0_core_clk_west/Y (BUFx16f_ASAP7_75t_SL)
+  27.4 1054.4 ^ clkbuf_1_1__f_core_clk_west/Y (BUFx16f_ASAP7_75t_SL)
+  46.2 1100.6 ^ g_port[0].u_search.u_stage_gate.u_cell/GCLK (ICGx1_ASAP7_75t_L)
+  21.1 1121.7 ^ clkbuf_0_core_clk_gated1/Y (BUFx16f_ASAP7_75t_SL)
+  26.2 1147.9 ^ clkbuf_1_1__f_core_clk_gated1/Y (BUFx16f_ASAP7_75t_SL)
+  31.8 1179.7 ^ clkbuf_leaf_11_core_clk_gated1/Y (BUFx16f_ASAP7_75t_SL)
+
+The tree builder moved both tap buffers from the pin to the middle of their
+sinks, at (94, 100) and (252, 99) um, so the net from the pin to them became
+a long wire, and its repair put one buffer 80 um south of the pin
+(``wire1682``). That trunk costs 107 ps before either tree starts. The eight
+clock gates of the delimiter searches sit two levels down the west tree,
+and their registers get three more levels behind the gate, so the gated
+registers are the latest. The next tree therefore needs a trunk with its
+buffers placed along the route from the pin, and the clock gates fed from
+the trunk rather than from the register tree.
 
 Global route
 ------------
