@@ -107,15 +107,15 @@ rx_clk0..3   west      forwarded by each PMA with its lane, asynchronous to the
 The frequencies, duty cycle and uncertainties are given in the specification
 (Clocks and modes).
 
-The block times the paths between core_clk and cfg_clk as synchronous.
-Its constraints create both clocks at their pins with rising edges at the
-same time, and its clock tree delays cfg_clk to meet the skew target against
-core_clk (specification, Clock targets). In your constraints the
-cfg_clk pin must therefore carry the divided clock itself, as a clock
-generated from core_clk, and not an independent clock of the same
-frequency. Deliver both clocks to their pins with the same arrival. The
-block was timed with no skew between the two pins, so any skew that you
-leave there comes off the margins of the paths between the two domains.
+The block times the paths between core_clk and cfg_clk as synchronous. Its
+constraints create both clocks at their pins with rising edges at the same
+time, and its clock tree delays cfg_clk to meet the skew target against
+core_clk (specification, Clock targets). In your constraints the cfg_clk pin
+must therefore carry the divided clock itself, as a clock generated from
+core_clk, and not an independent clock of the same frequency. Deliver both
+clocks to their pins with the same arrival. The block was timed with no skew
+between the two pins, so any skew that you leave there comes off the margins of
+the paths between the two domains.
 
 Each PMA forwards its lane clock beside its data. Keep the lane clock and its
 data wires matched from the PMA to the block, since the lane timing is
@@ -133,16 +133,15 @@ active low and asynchronous, and each passes a two-stage synchronizer in its
 domain. The minimum assertion of each reset and what it clears are given in
 the specification (Resets).
 
-The specification defines what each reset does alone. No order between them
-is required, and you can assert any of them in mid-traffic. At power-up, assert
-all of them with the clocks running for at least their minimum assertion,
-because the outputs of a domain are undefined until its reset has been
-asserted for two cycles of its clock. The bench releases core_rst_n first, then
+Because the specification defines what each reset does alone, no order
+between them is required, and you can assert any of them in mid-traffic. At
+power-up, assert all of them with the clocks running for at least their
+minimum assertion. The outputs of a domain are undefined until its reset has
+been asserted for two cycles of its clock. The bench releases core_rst_n first, then
 cfg_rst_n, then the four lane resets.
 
 A core reset drops all queued grants, and bursts are searched again only after
-the scheduler has queued new grants. Lane and cfg resets leave the grant queues
-as they are.
+the scheduler has queued new grants.
 
 Port timing budgets
 -------------------
@@ -162,10 +161,9 @@ AXI4-Lite        ``s_axi_*``                                 cfg_clk   50%      
 hand-off, marks  ``ho_ready`` in, ``ho_*`` and ``mk_*`` out  core_clk  40%         40%
 ================ =========================================== ========= =========== ============
 
-Every minimum input and output delay is 0, so your side holds each input
-until the edge, and the block holds each output until the edge. The block
-was timed with a BUFx4_ASAP7_75t_L driving every input and 5 fF on every
-port.
+The minimum input and output delays are 0. Your side must hold each input
+until the edge, and the block holds each output until the edge. The block was
+timed with a BUFx4_ASAP7_75t_L driving each input and with 5 fF on each port.
 
 These budgets count from the mean clock arrival, not from the clock pin. Each
 is referenced to the block's register whose clock arrives nearest the mean
@@ -175,47 +173,34 @@ edge at that mean arrival. The Liberty views are written from the propagated
 clock tree, so their arcs count from the clock pins and include the
 insertion delay.
 
-The lanes are the exception. Each word and its burst-valid bit are stable at
-the pins from 200 ps before to 200 ps after every rising edge of the lane
-clock at its pin, at SS and at FF, and the block counts its capture from the
-lane clock pin. Inside that window the block keeps each bit's pin-to-D delay
-within 70 ps of its capture flop's pin-to-clock delay, and the lane report at
-each corner gives the figures for every bit.
+The lanes are the exception. Their budget is a valid window around each rising
+edge of the lane clock at its pin, at SS and at FF, and the block counts its
+capture from the lane clock pin. The window and the margin that the block
+keeps inside it are given in the specification (Lane capture budget), and the
+lane report at each corner gives the figures for each bit.
 
-The remaining ports have no budget in function. ``scan_en`` and ``test_mode``
+The remaining ports have no budget in ``func`` mode. ``scan_en`` and ``test_mode``
 must be held at 0. ``scan_in`` and ``scan_out`` and the resets are bounded by
 one period of their clock, with no hold check.
 
 Scan
 ----
 
-The block has 17 scan chains, each inside one clock domain, so shift needs no
-lockup latch. The chains are stitched after global placement, and the scan
-outputs are tied to 0 in the RTL.
+The 17 scan chains, their clocks and the stage at which they are stitched are
+given in ``interface.rst`` (Ports).
 
-============================= ======== ===========================================
-Chain (``scan_in[k]``,        Clock    Flip-flops
-``scan_out[k]``)
-============================= ======== ===========================================
-0 to 3                        rx_clkN  every rx_clkN flip-flop
-4                             cfg_clk  every cfg_clk flip-flop
-5 to 16                       core_clk one slab each, chain 5 westmost
-============================= ======== ===========================================
-
-In shift, ``scan_en`` and ``test_mode`` are 1, which selects the scan input of
-every flip-flop and opens every clock gate. Every clock port (``core_clk``,
-``cfg_clk``, ``rx_clk0`` to ``rx_clk3``) must carry the same 100 MHz test
-clock. The shift constraints (``constraints/brx_shift.sdc``) give every input
-and output, the resets included, 40% of the test period from the mean arrival
-of its clock. No chain ends on the first stage of a synchronizer. There is no
-at-speed capture mode.
+In shift, ``scan_en`` and ``test_mode`` are 1, and all clock ports
+(``core_clk``, ``cfg_clk``, ``rx_clk0`` to ``rx_clk3``) must carry the same
+100 MHz test clock. The shift constraints (``constraints/brx_shift.sdc``) give
+each input and output, the resets included, 40% of the test period from the
+mean arrival of its clock. There is no at-speed capture mode.
 
 Power grid
 ----------
 
 The grid has rails on M1 and M2 along the rows, straps on M5 and M6 that carry
-them up, and a mesh on M7 to M9. Each strap of the table is a VDD and VSS pair
-per pitch, the spacing lies between the two, and the figures are those of
+them up, and a mesh on M7 to M9. Each strap in the table is a VDD and VSS pair
+per pitch, with the spacing between the two. The figures are those of
 ``flow/settings.tcl``.
 
 ===== =========== ========== ============ ========== ===========
@@ -237,9 +222,9 @@ take their supply from their M4 pins through the M5 straps.
 
 The specification's limit on static IR drop is 3%. In the chip that limit is
 shared between the levels, because the drop in your grid down to the block's
-pins adds to the drop inside the block. The block's own drop was computed
-with every M9 strap held at the supply, at the sign-off's workload, and the
-table under `Status and measured figures`_ gives it with the share of the 3%
+pins adds to the drop inside the block. The drop inside the block was
+computed with all M9 straps held at the supply, at the sign-off workload, and
+the table under `Status and measured figures`_ gives it with the share of the 3%
 that it takes and what is left for your grid. That figure is an estimate,
 since it rests on the SRAM macros' typical-only views and on stated macro
 powers.
@@ -248,12 +233,12 @@ SRAM views
 ----------
 
 The seven SRAM macros (four fakeram_256x128, two fakeram_256x64 and one
-fakeram7_64x28) have a Liberty view at the typical corner only. Both modes'
-constraints derate their delays by 10%, early and late, at every corner.
-Every figure that rests on them is an estimate: the timing of paths through
-the macros, the power and the IR drop. The macros have no layout in the
-kit, so they are empty cells in the block's GDS, and you must merge their
-layouts at the chip.
+fakeram7_64x28) have a Liberty view at the typical corner only. The
+constraints of both modes derate their delays by 10%, early and late, at all
+corners. The timing of paths through the macros, the power and the IR drop
+rest on these views and are estimates. The macros have no layout in the kit.
+They are empty cells in the block's GDS, and you must merge their layouts at
+the chip.
 
 Hand-off views
 --------------
@@ -285,7 +270,7 @@ File                                  Written by                 Use
 The Liberty views are written without input drivers, so your timing supplies
 the real ones. Both SDC files source the ``signoff`` command's ``sdc.tcl`` for
 ``at_mean_arrival``, so read them where that command is installed. The lane
-report gives, for every bit of every lane, the pin-to-D delay minus the
+report gives, for each bit of each lane, the pin-to-D delay minus the
 pin-to-clock delay of its capture flop, and each lane's clock spread. Use it
 to check the PMA's window at the block's pins.
 
@@ -295,19 +280,19 @@ Status and measured figures
 Run r07 (``runs/r07_signoff.rst``) rebuilt the block from an empty build
 folder and ran ``make signoff``, which wrote the views and reports above.
 The verdict was SIGNOFF FAIL, with 24 checks passed and slack, electrical,
-clocks and crossings failed. The crossings miss was a wrongly named entry that has since
-been corrected and passed on the r07 netlist. The other three stand in
-``signoff/pending``. All seven of the project's own checks passed. The repair
-of the routed design (r08) was stopped in detailed routing and has no routed
-result.
+clocks and crossings failed. The crossings miss was a wrongly named entry,
+which has since been corrected and passes on the r07 netlist. The other three
+misses are listed in ``signoff/pending``. All seven checks of
+``make own-checks`` passed. The repair of the routed design (r08) was stopped
+in detailed routing and has no routed result.
 
 The r07 views are not for chip integration. They have eight scan chains
 (``scan_in[7:0]``) where the block now has 17, they come from the old
-floorplan and pin placement, and their core_clk setup fails. A new floorplan,
-with the pin order files above, is being implemented and has not yet been
-through a recorded run.
-
-Every figure below will change with the next run.
+floorplan and pin placement, and their core_clk setup fails. The new
+floorplan, with the pin order files above, has been taken to global routing
+in run r09 (``runs/r09_floorplan.rst``) but not yet routed in detail or signed
+off. The figures below are those of r07 and will change with the next
+sign-off run.
 
 =============================== ==================== ======================================== ====
 Figure                          Limit                Measured                                 Run

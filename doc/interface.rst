@@ -1,9 +1,11 @@
 Snowbrush-BRX interface
 =======================
 
-This document gives what is seen at the ports and registers of ``brx``, fully
-enough to verify the block from its pins. The behaviour behind it is in
-``specification.rst``.
+``brx`` takes four lanes on its west edge, grants, local time and an
+AXI4-Lite register port on its north edge, and drives the hand-off bus and the
+burst-start marks on its east edge. The ports and registers below are enough
+to verify the block from its pins, and the behaviour behind them is described
+in ``specification.rst``.
 
 Ports
 -----
@@ -11,16 +13,16 @@ Ports
 All inputs are sampled and all outputs are launched on the rising edge of the
 clock given. Valid and ready outputs are 0 while their domain is in reset.
 
-Lanes (west edge, lane 0 southmost, N = 0 to 3; the lane resets enter on the
-north edge over the capture band)
+Lanes (west edge, lane 0 southmost, N = 0 to 3)
 
 ============== ===== ====== ========= =====================================================
 Port           Width Dir    Clock     Description
 ============== ===== ====== ========= =====================================================
 rx_clkN        1     in               forwarded lane clock, 644.53125 MHz
-rx_rst_nN      1     in     async     lane reset, active low (north edge)
+rx_rst_nN      1     in     async     lane reset, active low (north edge, over the
+                                       capture band)
 rx_dataN       40    in     rx_clkN   lane word, bit 0 first on the line (10G: bits 15:0)
-rx_validN      1     in     rx_clkN   burst-valid, 1 for every word of a burst
+rx_validN      1     in     rx_clkN   burst-valid, 1 for all words of a burst
 ============== ===== ====== ========= =====================================================
 
 Grants and local time (north edge, core_clk)
@@ -29,7 +31,7 @@ Grants and local time (north edge, core_clk)
 Port           Width Dir    Description
 ============== ===== ====== =====================================================
 gr_valid       1     in     grant descriptor valid
-gr_ready       1     out    1 while every port's grant queue has a free entry
+gr_ready       1     out    1 while all four grant queues have a free entry
 gr_desc        64    in     grant descriptor
 lt_time        48    in     local time
 ============== ===== ====== =====================================================
@@ -84,14 +86,14 @@ scan_in        17    in     scan chain inputs
 scan_out       17    out    scan chain outputs
 ============== ===== ====== =====================================================
 
-Each scan chain holds the flip-flops of one clock domain. In the RTL the scan
-outputs are tied to 0, and the chains are stitched after global placement:
+Each scan chain holds flip-flops of one clock domain. In the RTL the scan
+outputs are tied to 0, and the chains are stitched after global placement.
 
 ======= ========= ============================================================
 Bits    Clock     Flip-flops
 ======= ========= ============================================================
-0 to 3  rx_clkN   every rx_clkN flip-flop
-4       cfg_clk   every cfg_clk flip-flop
+0 to 3  rx_clkN   all rx_clkN flip-flops
+4       cfg_clk   all cfg_clk flip-flops
 5 to 16 core_clk  one slab each of equal count, chain 5 westmost, 16 eastmost
 ======= ========= ============================================================
 
@@ -113,8 +115,7 @@ Bits      Field   Meaning
 ========= ======= ============================================================
 
 The window is open while lt_time[19:0] is at or after ``start`` and not at or
-after ``end``, where t is at or after x when bit 19 of (t - x) is 0. Grants of
-one port are used in the order in which they were taken.
+after ``end``, with *at or after* as defined in the specification (Grants).
 
 Hand-off
 --------
@@ -123,7 +124,7 @@ A codeword is handed to its decoder as 7 (RS) or 57 (LDPC) beats with the same
 tag apart from the beat index.
 
 ``ho_valid[c]`` is 1 in a cycle only if ``ho_ready[c]`` was 1 in the cycle
-before. The decoder takes every beat offered, and the beat is not repeated. In
+before. The decoder takes each beat offered, and the beat is not repeated. In
 any cycle at most one bit of ``ho_valid`` is 1, and ``ho_payload``,
 ``ho_parity`` and ``ho_tag`` belong to that beat. They are undefined in a cycle
 with no beat.
@@ -139,10 +140,8 @@ Tag bit Field        Meaning
 11      shortened    the codeword has fewer than 27 or 56 payload blocks
 ======= ============ ===========================================================
 
-Beat i carries payload row i if the codeword has more than i payload rows, and
-zeros otherwise, and parity row i if i < 4 (RS) or i < 42 (LDPC), and zeros
-otherwise. Codewords of one codec leave in the order in which they were
-completed. Beats of the two codecs interleave in any order.
+The contents of each beat and the order of the codewords are given in the
+specification (Hand-off). Beats of the two codecs interleave in any order.
 
 Marks
 -----
@@ -151,13 +150,12 @@ Marks
 port p. In that cycle ``mk_codec[p]`` gives the burst's codec and
 ``mk_time[48p+47:48p]`` the value of ``lt_time`` sampled at the core_clk edge
 three edges before the edge at which the mark is sampled by the receiver. The
-mark follows the capture of the delimiter's last bit by 9.745 to 10.745 core
-cycles.
+latency of the mark is given in the specification (Latency).
 
 Register map
 ------------
 
-Addresses are byte addresses. Every register is 32 bits wide, and accesses are
+Addresses are byte addresses. All registers are 32 bits wide, and accesses are
 whole words (``awaddr[1:0]`` and ``araddr[1:0]`` are ignored). Reading an
 unlisted address returns 0, and writing one does nothing. Writes honour
 ``wstrb``. Both responses are always OKAY.
@@ -208,9 +206,9 @@ AXI write or read while the previous response  AWREADY and WREADY (ARREADY) stay
 is not taken                                   B (R) response has been taken.
 Counter read while the counter counts          The read returns the count at the cfg_clk edge
                                                that loads RDATA. An event in the same cycle is
-                                               seen by the next read. Counter bits are never
+                                               seen by the next read. Counter bits are not
                                                mixed between two counts.
-Grant arriving as a burst takes its grant      Not possible: a grant applies from the cycle
+Grant arriving as a burst takes its grant      Not possible. A grant applies from the cycle
                                                after it is taken. A grant taken while its port
                                                is hunting under an earlier grant waits in the
                                                queue.

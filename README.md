@@ -51,6 +51,23 @@ Figures that rest on the SRAM macros' typical-only views are estimates.
 | Lane capture budget | within 70 ps, spread at most 25 ps | worst 13.5 ps (SS), spread at most 3.5 ps (FF) | r07 lane report |
 | Static IR drop | at most 3% | 1.78% (estimate) | r07 sign-off `ir` |
 
+### Latency per port
+
+The bench prints each port's figures on the runs with 10G and 25G bursts
+alternating on every port. These come from `signoff run --only design,bench`
+on the RTL and bench of commit 0de2257, in core cycles.
+
+| Run | Port | Worst mark latency | Mark spread | Worst first beat |
+|---|---|---|---|---|
+| `alternate` seed 1 | 0 | 10.619 | 0.689 | 19.408 |
+| `alternate` seed 1 | 1 | 10.712 | 0.961 | 18.916 |
+| `alternate` seed 1 | 2 | 10.680 | 0.917 | 18.680 |
+| `alternate` seed 1 | 3 | 10.483 | 0.678 | 18.581 |
+| `alternate` seed 2 | 0 | 10.445 | 0.629 | 19.661 |
+| `alternate` seed 2 | 1 | 10.654 | 0.641 | 18.698 |
+| `alternate` seed 2 | 2 | 10.592 | 0.623 | 18.516 |
+| `alternate` seed 2 | 3 | 10.612 | 0.755 | 18.778 |
+
 The planned size of 50,000 cells is corrected by the first synthesis (r01);
 the four 40-offset delimiter searches and the packer's queues are most of
 it.
