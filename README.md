@@ -57,7 +57,7 @@ The bench prints each port's figures on the runs with 10G and 25G bursts
 alternating on every port. These come from `signoff run --only design,bench`
 on the RTL and bench of commit 0de2257, in core cycles.
 
-| Run | Port | Worst mark latency | Mark spread | Worst first beat |
+| Run | Port | Worst mark latency | Mark spread within the port | Worst first beat |
 |---|---|---|---|---|
 | `alternate` seed 1 | 0 | 10.619 | 0.689 | 19.408 |
 | `alternate` seed 1 | 1 | 10.712 | 0.961 | 18.916 |
