@@ -4,7 +4,7 @@ Snowbrush-BRX micro-architecture
 The block is one flat level. Each unit below is one SystemVerilog module in
 ``rtl/``, named ``brx_<unit>``. Shared constants are in ``rtl/brx_pkg.sv``.
 Unless noted, a unit runs on core_clk, ``rst`` is the synchronized core reset
-(active high, synchronous), and every output is registered. Only control
+(active high, synchronous), and all outputs are registered. Only control
 registers take ``rst``. Data registers behind a valid bit are not reset.
 
 Constants
@@ -38,38 +38,42 @@ PAYLOAD_QUEUE_DEPTH 2       payload blocks queued per port in the packer
 Wrappers
 --------
 
-``brx_sync`` (parameter WIDTH): two-stage synchronizer, ``clk``, ``d``, ``q``.
-The stages are named ``stage1`` and ``stage2`` and have no reset. Every
-clock-domain crossing of a control bit goes through it.
+====================== ====================================== =============================================
+Module                 Ports                                  Contents
+====================== ====================================== =============================================
+``brx_sync``           ``clk``, ``d``, ``q`` (parameter       two-stage synchronizer, stages ``stage1`` and
+                       WIDTH)                                 ``stage2`` with no reset
+``brx_reset_sync``     ``clk``, ``rst_n_in`` (raw pin),       a ``brx_sync`` of the raw reset, inverted,
+                       ``rst`` (active high)                  with both edges synchronized
+``brx_clock_gate``     ``clk``, ``enable``, ``test_enable``,  the ICGx1_ASAP7_75t_L cell of the kit (CLK,
+                       ``gclk``                               ENA, SE, GCLK)
+``brx_sram_256x128``,  ``clk``, ``ce``, ``we``, ``addr``,     one macro (fakeram_256x128, fakeram_256x64,
+``brx_sram_256x64``,   ``wdata``, ``rdata``                   fakeram7_64x28) as ``u_macro``
+``brx_sram_64x28``
+====================== ====================================== =============================================
 
-``brx_reset_sync``: ``clk``, ``rst_n_in`` (raw pin), ``rst`` (active high).
-A ``brx_sync`` of the raw reset, inverted. Both edges are synchronized.
+All clock-domain crossings of control bits go through ``brx_sync``.
 
-``brx_clock_gate``: ``clk``, ``enable``, ``test_enable``, ``gclk``. Holds the
-kit's ICGx1_ASAP7_75t_L cell (CLK, ENA, SE, GCLK).
-
-``brx_sram_256x128``, ``brx_sram_256x64``, ``brx_sram_64x28``: ``clk``,
-``ce``, ``we``, ``addr``, ``wdata``, ``rdata``. Each holds one macro
-(fakeram_256x128, fakeram_256x64, fakeram7_64x28) as ``u_macro``. A read
-(ce = 1, we = 0) sampled at edge t gives ``rdata`` after edge t, valid until the
-next edge at which ce = 1. A write (ce = 1, we = 1) stores ``wdata``. Users
-register ``rdata`` at edge t + 1 and never depend on it otherwise.
+A read of an SRAM wrapper (ce = 1, we = 0) sampled at edge t gives ``rdata``
+after edge t, valid until the next edge at which ce = 1. A write (ce = 1,
+we = 1) stores ``wdata``. Users register ``rdata`` at edge t + 1 and do not use
+it otherwise.
 
 Lane capture (``brx_lane_capture``, one per lane)
 -------------------------------------------------
 
-rx side (``rx_clk``): a ``brx_reset_sync`` of ``rx_rst_n``; the capture
-register (40 data bits and burst-valid, named ``capture_data`` and
-``capture_valid``); an 8-entry FIFO memory of 41-bit words written every lane
-cycle from the capture register; a 4-bit binary and Gray write pointer. In
-reset the capture register is cleared and writing stops, and after four cycles
-in reset the write pointer is cleared.
+The rx side runs on ``rx_clk``. It contains a ``brx_reset_sync`` of
+``rx_rst_n``, the capture register (40 data bits and burst-valid, named
+``capture_data`` and ``capture_valid``), an 8-entry FIFO memory of 41-bit words
+written in each lane cycle from the capture register, and a 4-bit binary and
+Gray write pointer. In reset the capture register is cleared and writing stops,
+and after four cycles in reset the write pointer is cleared.
 
-core side (``core_clk``): ``brx_sync`` of the Gray write pointer and of the rx
-side's synchronized reset; a read pointer; the read register. While ``rst`` or
-the synchronized lane reset is 1, the read pointer follows the synchronized
-write pointer and nothing is read. Otherwise one word is read per cycle while
-the FIFO is not empty.
+The core side runs on ``core_clk``. It contains a ``brx_sync`` of the Gray
+write pointer and of the synchronized reset of the rx side, a read pointer and
+the read register. While ``rst`` or the synchronized lane reset is 1, the read
+pointer follows the synchronized write pointer and nothing is read. Otherwise
+one word is read per cycle while the FIFO is not empty.
 
 ========================= ===== ==== ================================================
 Port                      Width Dir  Description
@@ -93,7 +97,7 @@ registered from ``lt_now``.
 ============== ===== ==== ===================================================
 Port           Width Dir  Description
 ============== ===== ==== ===================================================
-push           1     in   take ``push_*`` this cycle (never when full)
+push           1     in   take ``push_*`` this cycle (not when full)
 push_start     20    in
 push_end       20    in
 push_length    16    in   payload blocks minus one
@@ -114,13 +118,13 @@ Delimiter search (``brx_delimiter_search``, one per port)
 Two pipeline stages after the read register. Stage 1 counts, for each of
 the 40 end offsets, the mismatches of the window's two 33-bit halves in
 carry-save trees whose first level is shared between windows, and registers
-the low 4 bits of each half count. A half with more than 15 mismatches can
-never match, so it clears the window's tested bit instead. Stage 2 adds the
+the low 4 bits of each half count. A half with more than 15 mismatches cannot
+match and clears the tested bit of the window instead. Stage 2 adds the
 halves, compares against the threshold and registers the lowest matching
 offset. The word itself is delayed alongside, so the hit and its word leave
 together. History holds the 65 burst bits before the current word, and a count
-of burst bits seen (saturating at 66) is cleared by a word with burst-valid 0,
-so a window that reaches into older bits is never tested. The stage-1
+of burst bits seen (saturating at 66) is cleared by a word with burst-valid 0.
+A window that reaches into older bits is therefore not tested. The stage-1
 registers sit behind a ``brx_clock_gate`` enabled by ``word_valid``.
 
 =============== ===== ==== ===================================================
@@ -147,13 +151,14 @@ delay_burst     1     out
 Burst sync (``brx_burst_sync``, one per port)
 ---------------------------------------------
 
-State: HUNT, SYNC (delineating), DONE (burst complete, waiting for burst-valid
-to fall). The gearbox keeps up to 320 bits and the fill count. In SYNC each
-delayed word is appended, the hit word from bit ``hit_offset`` + 1. At most one
-item (a payload block or a parity row) leaves per cycle. An item that is whole
-in the gearbox when the word with burst-valid 0 is read still leaves in that
-cycle, since it can be the last parity row of a complete codeword. ``armed`` = HUNT and
-``enable`` and ``head_valid`` and ``head_open`` and not ``lane_reset``.
+The states are HUNT, SYNC (delineating) and DONE (burst complete, waiting for
+burst-valid to fall). The gearbox keeps up to 320 bits and the fill count. In
+SYNC each delayed word is appended, the hit word from bit ``hit_offset`` + 1.
+At most one item (a payload block or a parity row) leaves per cycle. An item
+that is whole in the gearbox when the word with burst-valid 0 is read still
+leaves in that cycle, since it can be the last parity row of a complete
+codeword. ``armed`` = HUNT and ``enable`` and ``head_valid`` and ``head_open``
+and not ``lane_reset``.
 
 =================== ===== ==== ===================================================
 Port                Width Dir  Description
@@ -192,12 +197,13 @@ Packer (``brx_packer``)
 
 Per port: a payload queue of 2 blocks and a parity queue of 8 rows (each row
 with its index j and last flag). A round-robin arbiter takes one payload block
-per cycle into the shared aligner: stage A registers the block with its port's
-fill offset f; stage B shifts by the coarse part of f (multiples of 64); stage C
-shifts by the fine part, merges into the port's partial row and registers a
-complete row. The shift and codec controls are registered and copied per 64-bit
-slice. The last block of a codeword flushes the partial row with zeros; when it
-also completes a full row, the two rows leave in consecutive cycles. Port
+per cycle into the shared aligner, which has three stages. Stage A registers
+the block with the fill offset f of its port. Stage B shifts by the coarse part
+of f (multiples of 64). Stage C shifts by the fine part, merges into the
+partial row of the port and registers a complete row. The shift and codec
+controls are registered and copied per 64-bit slice. The last block of a
+codeword flushes the partial row with zeros. When it also completes a full row,
+the two rows leave in consecutive cycles. Port
 arrays are unpacked, index = port.
 
 An ``abort`` of port p drops only the open codeword. It empties the payload
@@ -215,7 +221,8 @@ held out of the arbiter.
 Port                Width    Dir  Description
 =================== ======== ==== ===================================================
 test_mode           1        in
-item_* [4]          as above in   from the burst syncs (no ready: queues never fill)
+item_* [4]          as above in   from the burst syncs (no ready, as the queues
+                                  cannot fill)
 abort [4]           1        in
 abort_out [4]       1        out
 row_valid           1        out  payload row register
@@ -246,7 +253,7 @@ arbiter. The bank order is the specification's. One allocation per cycle:
 payload rows first, then the bank 0 and bank 1 parity lanes. A row with index 0
 of a port whose previous codeword is not complete is not taken. A port that is
 refused a group drops its codeword: payload rows of it are taken and discarded
-until a row with index 0 arrives, parity rows until the last one. Every SRAM
+until a row with index 0 arrives, parity rows until the last one. Each SRAM
 output is registered in the cycle after the read.
 
 =================== ======== ==== ===================================================
@@ -282,17 +289,17 @@ event_drop [4]      1        out  count a dropped codeword
 Hand-off (``brx_handoff``)
 --------------------------
 
-One read position per codec: the current descriptor, beat index, current group
-and the number of rows to read R = max(P, Q). Each position requests one read
-per beat below R and inserts zero beats at and above R. Beat data (from the
-buffer's read data register, through one west-to-east register) enters a
-3-beat buffer per codec, with credits counted from read request to buffer.
-A credit returns six cycles after it is spent, so three beats are needed for
-one beat every two cycles per codec. The
-output register offers codec c's head beat when ``ho_ready[c]`` was 1 in the
-previous cycle, alternating between the codecs when both qualify. A group is
-returned when its last row has been read (beat 8k + 7 or R - 1). Outputs are
-gated by ``rst``.
+The hand-off keeps one read position per codec, with the current descriptor,
+beat index, current group and the number of rows to read R = max(P, Q). Each
+position requests one read per beat below R and inserts zero beats at and
+above R. Beat data (from the read data register of the buffer, through one
+west-to-east register) enters a 3-beat buffer per codec, with credits counted
+from read request to buffer. A credit returns six cycles after it is spent,
+and three beats are therefore needed for one beat every two cycles per codec.
+The output register offers the head beat of codec c when ``ho_ready[c]`` was 1
+in the previous cycle, alternating between the codecs when both qualify. A
+group is returned when its last row has been read (beat 8k + 7 or R - 1).
+Outputs are gated by ``rst``.
 
 Registers (``brx_regs``, cfg_clk) and counters (``brx_counters``)
 -----------------------------------------------------------------
@@ -304,15 +311,15 @@ directly, since the clocks are edge-aligned and timed together.
 Timing structure
 ----------------
 
-The first placement showed which paths cannot live in one 888.889 ps cycle,
+The first placement showed which paths do not fit in one 888.889 ps cycle,
 and each was cut in the RTL:
 
-* Every unit takes its own registered copy of the synchronized core reset,
-  and gates its valid and ready outputs with that copy. All copies load from
-  the same synchronizer, so every unit enters and leaves reset in the same
+* Each unit takes a registered copy of the synchronized core reset and gates
+  its valid and ready outputs with that copy. All copies load from the same
+  synchronizer, and all units therefore enter and leave reset in the same
   cycle, one cycle after the synchronizer.
-* The packer's row output is a registered skid buffer, and the aligner stalls
-  on the buffer's registered fill state, never on ``row_ready`` directly.
+* The packer row output is a registered skid buffer, and the aligner stalls on
+  the registered fill state of the buffer, not on ``row_ready`` directly.
 * Parity queue heads are registered in the packer.
 * ``abort`` is registered in the packer before it flushes anything, and
   ``abort_out`` follows one cycle later, or later still while rows of a
@@ -327,9 +334,12 @@ and each was cut in the RTL:
 Top (``brx``)
 -------------
 
-Resets: ``brx_reset_sync`` for core_rst_n and cfg_rst_n; each lane has its own
-inside ``brx_lane_capture``. ``lt_time`` is registered once. A grant is pushed
-into its port's queue straight from the ``gr_*`` pins. ``gr_ready`` is 1 when no
-grant queue is full and the core is out of reset. The
-mark passes two further registers (C+6, C+7) to ``mk_*``, gated by ``rst``.
+The top holds a ``brx_reset_sync`` for core_rst_n and one for cfg_rst_n. Each
+lane has its reset synchronizer inside ``brx_lane_capture``. ``lt_time`` is
+registered once. A grant is pushed into the queue of its port straight from
+the ``gr_*`` pins. ``gr_ready`` is 1 when no grant queue is full and the core
+is out of reset. The mark passes two further registers (C+6, C+7) to
+``mk_*``, gated by ``rst``. The mark time is taken from ``lt_now`` at C+6, not
+from ``mark_time`` of the burst sync, because ``mark_time`` holds ``lt_time``
+of one edge earlier and ``mk_time`` must be ``lt_time`` sampled at C+5.
 ``scan_out`` is tied to 0 in the RTL.

@@ -444,8 +444,8 @@ write registers, the two 64-bit parity write lanes, the four 48-bit marks on
 their way east, the write addresses, the descriptor write and bypass, and
 the allocator's, counters' and status signals, about 760 nets or 33% of the
 free tracks. Bank 1 carries the 256 selected read bits east instead of the
-row, about 720 nets or 31%. Over the parity pair, between heights 71 and
-125 um, about 310 nets share some 570 free tracks (54%). No wide bus runs
+row, about 720 nets or 31%. Over the 42 um of the parity pair, about 310
+nets share some 570 free tracks (54%). No wide bus runs
 north to south over a macro.
 
 Pins
@@ -477,12 +477,12 @@ east    ``ho_valid``, ``ho_ready``, ``ho_tag``, ``ho_payload``,   full core heig
 
 The lane resets are control signals and enter on the north edge over the
 capture band. Each passes a two-stage synchronizer in its lane, and the length
-of the wire down to the lane does not matter. The core_clk pin is
-placed over the packer, about 150 um from the west edge, near the middle of the
-core. The farthest registers, at the south-west and south-east corners, are
-about 330 um of wire away, and the clock tree must reach them within its
-insertion delay target (`Clock targets`_). Signals route on M2 to M7, and the
-top straps of the power grid are on M8 and M9.
+of the wire down to the lane does not matter. The core_clk pin is placed over
+the packer, about 150 um from the west edge, near the middle of the core. The
+farthest registers, at the south-west and south-east corners, are about 330 um
+of wire away, and the clock tree must reach them within its insertion delay
+target (`Clock targets`_). Signals route on M2 to M7, and the top straps of the
+power grid are on M8 and M9.
 
 Lane capture budget
 -------------------
@@ -518,9 +518,9 @@ Size
 ----
 
 The block synthesizes to 154,138 cells, of which 141,159 are logic cells
-without buffers and ties (run r03). The first synthesis gave 161,670 cells
-(run r01), far above the early estimate of about 50,000, and the measured count
-replaces that estimate. The four delimiter searches are about a third of it
-(12,900 cells each), because each tests 40 windows of 66 bits in carry-save
-trees (see `Delimiter search`_). The packer queues and aligner and the hand-off
-beat buffers are most of the rest.
+without buffers and ties (run r03). The first synthesis gave 161,670 cells (run
+r01), far above the early estimate of about 50,000, and the measured count
+replaces that estimate. The four delimiter searches are about a third of the
+count (12,900 cells each), because each tests 40 windows of 66 bits in
+carry-save trees (see `Delimiter search`_). The packer queues and aligner and
+the hand-off beat buffers are most of the rest.

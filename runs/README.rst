@@ -22,14 +22,14 @@ r09b  clock tree            -5.1      -12.2        +3.3      n/a      n/a      n
 r09b  global route          -3.1      -11.5        -3.5      0        n/a      n/a          r09_floorplan.rst
 ===== ===================== ========= ============ ========= ======== ======== ============ ========================
 
-WNS and TNS are core_clk's, the worst clock, at SS. Hold is the worst hold
-slack of any clock (FF after the clock tree). Area is the standard-cell area
-without macros (6,955 um2) and taps. From r05 on, clocks are propagated.
+WNS and TNS are those of core_clk, the worst clock, at SS. Hold is the worst
+hold slack of any clock (FF after the clock tree). Area is the standard-cell
+area without macros (6,955 um2) and taps. From r05 on, clocks are propagated.
 The r05 clock tree figures use placement parasitics, and its global route
-figures the global routes of the routing stage, whose TNS was read in a
+figures use the global routes of the routing stage, whose TNS was read in a
 separate session with the same settings. From r06 on, figures are on
-extracted parasitics, DRC is the router's violation count, and r07's hold
-is the sign-off's worst over both modes (shift, FF).
+extracted parasitics and DRC is the violation count of the router. The hold
+figure of r07 is the worst of the sign-off over both modes (shift, FF).
 
 The sign-off figures of each recorded run are in ``signoff.csv``, which
 ``signoff run --record`` writes.
