@@ -39,8 +39,8 @@ puts "holding [llength $sram_pins] SRAM and [llength [concat {*}[dict values $ca
 # A single tree over the whole core clocked the registers east of bank 0's
 # west edge 50 ps after the rest (r09), because its branches to them had
 # to pass the macro columns. The registers east of that edge, and those west
-# of it, each get a tap buffer of their own at the core_clk pin, and the
-# tree builder builds one tree below each tap.
+# of it, each get a tap buffer of their own, and the tree builder builds one
+# tree below each tap.
 set clock_buffer BUFx16f_ASAP7_75t_SL
 set split_x ""
 foreach inst [$block getInsts] {
@@ -66,9 +66,54 @@ foreach iterm [$root_net getITerms] {
   $iterm disconnect
   $iterm connect $tap_net($side)
 }
+# Lay a buffered trunk from the pin to the middle of each side's registers
+# Left at the pin, the taps were moved to those middles by the tree builder,
+# and the repair of the long net to them put one buffer 80 um from the pin,
+# which cost 40 ps (r09). The trunk goes south from the pin, then west or
+# east, with a buffer every clock_trunk_step um.
+proc lay_trunk {net x0 y0 x1 y1 name} {
+  global block db clock_buffer clock_trunk_step
+  set down [expr {abs($y1 - $y0)}]
+  set length [expr {$down + abs($x1 - $x0)}]
+  set count [expr {int($length / [dbu $clock_trunk_step])}]
+  for {set index 1} {$index <= $count} {incr index} {
+    set along [expr {$index * $length / ($count + 1.0)}]
+    if {$along <= $down} {
+      set x $x0
+      set y [expr {$y0 + ($y1 > $y0 ? $along : -$along)}]
+    } else {
+      set x [expr {$x0 + ($x1 > $x0 ? 1 : -1) * ($along - $down)}]
+      set y $y1
+    }
+    set buffer [odb::dbInst_create $block [$db findMaster $clock_buffer] ${name}_trunk$index]
+    set output [odb::dbNet_create $block ${name}_trunk$index]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+    $buffer setPlacementStatus PLACED
+    set net $output
+  }
+  return $net
+}
 foreach side {west east} {
-  [$tap($side) findITerm A] connect $root_net
-  puts "core_clk_$side: [expr {[llength [$tap_net($side) getITerms]] - 1}] clock pins"
+  set sum_x 0
+  set sum_y 0
+  set count 0
+  foreach iterm [$tap_net($side) getITerms] {
+    if {[$iterm getInst] ne $tap($side)} {
+      lassign [$iterm getAvgXY] found x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+      incr count
+    }
+  }
+  set middle_x [expr {$sum_x / $count}]
+  set middle_y [expr {$sum_y / $count}]
+  $tap($side) setLocation [expr {int($middle_x)}] [expr {int($middle_y)}]
+  set feed [lay_trunk $root_net [$pin_box xMin] $tap_y $middle_x $middle_y core_clk_$side]
+  [$tap($side) findITerm A] connect $feed
+  puts [format "core_clk_%s: %d clock pins, tap at %.1f %.1f um" $side $count [microns $middle_x] [microns $middle_y]]
 }
 detailed_placement
 

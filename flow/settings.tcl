@@ -161,8 +161,10 @@ set scan_strip 4.0
 set wire_rc_layer_clock M5
 
 # clock tree
-# core_clk gets one tree west and one east of this macro's west edge.
+# core_clk gets one tree west and one east of this macro's west edge, each
+# fed by a trunk with a buffer every clock_trunk_step um.
 set clock_split_macro u_payload_low0
+set clock_trunk_step 50
 
 # high-fanout register nets
 set hfns_threshold 400
