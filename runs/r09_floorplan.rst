@@ -78,6 +78,14 @@ registers are the latest. The next tree therefore needs a trunk with its
 buffers placed along the route from the pin, and the clock gates fed from
 the trunk rather than from the register tree.
 
+A trial of the tree alone (no repair) with such a trunk, a buffer every
+50 um from the pin to each tap at the middle of its registers, clocked that
+gated register at 287.9 ps against 291.4 ps, and spread the tiles from 236
+to 321 ps against 249 to 306 ps for the split tree in the same trial. The
+trunk went into the clock tree stage after r09 (commit 81a4f1d). It has not
+been through a full clock tree stage, and the leaves that the SRAM clock
+buffers load are still the latest.
+
 Global route
 ------------
 
