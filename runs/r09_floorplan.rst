@@ -2,12 +2,11 @@ r09: the revised floorplan, judged at global route
 ==================================================
 
 Run r09 took the RTL with the truncation fix and the 17 scan chains
-through the revised floorplan to global routing on 8 threads, with the
-flow of commit 9ca40b8 and the clock tree and global route changes that
-followed it. The floorplan derives its bands from the measured unit areas
+through the revised floorplan to detailed routing on 8 threads, with the
+flow of commit 9ca40b8 and the clock tree and global route changes of
+e8aea3c. The floorplan derives its bands from the measured unit areas
 and faces the payload banks across one channel (specification,
-"Floorplan"). Detailed routing was not reached in the first three passes of
-the global route stage, as told below.
+"Floorplan"). Its global route stage ran three times, as told below.
 
 Floorplan
 ---------
@@ -119,9 +118,42 @@ repeated the stage on the same tree in 1,528 s, with the same figures
 (setup -3.1 ps, hold -3.5 ps), and passed the gate. Detailed routing of
 that database started on 8 threads.
 
+Detailed routing
+----------------
+
+Detailed routing of the third pass's database took 6,802 s on 8 threads
+and ended clean. Memory ran out beside it (47 GB and 13 GB of swap during
+the first passes), so the time is an upper bound. The router's violation
+counts after each pass were 45,611, 5,527, 3,421, 152, 7 and 0.
+
+The routed repair stage extracts the routed wires first. Lines from
+``reports/7_eco_timing.rpt``, slow corner then fast::
+
+  u_packer.a_data[94]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_L) 1119.9 1125.7   -5.9 (VIOLATED)
+  g_port[1].u_search.slice_count[4][3]$_DFF_P_/SI (SDFHx1_ASAP7_75t_L)  308.0  330.6   22.6 (MET)
+  g_port[2].u_search.history[13]$_DFFE_PP_/SI (SDFHx1_ASAP7_75t_L)  221.7  224.0    2.3 (MET)
+  tns max -19.0
+  _255650_/A2                           320.00  330.31  -10.31 (VIOLATED)
+
+============================ ============== ==============
+Figure, extracted            r07 (old plan) r09 routed
+============================ ============== ==============
+core_clk setup WNS, SS       -149.9 ps      -5.9 ps
+core_clk setup TNS, SS       -35,116 ps     -19.0 ps
+cfg_clk setup WNS, SS        +4.8 ps        +25.5 ps
+rx clocks setup WNS, SS      +117.4 ps      +118.3 ps
+hold WNS, FF (func)          -22.5 ps       +2.3 ps
+slew over 320 ps, SS         1,653 pins     2 pins (330 ps)
+router violations            0              0
+============================ ============== ==============
+
+These figures come from the flow's own extraction, which equalled the
+sign-off's in r07. The routed repair stage then went on to repair the
+setup miss and the two slew pins.
+
 Not checked
 -----------
 
-Nothing was routed in detail, so no extracted figure, DRC count or
-sign-off verdict comes from this run. The clock targets are missed at the
-clock tree stage, as above.
+No sign-off verdict comes from this run, so shift-mode hold, the clock
+figures after routing, the lane report, DRC and LVS are not known. The
+clock targets are missed at the clock tree stage, as above.
