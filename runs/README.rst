@@ -21,6 +21,7 @@ r09a  clock tree            -7.4      -15.5        -19.5     n/a      n/a      n
 r09b  clock tree            -5.1      -12.2        +3.3      n/a      n/a      n/a          r09_floorplan.rst
 r09b  global route          -3.1      -11.5        -3.5      0        n/a      n/a          r09_floorplan.rst
 r09b  detailed route        -5.9      -19.0        +2.3      0        0        n/a          r09_floorplan.rst
+r09b  repair, route stopped n/a       n/a          n/a       n/a      2.37 M   n/a          r09_floorplan.rst
 ===== ===================== ========= ============ ========= ======== ======== ============ ========================
 
 WNS and TNS are those of core_clk, the worst clock, at SS. Hold is the worst

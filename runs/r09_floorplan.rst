@@ -148,8 +148,28 @@ router violations            0              0
 ============================ ============== ==============
 
 These figures come from the flow's own extraction, which equalled the
-sign-off's in r07. The routed repair stage then went on to repair the
-setup miss and the two slew pins.
+sign-off's in r07.
+
+The routed repair stage then repaired the setup miss and the two slew pins.
+It changed 17 cells (5 buffers in 3 nets, 8 resized) and freed the wires of
+15 nets. Its detailed routing went through pin access and then started a
+full pass over the die. At 30% of that pass it reported 2,366,950
+violations, and at 50%, after 18 minutes, the kernel ended it for want of
+memory (43 GB)::
+
+    Completing 30% with 2366950 violations.
+    Completing 50% with 2366950 violations.
+    elapsed time = 00:18:48, memory = 43360.43 (MB).
+  Killed
+
+This is r08's failure again, with 15 changed nets instead of 2,712, so the
+number of changes is not its cause. The stage ends the incremental global
+route and then runs a plain detailed route on a database that is already
+routed. The markers lie where the old wires stand, which suggests that the
+router takes every net's new guides while the old wires are still in place.
+The next attempt should keep the guides of unchanged nets or route only the
+freed nets, as the kit notes' ECO sequence does, and be judged by its first
+pass. No ``7_eco.odb`` exists, so finishing did not run.
 
 Not checked
 -----------
