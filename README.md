@@ -33,9 +33,9 @@ parasitics core_clk setup is -5.9 ps (TNS -19.0 ps) against r07's
 -149.9 ps, hold is met at FF, and two pins exceed the slew limit by 10 ps
 (`runs/r09_floorplan.rst`). The routed repair's detailed routing then
 diverged, as in r08, so the design was not finished or signed off, and the
-table below
-still gives r07's sign-off figures except where a row names r09. The RTL changed after r07: a truncation right after a
-complete codeword no longer loses it, and core_clk has twelve scan chains.
+table below still gives r07's sign-off figures except where a row names
+r09. The RTL changed after r07: a truncation right after a complete
+codeword no longer loses it, and core_clk has twelve scan chains.
 Figures that rest on the SRAM macros' typical-only views are estimates.
 
 | Target | Specification | Measured | Run |
