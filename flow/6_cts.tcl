@@ -36,54 +36,64 @@ foreach inst [$block getInsts] {
 puts "holding [llength $sram_pins] SRAM and [llength [concat {*}[dict values $capture_pins]]] capture clock pins"
 
 # Split core_clk at the payload banks
-# A single tree over the whole core clocked the registers east of bank 0's
-# west edge 50 ps after the rest (r09), because its branches to them had
-# to pass the macro columns. The registers east of that edge, and those west
-# of it, each get a tap buffer of their own, and the tree builder builds one
-# tree below each tap.
+# One tree over the whole core clocked the registers east of bank 0's west
+# edge 50 ps late (r09a). With two trees, the east tree reached the payload
+# channel from the far side of bank 1, through level buffers that each drove
+# 16 leaves over wires with 200 ps of slew, and the channel came out latest
+# (r10). The bank 0 column with the channel therefore gets a tree of its own,
+# between a west and an east tree, each below a tap buffer of its own.
 set clock_buffer BUFx16f_ASAP7_75t_SL
-set split_x ""
+set split_x {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock] && [string match "*.$clock_split_macro.u_macro" [$inst getName]]} {
-    set split_x [[$inst getBBox] xMin]
+  foreach macro $clock_split_macros {
+    if {[[$inst getMaster] isBlock] && [string match "*.$macro.u_macro" [$inst getName]]} {
+      lappend split_x [[$inst getBBox] xMin]
+    }
   }
 }
+set split_x [lsort -integer $split_x]
+set sides {west channel east}
 set root_net [[$block findBTerm core_clk] getNet]
 set pin_box [[$block findBTerm core_clk] getBBox]
 set tap_y [expr {[[$block getCoreArea] yMax] - [dbu 1]}]
-foreach side {west east} {
+foreach side $sides {
   set tap_net($side) [odb::dbNet_create $block core_clk_$side]
   $tap_net($side) setSigType CLOCK
   set tap($side) [odb::dbInst_create $block [$db findMaster $clock_buffer] core_clk_${side}_tap]
   [$tap($side) findITerm Y] connect $tap_net($side)
-  set tap_x [expr {[$pin_box xMin] + ($side eq "east" ? [dbu 2] : -[dbu 2])}]
-  $tap($side) setLocation $tap_x $tap_y
+  $tap($side) setLocation [$pin_box xMin] $tap_y
   $tap($side) setPlacementStatus PLACED
 }
 foreach iterm [$root_net getITerms] {
   lassign [$iterm getAvgXY] found x y
-  set side [expr {$x >= $split_x ? "east" : "west"}]
+  if {$x < [lindex $split_x 0]} {
+    set side west
+  } elseif {$x < [lindex $split_x 1]} {
+    set side channel
+  } else {
+    set side east
+  }
   $iterm disconnect
   $iterm connect $tap_net($side)
 }
 # Lay a buffered trunk from the pin to the middle of each side's registers
 # Left at the pin, the taps were moved to those middles by the tree builder,
 # and the repair of the long net to them put one buffer 80 um from the pin,
-# which cost 40 ps (r09). The trunk goes south from the pin, then west or
-# east, with a buffer every clock_trunk_step um.
+# which cost 40 ps (r09). The trunk runs along the north edge first, where
+# no macro stands, then south, with a buffer every clock_trunk_step um.
 proc lay_trunk {net x0 y0 x1 y1 name} {
   global block db clock_buffer clock_trunk_step
-  set down [expr {abs($y1 - $y0)}]
-  set length [expr {$down + abs($x1 - $x0)}]
+  set across [expr {abs($x1 - $x0)}]
+  set length [expr {$across + abs($y1 - $y0)}]
   set count [expr {int($length / [dbu $clock_trunk_step])}]
   for {set index 1} {$index <= $count} {incr index} {
     set along [expr {$index * $length / ($count + 1.0)}]
-    if {$along <= $down} {
-      set x $x0
-      set y [expr {$y0 + ($y1 > $y0 ? $along : -$along)}]
+    if {$along <= $across} {
+      set x [expr {$x0 + ($x1 > $x0 ? $along : -$along)}]
+      set y $y0
     } else {
-      set x [expr {$x0 + ($x1 > $x0 ? 1 : -1) * ($along - $down)}]
-      set y $y1
+      set x $x1
+      set y [expr {$y0 + ($y1 > $y0 ? 1 : -1) * ($along - $across)}]
     }
     set buffer [odb::dbInst_create $block [$db findMaster $clock_buffer] ${name}_trunk$index]
     set output [odb::dbNet_create $block ${name}_trunk$index]
@@ -96,7 +106,7 @@ proc lay_trunk {net x0 y0 x1 y1 name} {
   }
   return $net
 }
-foreach side {west east} {
+foreach side $sides {
   set sum_x 0
   set sum_y 0
   set count 0
@@ -120,7 +130,7 @@ detailed_placement
 # List every net that gets a tree
 # Given a list, the tree builder skips any net left out of it, so the
 # outputs of the clock gates are named and listed too.
-set tree_nets {core_clk_west core_clk_east cfg_clk rx_clk0 rx_clk1 rx_clk2 rx_clk3}
+set tree_nets {core_clk_west core_clk_channel core_clk_east cfg_clk rx_clk0 rx_clk1 rx_clk2 rx_clk3}
 set gate_count 0
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} {
@@ -245,6 +255,84 @@ foreach pin $sram_pins {
 }
 
 # Legalize the new buffers
+detailed_placement
+estimate_parasitics -placement
+
+# Collect the register clock pins below a net
+# The walk follows buffers, inverters and clock gates.
+proc tree_registers {net} {
+  set found {}
+  set pending [list $net]
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(BUF|INV|ICG)} $master]} {
+        set output [expr {[string match ICG* $master] ? [$inst findITerm GCLK] : [$inst getFirstOutput]}]
+        if {[$output getNet] ne "NULL"} {
+          lappend pending [$output getNet]
+        }
+      } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+        lappend found [string map {\\ ""} [$inst getName]]
+      }
+    }
+  }
+  return $found
+}
+
+# Match the mean arrival of each core_clk tree
+# The trees below the three taps differ in size and trunk length. Delay
+# buffers go in ahead of the earlier taps until each tree's mean is within
+# half a buffer of the latest tree's.
+proc arrival_table {} {
+  set table [dict create]
+  foreach pin [all_registers -clock [get_clocks core_clk] -clock_pins -edge_triggered] {
+    dict set table [string map {\\ ""} [get_full_name [get_cells -of_objects $pin]]] [get_property $pin arrival_max_rise]
+  }
+  return $table
+}
+proc tree_mean {side} {
+  global tap_registers
+  set table [arrival_table]
+  set sum 0.0
+  set count 0
+  foreach name $tap_registers($side) {
+    if {[dict exists $table $name]} {
+      set sum [expr {$sum + [dict get $table $name]}]
+      incr count
+    }
+  }
+  return [expr {$sum / $count}]
+}
+foreach side $sides {
+  set tap_registers($side) [tree_registers [[$tap($side) findITerm Y] getNet]]
+  set tree_means($side) [tree_mean $side]
+  puts [format "core_clk_%s: %d registers, mean arrival %.1f ps" $side [llength $tap_registers($side)] $tree_means($side)]
+}
+set latest [tcl::mathfunc::max {*}[lmap side $sides {set tree_means($side)}]]
+foreach side $sides {
+  set gap [expr {$latest - $tree_means($side)}]
+  set step 0.0
+  set added 0
+  while {$gap > max($step / 2, 3.0)} {
+    if {$added == 10} {
+      error "core_clk_$side is still [format %.1f $gap] ps ahead after $added buffers"
+    }
+    lassign [$tap($side) getLocation] x y
+    insert_buffer -net [[[$tap($side) findITerm A] getNet] getName] -buffer_cell $clock_buffer \
+      -location [list [microns $x] [microns $y]] -buffer_name core_clk_${side}_delay -net_name core_clk_${side}_delay
+    estimate_parasitics -placement
+    set previous $gap
+    set gap [expr {$latest - [tree_mean $side]}]
+    set step [expr {$previous - $gap}]
+    incr added
+  }
+  puts [format "core_clk_%s delayed by %d buffers, %.1f ps before the latest tree" $side $added $gap]
+}
 detailed_placement
 estimate_parasitics -placement
 

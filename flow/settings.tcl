@@ -161,9 +161,11 @@ set scan_strip 4.0
 set wire_rc_layer_clock M5
 
 # clock tree
-# core_clk gets one tree west and one east of this macro's west edge, each
-# fed by a trunk with a buffer every clock_trunk_step um.
-set clock_split_macro u_payload_low0
+# core_clk gets three trees, split at the west edges of the two payload
+# banks: the port and packer bands, the bank 0 column with the payload
+# channel, and everything east of it. Each is fed by a trunk with a buffer
+# every clock_trunk_step um.
+set clock_split_macros {u_payload_low0 u_payload_low1}
 set clock_trunk_step 50
 
 # high-fanout register nets
