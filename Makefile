@@ -126,8 +126,14 @@ $(BUILD_DIR)/7_global.odb: $(BUILD_DIR)/6_cts.odb
 $(BUILD_DIR)/7_route.odb: $(BUILD_DIR)/7_global.odb
 
 # The repair of the routed design passes the database on unchanged when the
-# extracted design meets its limits
-$(BUILD_DIR)/7_eco.odb: $(BUILD_DIR)/7_route.odb
+# extracted design meets its limits. Extraction runs in sessions of its own,
+# before and after the repair, because it rewrites the wires it measures.
+$(BUILD_DIR)/7_route.spef: $(BUILD_DIR)/7_route.odb flow/extract.tcl $(FLOW_COMMON) $(CONSTRAINTS)
+	$(call run_stage,7_extract,ODB=$(BUILD_DIR)/7_route.odb SPEF=$@ TITLE=routed $(OPENROAD) flow/extract.tcl)
+
+$(BUILD_DIR)/7_eco.odb: flow/7_eco.tcl $(BUILD_DIR)/7_route.odb $(BUILD_DIR)/7_route.spef $(FLOW_COMMON) $(CONSTRAINTS)
+	$(call run_stage,7_eco,$(OPENROAD) flow/7_eco.tcl)
+	$(call run_stage,7_eco_extract,ODB=$@ SPEF=$(BUILD_DIR)/7_eco.spef TITLE=repaired $(OPENROAD) flow/extract.tcl)
 
 # The final views, the SPEF and the GDS come from one stage
 $(BUILD_DIR)/final.gds: flow/8_finish.tcl flow/stream_gds.py $(BUILD_DIR)/7_eco.odb $(FLOW_COMMON) $(CONSTRAINTS)

@@ -17,29 +17,25 @@ set_dont_use $place_dont_use
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set block [ord::get_db_block]
 
-# Extract the routed wires
-# The kit has one set of extraction rules, so one SPEF serves both corners.
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/7_route.spef
+# Read the routed parasitics
+# They come from a session of their own, because extraction rewrites the
+# wires it measures and the router then finds them broken. In r08 and r09
+# that made the repair's detailed routing diverge.
 read_spef -corner slow $build_dir/7_route.spef
 read_spef -corner fast $build_dir/7_route.spef
 
 # Report the routed slack
-proc report_slack {title} {
-  global build_dir
-  sta::redirect_file_append_begin $build_dir/reports/7_eco_timing.rpt
-  puts "== $title"
-  foreach scene {slow fast} {
-    report_checks -scenes $scene -path_delay max -group_path_count 1 -format end -digits 1
-    report_checks -scenes $scene -path_delay min -group_path_count 1 -format end -digits 1
-  }
-  report_tns -max -digits 1
-  report_tns -min -digits 1
-  report_check_types -max_slew -max_capacitance -max_fanout -violators
-  sta::redirect_file_end
+sta::redirect_file_begin $build_dir/reports/7_eco_timing.rpt
+puts "== routed, extracted parasitics"
+foreach scene {slow fast} {
+  report_checks -scenes $scene -path_delay max -group_path_count 1 -format end -digits 1
+  report_checks -scenes $scene -path_delay min -group_path_count 1 -format end -digits 1
 }
-file delete $build_dir/reports/7_eco_timing.rpt
-report_slack "routed, extracted parasitics"
+report_tns -max -digits 1
+report_tns -min -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+sta::redirect_file_end
+puts [exec cat $build_dir/reports/7_eco_timing.rpt]
 
 # Record each net's pins and their places
 # Only the nets whose pins change or move lose their wires below.
@@ -61,14 +57,10 @@ set before [net_signatures]
 
 # Stop here when the extracted design already meets its limits
 # The stage then passes the routed database on unchanged.
-proc violations {} {
-  set setup [expr {[sta::worst_slack_cmd max] < 0}]
-  set hold [expr {[sta::worst_slack_cmd min] < 0}]
-  set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
-    + [sta::max_fanout_violation_count]}]
-  return [list $setup $hold $electrical]
-}
-lassign [violations] setup_miss hold_miss electrical_miss
+set setup_miss [expr {[sta::worst_slack_cmd max] < 0}]
+set hold_miss [expr {[sta::worst_slack_cmd min] < 0}]
+set electrical_miss [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
+  + [sta::max_fanout_violation_count]}]
 puts "routed design: setup miss $setup_miss, hold miss $hold_miss, $electrical_miss electrical pins"
 if {!$setup_miss && !$hold_miss && $electrical_miss == 0} {
   puts "nothing to repair"
@@ -76,15 +68,11 @@ if {!$setup_miss && !$hold_miss && $electrical_miss == 0} {
   exit
 }
 
-# Remember each cell's master and place
-proc cell_states {} {
-  set states [dict create]
-  foreach inst [[ord::get_db_block] getInsts] {
-    dict set states [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-  }
-  return $states
+# Remember each cell's master
+set cells_before [dict create]
+foreach inst [$block getInsts] {
+  dict set cells_before [$inst getName] [[$inst getMaster] getName]
 }
-set cells_before [cell_states]
 
 # Repair on the extracted parasitics
 # Changed nets are estimated from their global routes until they are routed.
@@ -102,7 +90,7 @@ repair_timing -hold -hold_margin $eco_hold_margin_ps -verbose
 set changed_cells {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $cells_before $name] || [lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName]} {
+  if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne [[$inst getMaster] getName]} {
     lappend changed_cells $inst
   }
 }
@@ -145,6 +133,8 @@ puts "rerouting $changed changed nets"
 global_route -end_incremental
 
 # Route the changed nets
+# On nets that keep their wires the router works incrementally, so only the
+# freed and new nets are routed.
 detailed_route -output_drc $build_dir/reports/7_eco_drc.rpt -verbose 1
 set markers [drt::detailed_route_num_drvs]
 set antenna_nets [check_antennas -report_file $build_dir/reports/7_eco_antenna.rpt]
@@ -155,16 +145,14 @@ if {$antenna_nets > 0} {
 }
 global_connect
 
-# Report the repaired slack
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/7_eco.spef
-read_spef -corner slow $build_dir/7_eco.spef
-read_spef -corner fast $build_dir/7_eco.spef
-report_slack "repaired, extracted parasitics"
-puts [exec cat $build_dir/reports/7_eco_timing.rpt]
-
-# Stop on routing violations
-# The database is kept under another name, so a repair can start from it.
+# Stop on open nets and routing violations
+# A net without guides gets no wires and no violation, so the design is
+# checked for open nets as well. The database is kept under another name,
+# so a repair can start from it.
+if {![design_is_routed -verbose]} {
+  write_db $build_dir/7_eco_open.odb
+  error "the repair left nets without wires"
+}
 if {$markers > 0} {
   write_db $build_dir/7_eco_markers.odb
   error "the repair left $markers routing violations, see $build_dir/reports/7_eco_drc.rpt"
