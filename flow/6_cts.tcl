@@ -218,6 +218,70 @@ proc register_leaves {net} {
   return $leaves
 }
 
+# Split the leaves that span too far
+# In the narrow payload channel and around the parity macros the tree builder
+# gave single leaf buffers sinks up to 121 um apart, and their clock pins saw
+# 96 ps of slew at TT against 60 (r10b). Such a leaf is cut at the median
+# along its longer side, and the far half gets a buffer of its own on the
+# same parent net, so no sink moves a level deeper.
+set split_count 0
+set pending {}
+foreach net [$block getNets] {
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL" && [string match clkbuf_leaf_* [[$driver getInst] getName]]} {
+    lappend pending $net
+  }
+}
+while {[llength $pending]} {
+  set pending [lassign $pending net]
+  set leaf_buffer [[$net getFirstOutput] getInst]
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend sinks [list $iterm $x $y]
+    }
+  }
+  if {[llength $sinks] < 2} {
+    continue
+  }
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$width + $height <= [dbu $clock_leaf_span]} {
+    continue
+  }
+  set axis [expr {$width >= $height ? 1 : 2}]
+  set sinks [lsort -integer -index $axis $sinks]
+  set half [expr {[llength $sinks] / 2}]
+  set near [lrange $sinks 0 [expr {$half - 1}]]
+  set far [lrange $sinks $half end]
+  incr split_count
+  set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] "[$leaf_buffer getName]_split$split_count"]
+  set branch [odb::dbNet_create $block "[$net getName]_split$split_count"]
+  $branch setSigType CLOCK
+  [$buffer findITerm A] connect [[$leaf_buffer findITerm A] getNet]
+  [$buffer findITerm Y] connect $branch
+  foreach sink $far {
+    set iterm [lindex $sink 0]
+    $iterm disconnect
+    $iterm connect $branch
+  }
+  foreach group [list $near $far] inst [list $leaf_buffer $buffer] {
+    set sum_x 0
+    set sum_y 0
+    foreach sink $group {
+      set sum_x [expr {$sum_x + [lindex $sink 1]}]
+      set sum_y [expr {$sum_y + [lindex $sink 2]}]
+    }
+    $inst setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+    $inst setPlacementStatus PLACED
+  }
+  lappend pending $net $branch
+}
+puts "split $split_count clock leaves wider than $clock_leaf_span um"
+
 # Hang each SRAM clock pin beside the nearest core_clk register leaf
 # The SRAM gets a buffer of its own on the net that feeds that leaf, so it
 # is clocked with the registers and loads no register leaf.

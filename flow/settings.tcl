@@ -167,6 +167,7 @@ set wire_rc_layer_clock M5
 # every clock_trunk_step um.
 set clock_split_macros {u_payload_low0 u_payload_low1}
 set clock_trunk_step 50
+set clock_leaf_span 50
 
 # high-fanout register nets
 set hfns_threshold 400
