@@ -22,11 +22,16 @@ r09b  clock tree            -5.1      -12.2        +3.3      n/a      n/a      n
 r09b  global route          -3.1      -11.5        -3.5      0        n/a      n/a          r09_floorplan.rst
 r09b  detailed route        -5.9      -19.0        +2.3      0        0        n/a          r09_floorplan.rst
 r09b  repair, route stopped n/a       n/a          n/a       n/a      2.37 M   n/a          r09_floorplan.rst
+r10   clock tree            -4.9      -11.5        +3.3      n/a      n/a      n/a          r10_clock_tree.rst
+r10b  clock tree            -4.9      -13.5        +8.0      n/a      n/a      n/a          r10_clock_tree.rst
+r10b  global route          -2.0      -6.2         +5.5      0        n/a      n/a          r10_clock_tree.rst
+r10c  clock tree            -4.9      -13.5        +6.4      n/a      n/a      n/a          r10_clock_tree.rst
 ===== ===================== ========= ============ ========= ======== ======== ============ ========================
 
 WNS and TNS are those of core_clk, the worst clock, at SS. Hold is the worst
 hold slack of any clock (FF after the clock tree). Area is the standard-cell
-area without macros (6,955 um2) and taps. From r05 on, clocks are propagated.
+area without macros (6,955 um2 in their Liberty views, 7,110 um2 by their
+LEF outlines) and taps. From r05 on, clocks are propagated.
 The r05 clock tree figures use placement parasitics, and its global route
 figures use the global routes of the routing stage, whose TNS was read in a
 separate session with the same settings. From r06 on, figures are on

@@ -171,6 +171,10 @@ The next attempt should keep the guides of unchanged nets or route only the
 freed nets, as the kit notes' ECO sequence does, and be judged by its first
 pass. No ``7_eco.odb`` exists, so finishing did not run.
 
+That suggestion was wrong. The cause was the extraction in the same
+session, which rewrites the wires before the router reads them
+(``r10_clock_tree.rst``, "Routed repair").
+
 Not checked
 -----------
 

@@ -1,0 +1,137 @@
+r10: three core_clk trees, balanced at their taps
+=================================================
+
+Run r10 took commit 788f76c through placement on 8 threads, with the same
+figures as r09 (placement 769 s, 56.0% utilization, core_clk setup -9.4 ps
+on placement parasitics). Its clock tree stage was the buffered trunk of
+81a4f1d feeding the two trees of r09b. Runs r10b and r10c repeated the
+clock tree stage from the same placement, with the changes of 638efe4 and
+f4f28dd, on 8 threads.
+
+Clock tree
+----------
+
+The trunk alone did not help. Lines from the clock report at SS on
+placement parasitics, after the stage::
+
+  r09b  core_clk      19812    275.8    306.0    359.1     83.2  FAIL
+  r10   core_clk      19812    273.4    301.4    356.6     83.2  FAIL
+
+Trials of the tree without the repair, from the same placement, showed
+where the latest leaves were. With two trees, the latest 20 leaf buffers
+all sat in the bank 0 column (x = 186 to 226 um), at 362 to 391 ps of late
+arrival. The east tree reached them from its tap at (249, 101) um, beyond
+bank 1, and one level buffer drove 16 of those leaves over long wires::
+
+    16   55.2   22.5   19.9 1115.7 ^ clkbuf_4_10_0_core_clk_east/Y (BUFx16f_ASAP7_75t_SL)
+               204.2   60.8 1176.4 ^ clkbuf_leaf_18_core_clk_east/A (BUFx16f_ASAP7_75t_SL)
+
+The column from bank 0's west edge to bank 1's west edge (1,005 clock pins,
+most of them in the payload channel) now gets a tree of its own, with its
+tap in the channel. The trunks run along the north edge first, where no
+macro stands, and then south to each tap. With its own tree the column was
+the earliest rather than the latest, so the stage then adds delay buffers
+ahead of the earlier taps until each tree's mean arrival is within half a
+buffer of the latest tree's::
+
+  core_clk_west: 13156 registers, mean arrival 326.2 ps
+  core_clk_channel: 1005 registers, mean arrival 243.4 ps
+  core_clk_east: 5651 registers, mean arrival 309.8 ps
+  core_clk_channel delayed by 5 buffers, -1.4 ps before the latest tree
+  core_clk_east delayed by 1 buffers, -0.5 ps before the latest tree
+
+Trials of the tree alone, same placement and measure (mean of the late and
+early arrival over both corners, so lower than the report's):
+
+========================================== ======= ======= ======= =======
+Tree                                       min     mean    max     skew
+========================================== ======= ======= ======= =======
+two trees, taps at the pin (r09b)          242.0   267.6   327.2   85.2
+two trees with trunks (r10)                235.8   260.6   321.0   85.2
+three trees, trunks, balanced (r10b)       242.3   259.7   289.4   47.2
+four trees, west split at its median x     244.6   259.9   292.2   47.6
+========================================== ======= ======= ======= =======
+
+A fourth tree, splitting the west at its median x, changed nothing, since
+the port half is then the latest tree and sets the mean. It was not kept.
+After the full stage, with repair, at SS on placement parasitics::
+
+  core_clk      19812    284.1    301.9    333.6     49.5  pass
+  cfg_clk         182    311.8    315.0    326.2     14.4  pass
+  cfg_clk against core_clk: means differ by 13.1, worst pair 42.1  pass
+
+The SRAM clocks now sit 2.6 to 13.0 ps after the register mean, against
+up to 49.7 ps in r10. Insertion meets the specification's 350 ps but not
+the 300 ps that was aimed at. Skew meets both its limit and the 60 ps aim.
+Setup after the stage was -4.9 ps (TNS -13.5 ps) and hold at FF +8.0 ps.
+Hold repair added 9,577 buffers, against 10,223 in r10, so they do not
+come from the skew between trees. Of the buffers that drive a cell other
+than another hold buffer, 4,621 drive a scan input and 648 an SRAM input.
+
+Clock slew at TT
+----------------
+
+Sign-off judges the clock slew at every register's clock pin at TT against
+60 ps, which r07 missed on 14 packer registers. On r10b's tree, with TT
+views and placement parasitics, 34 clock pins were over 60 ps (worst
+96.1 ps). They sat on two leaf nets whose sinks lay far apart: one channel
+leaf with 16 sinks from y = 62 to 184 um, and one east leaf with two groups
+north and south of parity 0, 55 um apart. The tree builder's cluster
+diameter of 40 um did not hold for them. The stage now cuts every leaf
+whose sinks span more than 50 um (width plus height) at its median, and
+gives the far half its own buffer on the same parent net (r10c)::
+
+  split 11 clock leaves wider than 50 um
+  core_clk      19812    284.1    302.2    328.8     44.7  pass
+
+============================== ============== ==============
+Figure (placement parasitics)  r10b           r10c
+============================== ============== ==============
+clock pins over 60 ps, TT      34             0
+worst clock pin slew, TT       96.1 ps        44.2 ps
+core_clk max / skew, SS        333.6 / 49.5   328.8 / 44.7
+core_clk setup WNS, SS         -4.9 ps        -4.9 ps
+hold WNS, FF                   +8.0 ps        +6.4 ps
+hold buffers                   9,577          9,791
+============================== ============== ==============
+
+Global route
+------------
+
+r10b went through the global route stage in 1,670 s before r10c replaced
+it. Figures at SS unless marked, global-route parasitics:
+
+=============================== ============== ==============
+Figure                          before repair  after repair
+=============================== ============== ==============
+core_clk setup WNS              -36.0 ps       -2.0 ps
+core_clk setup TNS              -12,952 ps     -6.2 ps
+hold WNS, FF                    -5.0 ps        +5.5 ps
+overflow                        0              0
+worst slew / limit              356.0 / 320 ps 287.1 / 320 ps
+worst capacitance / limit       23.21 / 23.04  16.21 / 23.04 fF
+=============================== ============== ==============
+
+Against r09b (-3.1 ps setup, -3.5 ps hold, 300 ps slew after repair),
+the better tree left the repair less to do. r10b was not routed.
+
+Routed repair
+-------------
+
+The diagnosis of r08 and r09 in the earlier records was wrong. The guides
+of unchanged nets are not touched by the incremental global route: on an
+8,500-cell routed test design (11,027 nets), ``global_route -start_incremental`` and
+``-end_incremental`` in a fresh session left every unchanged net's guides
+as they were. The fault is ``extract_parasitics``, which rewrites the wires
+it measures and drops the router's patch shapes. Reading a routed
+database, extracting it and running ``detailed_route`` with no change at
+all gave 5,699 violations in the first pass on a 430-cell test design,
+against 4 without the extraction. The routed repair extracted in its own session
+before routing, so its router worked on rewritten wires. The same stage
+also saved the rewritten wires as ``7_eco.odb`` when nothing needed repair.
+
+Extraction now runs in sessions of its own that never write the database
+(commit 37f355b): one before the repair, whose SPEF the repair reads, and
+one after it for the report. On the 8,500-cell design, the repair sequence with
+the SPEF from a separate session routed 16 changed cells in four passes
+(13, 2, 2 and 0 violations) and touched 3 unchanged nets.
