@@ -514,6 +514,19 @@ rx_clkN    350 ps or less     80 ps or less, capture flops as in `Lane capture
                               budget`_
 ========== ================== ===================================================
 
+The core_clk tree is split at the west edges of the two payload banks into
+three trees: the port and packer bands, the bank 0 column with the payload
+channel, and the parity, descriptor and hand-off area east of it. A tree built
+over the whole core reaches the channel only around or over a macro column,
+and its registers come out late. Each tree hangs below a tap buffer at the
+middle of its registers, fed from the pin by a trunk along the north edge with
+a buffer every 50 um. Delay buffers ahead of the earlier taps bring each tree's
+mean arrival to the latest tree's. A leaf buffer whose registers span more
+than 50 um (width plus height) is split in two, since its clock pins would
+otherwise exceed the clock slew limit of 60 ps at TT. The SRAM clock pins hang
+on buffers of their own beside the nearest register leaf, and cfg_clk gets
+delay buffers at its root until its mean arrival matches core_clk's.
+
 Size
 ----
 
