@@ -366,12 +366,14 @@ check-xcheck-bad: $(BUILD_DIR)/5_place.odb tests/xcheck/brx_xcheck_tb.v scripts/
 
 # Layout pictures for the README and the run records
 .PHONY: picture picture-route
+PLACE_PICTURE ?= runs/place.png
+ROUTE_PICTURE ?= runs/route.png
 picture: $(BUILD_DIR)/5_place.odb
-	convert $(BUILD_DIR)/reports/5_place.png -resize 800x -colors 64 runs/r03_place.png
+	convert $(BUILD_DIR)/reports/5_place.png -resize 800x -colors 64 $(PLACE_PICTURE)
 
 picture-route: $(BUILD_DIR)/final.gds flow/report_route.tcl
 	$(OPENROAD) flow/report_route.tcl
-	convert $(BUILD_DIR)/reports/final.png -resize 800x -colors 64 runs/r06_route.png
+	convert $(BUILD_DIR)/reports/final.png -resize 800x -colors 64 $(ROUTE_PICTURE)
 
 # Continuous integration: the RTL and bench sign-off beside the flow
 # through global placement, the floorplan check with its bad inputs and the
