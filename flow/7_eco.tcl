@@ -9,6 +9,7 @@ foreach library [concat $liberty_files $macro_liberty_files] {
   read_liberty -corner fast [string map {_SS_ _FF_} $library]
 }
 read_db $build_dir/7_route.odb
+rename_clashing_instances
 set ::clock_tree_built 1
 read_sdc $flow_sdc
 set_parasitics

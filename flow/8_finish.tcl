@@ -32,16 +32,7 @@ if {$antenna_nets > 0} {
 }
 
 # Rename instances that share a name with a net
-# A Verilog netlist cannot declare one name as both a net and an instance.
-# The tree stage names its buffers apart from their nets; this is a guard.
-set block [ord::get_db_block]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$block findNet $name] ne "NULL"} {
-    $inst rename ${name}_buffer
-    puts "renamed $name to ${name}_buffer"
-  }
-}
+rename_clashing_instances
 
 # Write the final views
 # They are written before extraction, which drops the router's patches.

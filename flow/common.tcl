@@ -34,6 +34,21 @@ proc load_stage {stage} {
   set_parasitics
 }
 
+# Rename instances that share a name with a net
+# The clock tree stage gave some trunk buffers their net's name. A SPEF then
+# names an instance pin and a net node alike, its reader drops the net's
+# parasitics, and a Verilog netlist cannot declare the name twice.
+proc rename_clashing_instances {} {
+  set block [ord::get_db_block]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$block findNet $name] ne "NULL"} {
+      $inst rename ${name}_buffer
+      puts "renamed $name to ${name}_buffer"
+    }
+  }
+}
+
 # Write this stage's checkpoint
 proc save_stage {stage} {
   global build_dir
