@@ -38,8 +38,9 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 sta::redirect_file_end
 puts [exec cat $build_dir/reports/7_eco_timing.rpt]
 
-# Record each net's pins and their places
-# Only the nets whose pins change or move lose their wires below.
+# Record each net's pins, their cells and places
+# Only the nets whose pins change, move or change cell lose their wires
+# below. A resized cell's pins have other shapes, which old wires miss.
 proc net_signatures {} {
   set signatures [dict create]
   foreach net [[ord::get_db_block] getNets] {
@@ -48,7 +49,8 @@ proc net_signatures {} {
     }
     set pins {}
     foreach iterm [$net getITerms] {
-      lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]@[[$iterm getInst] getLocation]"
+      set inst [$iterm getInst]
+      lappend pins "[$inst getName]/[[$iterm getMTerm] getName]:[[$inst getMaster] getName]@[$inst getLocation]"
     }
     dict set signatures [$net getName] [lsort $pins]
   }
