@@ -135,3 +135,43 @@ Extraction now runs in sessions of its own that never write the database
 one after it for the report. On the 8,500-cell design, the repair sequence with
 the SPEF from a separate session routed 16 changed cells in four passes
 (13, 2, 2 and 0 violations) and touched 3 unchanged nets.
+
+Detailed routing and the routed repair of r10c
+----------------------------------------------
+
+r10c's global route stage took 1,602 s and ended at core_clk setup -3.0 ps
+(TNS -9.2 ps), hold +5.9 ps at FF, worst slew 287.1 ps and capacitance
+16.21 fF, with no overflow. Detailed routing took 5,679 s on 8 threads and
+ended clean, with 44,796, 5,252, 3,334, 128, 19 and 0 violations after its
+passes. On the flow's extracted parasitics (``7_route_extracted.rpt``):
+
+=============================== ==============
+Figure                          r10c routed
+=============================== ==============
+core_clk setup WNS, SS          -7.4 ps
+core_clk setup TNS, SS          -18.1 ps
+cfg_clk setup WNS, SS           +39.1 ps
+rx clocks setup WNS, SS         at least +118.3 ps
+hold WNS, FF (func)             +2.5 ps
+slew, capacitance, fanout       no violation
+=============================== ==============
+
+The first extraction read 725 warnings (STA-1652) on 13 trunk and delay
+nets, whose buffers bore their nets' names, and the repair was stopped and
+run again after commit 7f04941 renamed them. A second start was stopped
+when it was seen that a resized cell's nets kept their old wires (commit
+d5817d0). The third start resized 25 cells (19 of them to another Vt)
+and added one hold buffer, for an estimated setup WNS of +0.25 ps, and it
+freed the wires of 69 nets. Its detailed routing worked incrementally, with the unchanged nets
+kept::
+
+  [INFO DRT-0199]   Number of violations = 502.
+  [INFO DRT-0199]   Number of violations = 131.
+
+Each pass still walks the whole die, and beside 47 GB of memory and 12 GB
+of swap each took about 19 minutes. With the session's time running out,
+the repair was stopped after its second pass, so no repaired database
+exists. Finishing, the views and the sign-off run took the routed database
+unrepaired (``7_eco.odb`` was made a copy of ``7_route.odb`` by hand, which
+``make`` does not do), so the sign-off figures below carry the -7.4 ps
+setup miss.

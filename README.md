@@ -9,34 +9,31 @@ the RS and LDPC decoders on the east edge, and every burst start is reported
 with its local time. The block is one flat ASAP7 design with a 1.125 GHz core
 clock and seven SRAM macros.
 
-![Placed layout of brx](runs/r09_place.png)
+![Routed layout of brx](runs/r10c_route.png)
 
-The picture shows run r09's placement of the revised floorplan. The two
+The picture shows run r10c's routed layout, supply nets hidden. The two
 payload bank columns face their shared channel east of the middle, the
 parity pair faces its own channel at mid height, and the lane capture
-regions lie along the west edge. No routed picture of this floorplan exists
-yet. The last routed one, of the old floorplan, is `runs/r06_route.png`.
+regions lie along the west edge.
 
 ## Status
 
 The block is **not signed off**. The RTL, reference model, bench,
 constraints for both modes and the whole flow to GDS are in place. The last
-complete sign-off, r07 at commit 5f56454, gave SIGNOFF FAIL: 24 checks
-passed, and slack, electrical, clocks and crossings failed
-(`runs/r07_signoff.rst`). Its 150 ps setup miss came from a floorplan sized
-for the first estimate.
+complete sign-off, r07 at commit 5f56454, gave SIGNOFF FAIL on the old
+floorplan (`runs/r07_signoff.rst`).
 
-Since then the floorplan has been redesigned from the measured unit areas,
-with the payload banks facing one channel, and reviewed again
-(`doc/design_review.rst`). Run r09 routed it clean. On the flow's extracted
-parasitics core_clk setup is -5.9 ps (TNS -19.0 ps) against r07's
--149.9 ps, hold is met at FF, and two pins exceed the slew limit by 10 ps
-(`runs/r09_floorplan.rst`). The routed repair's detailed routing then
-diverged, as in r08, so the design was not finished or signed off, and the
-table below still gives r07's sign-off figures except where a row names
-r09. The RTL changed after r07: a truncation right after a complete
-codeword no longer loses it, and core_clk has twelve scan chains.
-Figures that rest on the SRAM macros' typical-only views are estimates.
+Run r10c took the revised floorplan through the whole flow on 8 threads
+(`runs/r10_clock_tree.rst`). Its core_clk tree is built as three trees,
+split at the payload banks and balanced at their taps, and meets its
+insertion and skew limits after the clock tree stage. It routed clean with
+core_clk setup at -7.4 ps on the flow's extracted parasitics. The routed
+repair, which had diverged in r08 and r09 because the routed wires were
+extracted in the same session, now reroutes only the nets it changes (502,
+then 131 violations in its first two passes), but it was stopped for time
+before it ended, so finishing and sign-off took the unrepaired routed
+database. Figures that rest on the SRAM macros' typical-only views are
+estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -44,12 +41,12 @@ Figures that rest on the SRAM macros' typical-only views are estimates.
 | Burst-start mark latency | at most 12 cycles | 10.49 cycles | bench `alternate` (r07 sign-off) |
 | Mark latency spread between ports | at most 1 cycle | 0.57 cycles | bench `alternate` (r07 sign-off) |
 | First-beat latency after the last block | at most 22 cycles | 18.66 cycles | bench `alternate` (r07 sign-off) |
-| Synthesized cells | about 50,000 planned (`cells = 100000` in the limits) | 154,131 (141,150 without buffers and ties), passed by sign-off's `size` check; r09 synthesis 153,808 | r07 sign-off `size` |
-| SLVT share of cells | at most 35% | 9.90% of 167,105 cells | r07 cell report |
-| Outline | 1.5:1 at 52% utilization | core 282.312 by 188.190 um, die 288.792 by 192.510 um (55,595 um2), 51.97% at the floorplan | r09 floorplan report |
-| core_clk setup, SS | no negative slack | -149.9 ps, 949 endpoints | r07 sign-off |
-| hold, FF | no negative slack | -22.5 ps on scan inputs (func), -43.1 ps on reset inputs (shift) | r07 sign-off |
-| Clock insertion and skew | at most 350 ps and 80 ps | r09 after the tree (placement parasitics): core_clk 359.1 ps and 83.2 ps, missed. r07 routed: core_clk 337.3 ps and 78.7 ps, cfg_clk within 18.0 ps of core_clk (mean), rx clocks at most 100.8 ps and 51.0 ps, at SS | r07 clock report |
+| Synthesized cells | about 50,000 planned (`cells = 100000` in the limits) | 153,808 | r10 synthesis |
+| Outline | 1.5:1 at 52% utilization | core 282.312 by 188.190 um, die 288.792 by 192.510 um (55,595 um2), 51.97% at the floorplan | r10 floorplan report |
+| core_clk setup, SS | no negative slack | -7.4 ps (TNS -18.1 ps) routed, before the routed repair, flow extraction | r10c |
+| hold, FF | no negative slack | +2.5 ps (func) routed, flow extraction | r10c |
+| Clock insertion and skew | at most 350 ps and 80 ps | core_clk 284.1 to 328.8 ps, skew 44.7 ps at SS after the clock tree stage (placement parasitics) | r10c clock tree |
+| Clock pin slew at TT | at most 60 ps | worst 44.2 ps after the clock tree stage (placement parasitics) | r10c clock tree |
 | Lane capture budget | within 70 ps, spread at most 25 ps | worst 13.5 ps (SS), spread at most 3.5 ps (FF) | r07 lane report |
 | Static IR drop | at most 3% | 1.78% (estimate) | r07 sign-off `ir` |
 
@@ -87,8 +84,9 @@ it.
   placement with their regions enforced diverged.
 - cfg_clk has 6.7 ps of setup margin at placement and 4.8 ps after routing
   on the AXI read path (r07).
-- The core_clk tree misses its insertion and skew limits after the clock
-  tree stage (r09), and its hold repair adds about 10,000 buffers.
+- core_clk insertion is 328.8 ps after the clock tree stage (r10c), within
+  the 350 ps limit but above the 300 ps that was aimed at, and hold repair
+  adds about 9,800 buffers, most of them on scan inputs.
 - Three hand-made reset faults pass the reset runs in RTL simulation: the
   lane write pointer cleared at once instead of after four lane cycles, the
   core read side not held during a lane reset, and the core never seeing a
