@@ -175,3 +175,34 @@ exists. Finishing, the views and the sign-off run took the routed database
 unrepaired (``7_eco.odb`` was made a copy of ``7_route.odb`` by hand, which
 ``make`` does not do), so the sign-off figures below carry the -7.4 ps
 setup miss.
+
+Finishing and the project's own checks
+--------------------------------------
+
+Finishing took 450 s and renamed the 13 trunk and delay buffers. All seven
+own checks passed on r10c's final views. Lines from the clock report at SS,
+extracted parasitics::
+
+  core_clk      19812    268.5    289.1    319.9     51.3  pass
+  cfg_clk         182    303.5    307.5    311.4      7.9  pass
+  rx_clk1         381     53.0     99.2    106.8     53.8  pass
+  cfg_clk against core_clk: means differ by 18.4, worst pair 42.9  pass
+
+At FF, core_clk spans 181.4 to 227.1 ps (skew 45.7 ps). The SRAM clock pins
+sit 2.7 to 22.3 ps after the core_clk mean at SS. From the lane capture
+report (pin-to-D minus pin-to-clock of each lane's worst bits, limit 70 ps,
+and the capture clock spread, limit 25 ps; method of *A Timing-Path-Based
+Method for Testing FPGA Interface Timing*, section 2.4.2)::
+
+  corner lane   worst_max  worst_min     spread   bits  status
+  SS     0           11.6       -5.8        3.6     41  pass
+  SS     1            6.0      -12.0        3.3     41  pass
+  SS     2           12.6       -5.0        3.7     41  pass
+  SS     3            9.5       -7.9        3.0     41  pass
+  FF     0            4.6       -8.1        4.0     41  pass
+  FF     1            2.0      -10.4        3.5     41  pass
+  FF     2            4.6       -8.2        3.9     41  pass
+  FF     3            3.6       -8.6        3.2     41  pass
+
+The cell report gives 166,947 cells (23,539.5 um2) against 153,801 at the
+floorplan, and an SLVT share of 10.21% (17,050 cells).
