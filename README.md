@@ -45,9 +45,10 @@ estimates.
 | Outline | 1.5:1 at 52% utilization | core 282.312 by 188.190 um, die 288.792 by 192.510 um (55,595 um2), 51.97% at the floorplan | r10 floorplan report |
 | core_clk setup, SS | no negative slack | -7.4 ps (TNS -18.1 ps) routed, before the routed repair, flow extraction | r10c |
 | hold, FF | no negative slack | +2.5 ps (func) routed, flow extraction | r10c |
-| Clock insertion and skew | at most 350 ps and 80 ps | core_clk 284.1 to 328.8 ps, skew 44.7 ps at SS after the clock tree stage (placement parasitics) | r10c clock tree |
+| Clock insertion and skew | at most 350 ps and 80 ps | core_clk 268.5 to 319.9 ps, skew 51.3 ps; cfg_clk means 18.4 ps from core_clk; rx clocks at most 106.8 ps and 53.8 ps (SS, routed) | r10c clock report |
 | Clock pin slew at TT | at most 60 ps | worst 44.2 ps after the clock tree stage (placement parasitics) | r10c clock tree |
-| Lane capture budget | within 70 ps, spread at most 25 ps | worst 13.5 ps (SS), spread at most 3.5 ps (FF) | r07 lane report |
+| Lane capture budget | within 70 ps, spread at most 25 ps | worst 12.6 ps (SS) and 4.6 ps (FF), spread at most 4.4 ps | r10c lane report |
+| SLVT share of cells | at most 35% | 10.21% of 166,947 cells | r10c cell report |
 | Static IR drop | at most 3% | 1.78% (estimate) | r07 sign-off `ir` |
 
 ### Latency per port
