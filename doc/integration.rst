@@ -277,42 +277,33 @@ to check the PMA's window at the block's pins.
 Status and measured figures
 ---------------------------
 
-Run r07 (``runs/r07_signoff.rst``) rebuilt the block from an empty build
-folder and ran ``make signoff``, which wrote the views and reports above.
-The verdict was SIGNOFF FAIL, with 24 checks passed and slack, electrical,
-clocks and crossings failed. The crossings miss was a wrongly named entry,
-which has since been corrected and passes on the r07 netlist. The other three
-misses are listed in ``signoff/pending``. All seven checks of
-``make own-checks`` passed. The repair of the routed design (r08) was stopped
-in detailed routing and has no routed result.
+Run r10c (``runs/r10_clock_tree.rst``) took the revised floorplan, with the
+pin order files above and the 17 scan chains, through routing, finishing,
+the views and the ``signoff`` command. It routed clean, but its routed
+repair was stopped for time, so its views carry a core_clk setup miss of
+7.4 ps at SS on six endpoints. The block is therefore not signed off, and
+the r10c views are for trial integration only. All seven checks of ``make
+own-checks`` passed on them. The figures below come from r10c, at SS on
+extracted parasitics unless marked. Those that r10c's sign-off has not
+given yet are r07's, from the old floorplan, and are marked.
 
-The r07 views are not for chip integration. They have eight scan chains
-(``scan_in[7:0]``) where the block now has 17, they come from the old
-floorplan and pin placement, and their core_clk setup fails. The new
-floorplan, with the pin order files above, has been taken to global routing
-in run r09 (``runs/r09_floorplan.rst``) but not yet routed in detail or signed
-off. The figures below are those of r07 and will change with the next
-sign-off run.
-
-=============================== ==================== ======================================== ====
+=============================== ==================== ======================================== =====
 Figure                          Limit                Measured                                 Run
-=============================== ==================== ======================================== ====
-die                             1.5:1 at 52%         286.632 by 192.510 um (55,179.5 um2)     r07
-core_clk setup, SS              no negative slack    -149.9 ps, 949 endpoints                 r07
-cfg_clk setup, SS               no negative slack    +4.8 ps                                  r07
-rx_clk0..3 setup, SS            no negative slack    +117.4 ps                                r07
-hold, FF                        no negative slack    -22.5 ps on 38 scan inputs (func),       r07
-                                                     -43.1 ps on reset inputs (shift)
-core_clk insertion and skew     350 ps, 80 ps        258.6 to 337.3 ps, 78.7 ps at SS,        r07
-                                                     180.3 to 256.8 ps, 76.4 ps at FF
-cfg_clk against core_clk        within 80 ps         means 18.0 ps apart at SS, 22.7 ps at FF r07
-rx_clk0..3 insertion and skew   350 ps, 80 ps        at most 100.8 ps and 51.0 ps at SS       r07
-lane capture, pin-to-D minus    within 70 ps,        worst 13.5 ps (SS) and 5.0 ps (FF),      r07
-pin-to-clock, and spread        at most 25 ps        spread at most 3.5 ps
-clock pin slew, TT              at most 60 ps        123.9 ps on 14 packer clock pins         r07
-signal slew, SS                 at most 0.32 ns      over on 1,653 pins, worst 1.43 ns        r07
+=============================== ==================== ======================================== =====
+die                             1.5:1 at 52%         288.792 by 192.510 um (55,595 um2)       r10
+core_clk setup, SS              no negative slack    -7.4 ps on 6 endpoints (TNS -18.1 ps)    r10c
+cfg_clk setup, SS               no negative slack    +39.1 ps (flow extraction)               r10c
+rx_clk0..3 setup, SS            no negative slack    at least +118.3 ps (flow extraction)     r10c
+hold, FF                        no negative slack    met in both modes                        r10c
+core_clk insertion and skew     350 ps, 80 ps        268.5 to 319.9 ps, 51.3 ps at SS,        r10c
+                                                     181.4 to 227.1 ps, 45.7 ps at FF
+cfg_clk against core_clk        within 80 ps         means 18.4 ps apart at SS, 11.0 ps at FF r10c
+rx_clk0..3 insertion and skew   350 ps, 80 ps        at most 106.8 ps and 53.8 ps at SS       r10c
+lane capture, pin-to-D minus    within 70 ps,        worst 12.6 ps (SS) and 4.6 ps (FF),      r10c
+pin-to-clock, and spread        at most 25 ps        spread at most 4.4 ps
+signal slew, SS                 at most 0.32 ns      no violation (sign-off ``electrical``)   r10c
 static IR drop (estimate)       3% shared with       1.78% (12.4 mV), 59% of the limit,       r07
                                 the chip             which leaves 1.22% for your grid
 power (estimate)                                     124.6 mW at the sign-off's workload      r07
-scan chains                     17                   8, shifted in simulation                 r07
-=============================== ==================== ======================================== ====
+scan chains                     17                   17, shifted in simulation                r10c
+=============================== ==================== ======================================== =====
