@@ -206,3 +206,24 @@ Method for Testing FPGA Interface Timing*, section 2.4.2)::
 
 The cell report gives 166,947 cells (23,539.5 um2) against 153,801 at the
 floorplan, and an SLVT share of 10.21% (17,050 cells).
+
+Sign-off
+--------
+
+``make signoff RECORD=1`` then ran the sign-off command on the unrepaired
+final database (patience 4, 8 jobs). Lines from its log::
+
+  PASS  drc          3 of 3 items passed, 1610 s
+  PASS  lvs          7 of 7 items passed, 2689 s
+  FAIL  electrical   13 of 14 items passed, 3250 s
+          fail pending/*: nothing fails under the pending row brx:electrical: remove the row
+  OPEN  slack        35 of 36 items passed, 3260 s
+          fail setup/func/SS: -0.007378 ns (at least 0), g_port[3].u_search.pattern[49]$_DFF_P_/QN
+          to g_port[3].u_search.tested[18]$_SDFF_PP0_/D; 6 of 43764 endpoints miss, by 0.01812 ns in all
+
+The electrical check failed only because ``signoff/pending`` still held
+its row: slew, capacitance and fanout are met on the routed design, and
+the row was removed. The slack check's only miss is the core_clk setup
+miss that the stopped routed repair would have mended. Hold is met in
+both modes at every corner, including the reset and scan inputs that r07
+missed. DRC and LVS passed on the revised floorplan.
