@@ -32,8 +32,11 @@ repair, which had diverged in r08 and r09 because the routed wires were
 extracted in the same session, now reroutes only the nets it changes (502,
 then 131 violations in its first two passes), but it was stopped for time
 before it ended, so finishing and sign-off took the unrepaired routed
-database. Figures that rest on the SRAM macros' typical-only views are
-estimates.
+database. Its sign-off passed DRC, LVS, equivalence, gate-level simulation,
+crossings and the electrical limits, and its slack check misses only
+core_clk setup in func at SS, by 7.4 ps on 6 of 43,764 endpoints
+(`runs/r10_clock_tree.rst`). Figures that rest on the SRAM macros'
+typical-only views are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -43,8 +46,8 @@ estimates.
 | First-beat latency after the last block | at most 22 cycles | 18.66 cycles | bench `alternate` (r07 sign-off) |
 | Synthesized cells | about 50,000 planned (`cells = 100000` in the limits) | 153,808 | r10 synthesis |
 | Outline | 1.5:1 at 52% utilization | core 282.312 by 188.190 um, die 288.792 by 192.510 um (55,595 um2), 51.97% at the floorplan | r10 floorplan report |
-| core_clk setup, SS | no negative slack | -7.4 ps (TNS -18.1 ps) routed, before the routed repair, flow extraction | r10c |
-| hold, FF | no negative slack | +2.5 ps (func) routed, flow extraction | r10c |
+| core_clk setup, SS | no negative slack | -7.4 ps on 6 endpoints (TNS -18.1 ps), unrepaired routed design | r10c sign-off `slack` |
+| hold, both modes | no negative slack | met at every corner in func and shift | r10c sign-off `slack` |
 | Clock insertion and skew | at most 350 ps and 80 ps | core_clk 268.5 to 319.9 ps, skew 51.3 ps; cfg_clk means 18.4 ps from core_clk; rx clocks at most 106.8 ps and 53.8 ps (SS, routed) | r10c clock report |
 | Clock pin slew at TT | at most 60 ps | worst 44.2 ps after the clock tree stage (placement parasitics) | r10c clock tree |
 | Lane capture budget | within 70 ps, spread at most 25 ps | worst 12.6 ps (SS) and 4.6 ps (FF), spread at most 4.4 ps | r10c lane report |
