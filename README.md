@@ -96,6 +96,16 @@ it.
   core read side not held during a lane reset, and the core never seeing a
   lane reset (which only the status check of `resets` catches).
 
+## Release
+
+Release 1.0 has not been made. It needs `make signoff RECORD=1` from a
+clean checkout with an empty build folder, ending in SIGNOFF PASS (or OPEN
+with only the pending items), and then `signoff run signoff/brx.toml
+--release` with nothing open. The figures above come from r10c, which
+resumed from r10's placement with the flow of commit d5817d0, and whose
+routed repair was stopped, so its final database was not made by `make`
+alone.
+
 ## Building
 
 You need the ASAP7 platform of OpenROAD-flow-scripts (`$FLOW_HOME`), OpenROAD,
