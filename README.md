@@ -86,8 +86,11 @@ it.
   `doc/interface.rst`.
 - The capture registers are placed beside their pins and fixed, because
   placement with their regions enforced diverged.
-- cfg_clk has 6.7 ps of setup margin at placement and 4.8 ps after routing
-  on the AXI read path (r07).
+- The routed repair's detailed routing keeps the unchanged nets, but each of
+  its passes still walks the whole die, about 19 minutes beside 47 GB of
+  memory on 8 threads (r10c).
+- The clock tree stage gives some trunk buffers their net's name, and every
+  later session renames them before extraction.
 - core_clk insertion is 328.8 ps after the clock tree stage (r10c), within
   the 350 ps limit but above the 300 ps that was aimed at, and hold repair
   adds about 9,800 buffers, most of them on scan inputs.
