@@ -26,6 +26,10 @@ r10   clock tree            -4.9      -11.5        +3.3      n/a      n/a      n
 r10b  clock tree            -4.9      -13.5        +8.0      n/a      n/a      n/a          r10_clock_tree.rst
 r10b  global route          -2.0      -6.2         +5.5      0        n/a      n/a          r10_clock_tree.rst
 r10c  clock tree            -4.9      -13.5        +6.4      n/a      n/a      n/a          r10_clock_tree.rst
+r10c  global route          -3.0      -9.2         +5.9      0        n/a      n/a          r10_clock_tree.rst
+r10c  detailed route        -7.4      -18.1        +2.5      0        0        23,540       r10_clock_tree.rst
+r10c  repair, stopped       +0.25 est n/a          n/a       n/a      131      n/a          r10_clock_tree.rst
+r10c  sign-off, unrepaired  -7.4      -18.1        met       0        0        23,540       r10_clock_tree.rst
 ===== ===================== ========= ============ ========= ======== ======== ============ ========================
 
 WNS and TNS are those of core_clk, the worst clock, at SS. Hold is the worst
