@@ -227,3 +227,11 @@ the row was removed. The slack check's only miss is the core_clk setup
 miss that the stopped routed repair would have mended. Hold is met in
 both modes at every corner, including the reset and scan inputs that r07
 missed. DRC and LVS passed on the revised floorplan.
+
+The clocks check missed the clock slew limit at TT on 14 of 21,518 clock
+pins, worst 64.57 ps at ``u_handoff.buffer_payload[0][151]``, in both
+modes. r07 had 14 pins at up to 123.9 ps. After the clock tree stage, on
+placement parasitics, no pin was over 60 ps (worst 44.2 ps), so the routed
+wires of some hand-off leaves are longer than estimated there. Which leaves
+they are was not read. Insertion, skew and the port registers' arrival
+passed.

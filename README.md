@@ -33,9 +33,10 @@ extracted in the same session, now reroutes only the nets it changes (502,
 then 131 violations in its first two passes), but it was stopped for time
 before it ended, so finishing and sign-off took the unrepaired routed
 database. Its sign-off passed DRC, LVS, equivalence, gate-level simulation,
-crossings and the electrical limits, and its slack check misses only
-core_clk setup in func at SS, by 7.4 ps on 6 of 43,764 endpoints
-(`runs/r10_clock_tree.rst`). Figures that rest on the SRAM macros'
+crossings and the electrical limits. Its slack check misses only core_clk
+setup in func at SS, by 7.4 ps on 6 of 43,764 endpoints, and its clocks
+check misses the clock slew limit at TT on 14 hand-off register clock pins,
+by up to 4.6 ps (`runs/r10_clock_tree.rst`). Figures that rest on the SRAM macros'
 typical-only views are estimates.
 
 | Target | Specification | Measured | Run |
@@ -49,7 +50,7 @@ typical-only views are estimates.
 | core_clk setup, SS | no negative slack | -7.4 ps on 6 endpoints (TNS -18.1 ps), unrepaired routed design | r10c sign-off `slack` |
 | hold, both modes | no negative slack | met at every corner in func and shift | r10c sign-off `slack` |
 | Clock insertion and skew | at most 350 ps and 80 ps | core_clk 268.5 to 319.9 ps, skew 51.3 ps; cfg_clk means 18.4 ps from core_clk; rx clocks at most 106.8 ps and 53.8 ps (SS, routed) | r10c clock report |
-| Clock pin slew at TT | at most 60 ps | worst 44.2 ps after the clock tree stage (placement parasitics) | r10c clock tree |
+| Clock pin slew at TT | at most 60 ps | 14 of 21,518 pins over, worst 64.57 ps (routed) | r10c sign-off `clocks` |
 | Lane capture budget | within 70 ps, spread at most 25 ps | worst 12.6 ps (SS) and 4.6 ps (FF), spread at most 4.4 ps | r10c lane report |
 | SLVT share of cells | at most 35% | 10.21% of 166,947 cells | r10c cell report |
 | Static IR drop | at most 3% | 1.78% (estimate) | r07 sign-off `ir` |
