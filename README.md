@@ -35,7 +35,7 @@ before it ended, so finishing and sign-off took the unrepaired routed
 database. Its sign-off passed DRC, LVS, equivalence, gate-level simulation,
 crossings and the electrical limits. Its slack check misses only core_clk
 setup in func at SS, by 7.4 ps on 6 of 43,764 endpoints, and its clocks
-check misses the clock slew limit at TT on 14 hand-off register clock pins,
+check misses the clock slew limit at TT on 14 register clock pins (the worst in the hand-off),
 by up to 4.6 ps (`runs/r10_clock_tree.rst`). Figures that rest on the SRAM macros'
 typical-only views are estimates.
 
