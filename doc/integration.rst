@@ -284,8 +284,8 @@ repair was stopped for time, so its views carry a core_clk setup miss of
 7.4 ps at SS on six endpoints. The block is therefore not signed off, and
 the r10c views are for trial integration only. All seven checks of ``make
 own-checks`` passed on them. The figures below come from r10c, at SS on
-extracted parasitics unless marked. Those that r10c's sign-off has not
-given yet are r07's, from the old floorplan, and are marked.
+extracted parasitics unless marked. The power figure is still r07's, from
+the old floorplan.
 
 =============================== ==================== ======================================== =====
 Figure                          Limit                Measured                                 Run
@@ -302,8 +302,9 @@ rx_clk0..3 insertion and skew   350 ps, 80 ps        at most 106.8 ps and 53.8 p
 lane capture, pin-to-D minus    within 70 ps,        worst 12.6 ps (SS) and 4.6 ps (FF),      r10c
 pin-to-clock, and spread        at most 25 ps        spread at most 4.4 ps
 signal slew, SS                 at most 0.32 ns      no violation (sign-off ``electrical``)   r10c
-static IR drop (estimate)       3% shared with       1.78% (12.4 mV), 59% of the limit,       r07
-                                the chip             which leaves 1.22% for your grid
+clock pin slew, TT              at most 60 ps        over on 14 of 21,518 pins, worst 64.6 ps r10c
+static IR drop (estimate)       3% shared with       1.51% (10.5 mV, VSS; VDD 1.42%), half r10c
+                                the chip             the limit, which leaves 1.49% for your grid
 power (estimate)                                     124.6 mW at the sign-off's workload      r07
 scan chains                     17                   17, shifted in simulation                r10c
 =============================== ==================== ======================================== =====

@@ -53,7 +53,7 @@ typical-only views are estimates.
 | Clock pin slew at TT | at most 60 ps | 14 of 21,518 pins over, worst 64.57 ps (routed) | r10c sign-off `clocks` |
 | Lane capture budget | within 70 ps, spread at most 25 ps | worst 12.6 ps (SS) and 4.6 ps (FF), spread at most 4.4 ps | r10c lane report |
 | SLVT share of cells | at most 35% | 10.21% of 166,947 cells | r10c cell report |
-| Static IR drop | at most 3% | 1.78% (estimate) | r07 sign-off `ir` |
+| Static IR drop | at most 3% | 1.51% on VSS, 1.42% on VDD (estimates) | r10c sign-off `ir` |
 
 ### Latency per port
 
