@@ -284,8 +284,7 @@ repair was stopped for time, so its views carry a core_clk setup miss of
 7.4 ps at SS on six endpoints. The block is therefore not signed off, and
 the r10c views are for trial integration only. All seven checks of ``make
 own-checks`` passed on them. The figures below come from r10c, at SS on
-extracted parasitics unless marked. The power figure is still r07's, from
-the old floorplan.
+extracted parasitics unless marked.
 
 =============================== ==================== ======================================== =====
 Figure                          Limit                Measured                                 Run
@@ -294,7 +293,7 @@ die                             1.5:1 at 52%         288.792 by 192.510 um (55,5
 core_clk setup, SS              no negative slack    -7.4 ps on 6 endpoints (TNS -18.1 ps)    r10c
 cfg_clk setup, SS               no negative slack    +39.1 ps (flow extraction)               r10c
 rx_clk0..3 setup, SS            no negative slack    at least +118.3 ps (flow extraction)     r10c
-hold, FF                        no negative slack    met in both modes                        r10c
+hold, FF                        no negative slack    +4.3 ps in both modes                    r10c
 core_clk insertion and skew     350 ps, 80 ps        268.5 to 319.9 ps, 51.3 ps at SS,        r10c
                                                      181.4 to 227.1 ps, 45.7 ps at FF
 cfg_clk against core_clk        within 80 ps         means 18.4 ps apart at SS, 11.0 ps at FF r10c
@@ -305,6 +304,6 @@ signal slew, SS                 at most 0.32 ns      no violation (sign-off ``el
 clock pin slew, TT              at most 60 ps        over on 14 of 21,518 pins, worst 64.6 ps r10c
 static IR drop (estimate)       3% shared with       1.51% (10.5 mV, VSS; VDD 1.42%), half r10c
                                 the chip             the limit, which leaves 1.49% for your grid
-power (estimate)                                     124.6 mW at the sign-off's workload      r07
+power (estimate)                                     124.3 mW at the sign-off's workload      r10c
 scan chains                     17                   17, shifted in simulation                r10c
 =============================== ==================== ======================================== =====

@@ -32,7 +32,8 @@ repair, which had diverged in r08 and r09 because the routed wires were
 extracted in the same session, now reroutes only the nets it changes (502,
 then 131 violations in its first two passes), but it was stopped for time
 before it ended, so finishing and sign-off took the unrepaired routed
-database. Its sign-off passed DRC, LVS, equivalence, gate-level simulation,
+database. Its sign-off gave SIGNOFF FAIL only on a stale pending row of the
+electrical check, which passes and has since been removed. It passed DRC, LVS, equivalence, gate-level simulation,
 crossings and the electrical limits. Its slack check misses only core_clk
 setup in func at SS, by 7.4 ps on 6 of 43,764 endpoints, and its clocks
 check misses the clock slew limit at TT on 14 register clock pins (the worst in the hand-off),
