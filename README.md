@@ -32,20 +32,21 @@ repair, which had diverged in r08 and r09 because the routed wires were
 extracted in the same session, now reroutes only the nets it changes (502,
 then 131 violations in its first two passes), but it was stopped for time
 before it ended, so finishing and sign-off took the unrepaired routed
-database. Its sign-off gave SIGNOFF FAIL only on a stale pending row of the
-electrical check, which passes and has since been removed. It passed DRC, LVS, equivalence, gate-level simulation,
-crossings and the electrical limits. Its slack check misses only core_clk
-setup in func at SS, by 7.4 ps on 6 of 43,764 endpoints, and its clocks
-check misses the clock slew limit at TT on 14 register clock pins (the worst in the hand-off),
-by up to 4.6 ps (`runs/r10_clock_tree.rst`). Figures that rest on the SRAM macros'
+database. Its sign-off verdict was SIGNOFF FAIL, caused by a stale pending
+row of the electrical check, whose limits are met (the row has been
+removed). It passed DRC, LVS, equivalence, gate-level simulation and
+crossings. Two checks are open: slack misses core_clk setup in func at SS by
+7.4 ps on 6 of 43,764 endpoints, and clocks misses the clock slew limit at
+TT on 14 register clock pins by up to 4.6 ps, the worst in the hand-off
+(`runs/r10_clock_tree.rst`). Figures that rest on the SRAM macros'
 typical-only views are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Line rate, four ports at 25G | at least 103,100 Mb/s | 103,125 Mb/s | bench `workload` (r07 sign-off) |
-| Burst-start mark latency | at most 12 cycles | 10.49 cycles | bench `alternate` (r07 sign-off) |
-| Mark latency spread between ports | at most 1 cycle | 0.57 cycles | bench `alternate` (r07 sign-off) |
-| First-beat latency after the last block | at most 22 cycles | 18.66 cycles | bench `alternate` (r07 sign-off) |
+| Line rate, four ports at 25G | at least 103,100 Mb/s | 103,125 Mb/s | bench `workload` (r10c sign-off) |
+| Burst-start mark latency | at most 12 cycles | 10.49 cycles | bench `alternate` (r10c sign-off) |
+| Mark latency spread between ports | at most 1 cycle | 0.57 cycles | bench `alternate` (r10c sign-off) |
+| First-beat latency after the last block | at most 22 cycles | 18.66 cycles | bench `alternate` (r10c sign-off) |
 | Synthesized cells | about 50,000 planned (`cells = 100000` in the limits) | 153,808 | r10 synthesis |
 | Outline | 1.5:1 at 52% utilization | core 282.312 by 188.190 um, die 288.792 by 192.510 um (55,595 um2), 51.97% at the floorplan | r10 floorplan report |
 | core_clk setup, SS | no negative slack | -7.4 ps on 6 endpoints (TNS -18.1 ps), unrepaired routed design | r10c sign-off `slack` |
