@@ -201,6 +201,49 @@ for {set pass 1} {$pass <= $eco_swap_passes} {incr pass} {
     [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
 }
 puts "swapped $swapped cells to the fast flavour"
+
+# Swap the drivers of slew and capacitance violators to the fast flavour
+# A faster driver sharpens its net's edges without new wires. In r13 three
+# buffers added for slew misses of 10 ps needed a detailed routing pass
+# over the whole die, which left 153 markers and stopped on a pin without
+# access point (DRT-1231). Whatever the swap leaves goes to repair_design.
+proc electrical_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators -digits 2
+  set report [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $report \n] {
+    if {[regexp {^(\S+)\s+-?[0-9.]+\s+-?[0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} $line -> name]} {
+      lappend pins $name
+    }
+  }
+  return $pins
+}
+
+if {$electrical_miss > 0} {
+  set violators [electrical_violators]
+  set drivers [dict create]
+  foreach name $violators {
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL" || $pin eq ""} {
+      error "electrical violator $name not found"
+    }
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
+      set inst [get_cells -of_objects $driver]
+      set fast [fast_flavour [get_property $inst ref_name]]
+      if {$fast ne "" && [hold_slack $inst] >= $eco_swap_hold_guard_ps} {
+        dict set drivers [get_full_name $inst] $fast
+      }
+    }
+  }
+  dict for {name fast} $drivers {
+    replace_cell [get_cells $name] [lindex [get_lib_cells */$fast] 0]
+  }
+  set electrical_miss [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
+    + [sta::max_fanout_violation_count]}]
+  puts "electrical violators: [llength $violators] pins, [dict size $drivers] drivers swapped,\
+    $electrical_miss pins left, setup [format %.2f [expr {[sta::worst_slack_cmd max] * 1e12}]] ps"
+}
 set setup_repair [expr {[sta::worst_slack_cmd max] < 0}]
 set hold_repair [expr {[sta::worst_slack_cmd min] < 0}]
 
