@@ -8,9 +8,8 @@ register port, clocks, resets and test controls enter from the north. The
 behaviour is in ``specification.rst``, and the ports and registers are in
 ``interface.rst``.
 
-The block is not yet signed off. The measured figures are kept in one table
-under `Status and measured figures`_, each with the run that made it, and will
-be replaced by those of the next run.
+The block is signed off (run r13). The measured figures are kept in one
+table under `Status and measured figures`_, each with the run that made it.
 
 Edges and abutment
 ------------------
@@ -277,34 +276,38 @@ to check the PMA's window at the block's pins.
 Status and measured figures
 ---------------------------
 
-Run r11 (``runs/r11_routed_repair.rst``) took r10c's routed database,
-with the revised floorplan, the pin order files above and the 17 scan
-chains, through the routed repair, finishing, the views and the
-``signoff`` command. The repair swapped 100 cells to SLVT and met core_clk
-setup. One sign-off item is open: the clock slew at TT on 14 hand-off
-register clock pins, up to 4.6 ps over its limit, so the block is not
-signed off and the r11 views are for trial integration only. All seven
-checks of ``make own-checks`` passed on them. The figures below come from
-r11, at SS on extracted parasitics unless marked.
+Run r13 (``runs/r13_release.rst``) is ``make signoff RECORD=1`` from a
+clean checkout with an empty build folder, with the revised floorplan, the
+pin order files above and the 17 scan chains. Its ``signoff`` run gave
+SIGNOFF PASS, and all seven checks of ``make own-checks`` passed on its
+final views, which are the views this guide describes. The routed repair
+swapped 105 cells to SLVT and changed no wire. The figures below come from
+r13, at SS on extracted parasitics unless marked.
 
 =============================== ==================== ======================================== =====
 Figure                          Limit                Measured                                 Run
 =============================== ==================== ======================================== =====
-die                             1.5:1 at 52%         288.792 by 192.510 um (55,595 um2)       r10
-core_clk setup, SS              no negative slack    +3.3 ps (TNS 0)                          r11
-cfg_clk setup, SS               no negative slack    +39.1 ps (flow extraction)               r11
-rx_clk0..3 setup, SS            no negative slack    at least +118.3 ps (flow extraction)     r11
-hold, FF                        no negative slack    +4.3 ps in both modes                    r11
-core_clk insertion and skew     350 ps, 80 ps        268.5 to 319.9 ps, 51.3 ps at SS,        r11
-                                                     181.4 to 227.1 ps, 45.7 ps at FF
-cfg_clk against core_clk        within 80 ps         means 18.4 ps apart at SS, 11.0 ps at FF r11
-rx_clk0..3 insertion and skew   350 ps, 80 ps        at most 106.8 ps and 53.8 ps at SS       r11
-lane capture, pin-to-D minus    within 70 ps,        worst 12.6 ps (SS) and 4.6 ps (FF),      r11
+die                             1.5:1 at 52%         288.792 by 192.510 um (55,595 um2)       r13
+core_clk setup, SS              no negative slack    +3.3 ps (TNS 0)                          r13
+cfg_clk setup, SS               no negative slack    +26.0 ps (flow extraction)               r13
+rx_clk0..3 setup, SS            no negative slack    at least +118.4 ps (flow extraction)     r13
+setup, shift, SS                no negative slack    +508.1 ps                                r13
+hold, FF                        no negative slack    +3.6 ps in both modes                    r13
+core_clk insertion and skew     350 ps, 80 ps        267.8 to 326.0 ps, 58.1 ps at SS,        r13
+                                                     180.9 to 232.5 ps, 51.6 ps at FF
+cfg_clk against core_clk        within 80 ps         means 19.1 ps apart at SS, 10.4 ps at FF r13
+rx_clk0..3 insertion and skew   350 ps, 80 ps        at most 107.4 ps and 54.2 ps at SS       r13
+lane capture, pin-to-D minus    within 70 ps,        worst 12.5 ps (SS) and 10.2 ps (FF),     r13
 pin-to-clock, and spread        at most 25 ps        spread at most 4.0 ps
-signal slew, SS                 at most 0.32 ns      no violation (sign-off ``electrical``)   r11
-clock pin slew, TT              at most 60 ps        over on 14 of 21,518 pins, worst 64.6 ps r11
-static IR drop (estimate)       3% shared with       1.51% (10.5 mV, VSS; VDD 1.42%), half    r11
+signal slew, SS                 at most 0.32 ns      319.2 ps worst, no violation             r13
+clock pin slew, TT              at most 60 ps        47.4 ps worst of 21,518 pins             r13
+static IR drop (estimate)       3% shared with       1.51% (10.5 mV, VSS; VDD 1.42%), half    r13
                                 the chip             the limit, 1.49% left for your grid
-power (estimate)                                     124.3 mW at the sign-off's workload      r11
-scan chains                     17                   17, shifted in simulation                r11
+power (estimate)                                     124.3 mW at the sign-off's workload      r13
+scan chains                     17                   17, shifted in simulation                r13
 =============================== ==================== ======================================== =====
+
+Hold at FF has 3.6 ps of margin inside the block. Flat timing of the chip
+with this block's netlist and SPEF can read hold a few picoseconds worse
+than the block alone, so time the block flat rather than through its
+Liberty view where hold is close.

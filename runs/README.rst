@@ -35,6 +35,11 @@ r11   repair, swaps only    +3.3      0            +4.3      0        0        2
 r11   sign-off              +3.3      0            +4.3      0        0        23,540       r11_routed_repair.rst
 r12   clock tree            -4.9      -11.5        +6.4      n/a      n/a      n/a          r11_routed_repair.rst
 r12   global route          -5.2      -16.1        +6.9      0        n/a      n/a          r11_routed_repair.rst
+r13   global route          -5.2      -16.1        +6.9      0        n/a      n/a          r13_release.rst
+r13   detailed route        -5.0      -10.6        +3.6      0        0        n/a          r13_release.rst
+r13   repair, route stopped +3.3 est  n/a          +3.6 est  n/a      153      n/a          r13_release.rst
+r13   repair, swaps only    +3.3      0            +3.6      0        0        23,539       r13_release.rst
+r13   sign-off, PASS        +3.3      0            +3.6      0        0        23,539       r13_release.rst
 ===== ===================== ========= ============ ========= ======== ======== ============ ========================
 
 WNS and TNS are those of core_clk, the worst clock, at SS. Hold is the worst

@@ -9,57 +9,50 @@ the RS and LDPC decoders on the east edge, and every burst start is reported
 with its local time. The block is one flat ASAP7 design with a 1.125 GHz core
 clock and seven SRAM macros.
 
-![Routed layout of brx](runs/r10c_route.png)
+![Routed layout of brx](runs/r13_route.png)
 
-The picture shows run r10c's routed layout, supply nets hidden, which r11
-kept wire for wire (its repair only swapped cells to SLVT). The two
+The picture shows run r13's routed layout, supply nets hidden. The two
 payload bank columns face their shared channel east of the middle, the
 parity pair faces its own channel at mid height, and the lane capture
 regions lie along the west edge.
 
 ## Status
 
-The block is **not signed off**: one check is open. The RTL, reference
-model, bench, constraints for both modes and the whole flow to GDS are in
-place, and release 1.0 has not been made.
-
-Run r11 (`runs/r11_routed_repair.rst`) took r10c's routed database, whose
-stages up to routing are unchanged in the flow of commit 882fcb4, through
-that commit's routed repair, finishing and views on 8 threads, and was
-signed off with the configuration of commit 2c528a0. The repair swapped the
-cells of the failing paths to SLVT, which changes no wire, and core_clk
-setup at SS went from -7.4 ps to +3.3 ps. The verdict is SIGNOFF OPEN: 27
-checks passed, among them DRC, LVS, equivalence, gate-level simulation,
-crossings, slack and IR drop, and clocks is open on the pending list. It
-misses the clock slew limit at TT on 14 hand-off register clock pins by up
-to 4.6 ps. Their leaf buffer stood 19.9 um from its registers; the clock
-tree stage now places every leaf buffer among its registers (commit
-0f81710), which on r10c's placement left no register clock pin over 41 ps at
-TT on placement parasitics (r12), but no run with that change has been
-routed yet. All seven own checks passed on r11's final views. Figures that
-rest on the SRAM macros' typical-only views are estimates.
+The block is **signed off**. Run r13 (`runs/r13_release.rst`) is `make
+signoff RECORD=1 NUM_THREADS=8` from a clean checkout with an empty build
+folder. It gave SIGNOFF PASS with all 28 applicable checks passed, among
+them DRC, LVS, equivalence, gate-level simulation, mutants, crossings,
+slack, clocks, electrical and IR drop, and all seven own checks passed on
+its final views. Its routed repair was changed once during the run
+(commit 8fe8e65), and make rebuilt the repair and every stage after it
+from the same run's routed database. The figures below come from that
+run, with the flow of commit 8fe8e65 and the configuration of commit
+97d537d. Figures that rest on the SRAM macros' typical-only views are
+estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Line rate, four ports at 25G | at least 103,100 Mb/s | 103,125 Mb/s | bench `workload` (r11 sign-off) |
-| Burst-start mark latency | at most 12 cycles | 10.49 cycles | bench `alternate` (r11 sign-off) |
-| Mark latency spread between ports | at most 1 cycle | 0.57 cycles | bench `alternate` (r11 sign-off) |
-| First-beat latency after the last block | at most 22 cycles | 18.66 cycles | bench `alternate` (r11 sign-off) |
-| Synthesized cells | about 50,000 planned (`cells = 100000` in the limits) | 153,808 | r10 synthesis |
-| Outline | 1.5:1 at 52% utilization | core 282.312 by 188.190 um, die 288.792 by 192.510 um (55,595 um2), 51.97% at the floorplan | r10 floorplan report |
-| core_clk setup, SS | no negative slack | +3.3 ps (TNS 0) | r11 sign-off `slack` |
-| hold, both modes | no negative slack | +4.3 ps (FF), +15.0 ps (TT), +25.3 ps (SS) in func and shift | r11 sign-off `slack` |
-| Clock insertion and skew | at most 350 ps and 80 ps | core_clk 268.5 to 319.9 ps, skew 51.3 ps; cfg_clk means 18.4 ps from core_clk; rx clocks at most 106.8 ps and 53.8 ps (SS, routed) | r11 clock report |
-| Clock pin slew at TT | at most 60 ps | 14 of 21,518 pins over, worst 64.57 ps (routed), open | r11 sign-off `clocks` |
-| Lane capture budget | within 70 ps, spread at most 25 ps | worst 12.6 ps (SS) and 4.6 ps (FF), spread at most 4.0 ps | r11 lane report |
-| SLVT share of cells | at most 35% | 10.27% of 166,947 cells | r11 cell report |
-| Static IR drop | at most 3% | 1.51% on VSS, 1.42% on VDD (estimates) | r11 sign-off `ir` |
+| Line rate, four ports at 25G | at least 103,100 Mb/s | 103,125 Mb/s | bench `workload` (r13 sign-off) |
+| Burst-start mark latency | at most 12 cycles | 10.71 cycles worst on any port | bench `alternate` (r13 sign-off `goals`) |
+| Mark latency spread | at most 1 cycle | 0.96 cycles worst on any port | bench `alternate` (r13 sign-off `goals`) |
+| First-beat latency after the last block | at most 22 cycles | 19.66 cycles worst on any port | bench `alternate` (r13 sign-off `goals`) |
+| Synthesized cells | about 50,000 planned (`cells = 100000` in the limits) | 153,808 | r13 synthesis |
+| Outline | 1.5:1 at 52% utilization | core 282.312 by 188.190 um, die 288.792 by 192.510 um (55,595 um2), 51.97% at the floorplan | r13 cell report |
+| Setup, SS | no negative slack | +3.3 ps (core_clk; TNS 0) in func, +508.1 ps in shift | r13 sign-off `slack` |
+| Hold, SS and FF | no negative slack | +3.6 ps (FF), +23.3 ps (SS) in func and shift | r13 sign-off `slack` |
+| core_clk insertion and skew, SS | at most 350 ps and 80 ps | 267.8 to 326.0 ps, skew 58.1 ps | r13 clock report |
+| cfg_clk balance to core_clk | within 80 ps | means 19.1 ps apart (SS), worst pair 52.5 ps | r13 clock report |
+| rx clocks insertion and skew, SS | at most 350 ps and 80 ps | at most 107.4 ps and 54.2 ps | r13 clock report |
+| Clock pin slew at TT | at most 60 ps | 47.4 ps worst of 21,518 register and macro pins | r13 sign-off `clocks` |
+| Lane capture budget | within 70 ps, spread at most 25 ps | worst 12.5 ps (SS) and 10.2 ps (FF), spread at most 4.0 ps | r13 lane report |
+| SLVT share of cells | at most 35% | 10.25% of 166,948 cells | r13 cell report |
+| Static IR drop | at most 3% | 1.51% on VSS, 1.42% on VDD (estimates) | r13 sign-off `ir` |
 
 ### Latency per port
 
 The bench prints each port's figures on the runs with 10G and 25G bursts
-alternating on every port. These come from `signoff run --only design,bench`
-on the RTL and bench of commit 0de2257, in core cycles.
+alternating on every port. These come from the bench runs of r13's
+sign-off (RTL and bench unchanged since commit 0de2257), in core cycles.
 
 | Run | Port | Worst mark latency | Mark spread within the port | Worst first beat |
 |---|---|---|---|---|
@@ -87,23 +80,32 @@ it.
   `doc/interface.rst`.
 - The capture registers are placed beside their pins and fixed, because
   placement with their regions enforced diverged.
-- The routed repair closes setup only by swapping cells to SLVT, which
-  needs no routing. A repair that moves or adds cells needs detailed
+- The routed repair closes setup and slew only by swapping cells to SLVT,
+  which needs no routing. A repair that moves or adds cells needs detailed
   routing, whose incremental passes each walk the whole die (about 19
-  minutes beside 47 GB of memory on 8 threads), and in r11 it did not
-  converge on one moved clock buffer (119 spacing markers after two
-  passes, then DRT-1231 on an untouched scan pin).
+  minutes beside 47 GB of memory on 8 threads). It did not converge in r11
+  on one moved clock buffer (119 spacing markers after two passes, then
+  DRT-1231 on an untouched scan pin), nor in r13 on three slew buffers (153
+  markers at 80% of the first pass, then DRT-1231 on an untouched scan
+  pin).
 - The four clock gates of the delimiter searches hang on one clock net
-  whose gates lie up to 145 um apart, and their clock pins reached 64.7 to
-  79.5 ps of slew at TT on r10c's routed design, read in an OpenSTA session
-  of its own rather than by a committed check. The packer's four gates
-  share another such net. The sign-off's clock slew item does not judge
+  whose gates lie up to 145 um apart, and their clock pins read 63.8 to
+  79.4 ps of slew at TT on r13's final design, in an OpenSTA session of its
+  own rather than by a committed check. The packer's gates share another
+  such net (55.0 ps worst). The sign-off's clock slew item does not judge
   clock gate pins.
 - The clock tree stage gives some trunk buffers their net's name, and every
   later session renames them before extraction.
-- core_clk insertion is 328.8 ps after the clock tree stage (r10c), within
-  the 350 ps limit but above the 300 ps that was aimed at, and hold repair
-  adds about 9,800 buffers, most of them on scan inputs.
+- core_clk insertion reaches 326.0 ps at SS on the routed design (r13),
+  within the 350 ps limit but above the 300 ps that was aimed at, and hold
+  repair adds about 9,800 buffers, most of them on scan inputs.
+- The margins left at sign-off are small: core_clk setup +3.3 ps at SS,
+  hold +3.6 ps at FF, and the worst signal slew at SS 319.2 ps against
+  320 ps, on a pin whose driver the routed repair swapped to SLVT.
+- Six mutants survive the sign-off's draw. Five were read on the frozen RTL
+  (`runs/r04_mutants.rst`). The sixth, the packer's reset of its parity
+  queue count held off, is new with the late-truncation fix and has no
+  test that catches it yet.
 - Three hand-made reset faults pass the reset runs in RTL simulation: the
   lane write pointer cleared at once instead of after four lane cycles, the
   core read side not held during a lane reset, and the core never seeing a
@@ -111,12 +113,10 @@ it.
 
 ## Release
 
-Release 1.0 has not been made. It needs `make signoff RECORD=1` from a
-clean checkout with an empty build folder, ending in SIGNOFF PASS, and
-then `signoff run signoff/brx.toml --release` (or `make signoff
-RELEASE=1`), with nothing open. The clock slew item is still open, and the
-figures above come from r11, which resumed from r10c's routed database, so
-its final database was not made by `make` alone from an empty folder.
+Release 1.0 is to be taken from r13, whose `make signoff RECORD=1` ended
+in SIGNOFF PASS with nothing on the pending list. The release run,
+`signoff run signoff/brx.toml --release` on r13's final views, is not yet
+recorded.
 
 ## Building
 
