@@ -130,6 +130,20 @@ over. The four delimiter search clock gates on
 gate 55.0 ps, as in r10c. The sign-off's slew item does not judge clock
 gate pins, and these stay a listed weakness.
 
+Release run
+-----------
+
+``signoff run signoff/brx.toml --release`` then ran on the same views with
+the record of commit 47f739f (8 jobs, 5,695 s)::
+
+  PASS  routing      6 of 6 items passed, 5695 s
+  PASS  goals        6 of 6 items passed, 0 s
+  PASS  record       19 of 19 items passed, 0 s
+  SIGNOFF PASS brx: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Nothing was open, and every figure matched the record. This is release
+1.0.
+
 Lane capture report
 -------------------
 

@@ -113,10 +113,12 @@ it.
 
 ## Release
 
-Release 1.0 is to be taken from r13, whose `make signoff RECORD=1` ended
-in SIGNOFF PASS with nothing on the pending list. The release run,
-`signoff run signoff/brx.toml --release` on r13's final views, is not yet
-recorded.
+Release 1.0 is run r13. After `make signoff RECORD=1` gave SIGNOFF PASS,
+`signoff run signoff/brx.toml --release` on r13's final views, with the
+configuration of commit 47f739f and nothing on the pending list, gave
+SIGNOFF PASS with 29 checks passed, its figures matching the record in
+`runs/signoff.csv` (`record`: 19 of 19 items). The final database was built
+by the flow of commit 8fe8e65, and the release is tagged `v1.0`.
 
 ## Building
 
