@@ -103,9 +103,15 @@ it.
   hold +3.6 ps at FF, and the worst signal slew at SS 319.2 ps against
   320 ps, on a pin whose driver the routed repair swapped to SLVT.
 - Six mutants survive the sign-off's draw. Five were read on the frozen RTL
-  (`runs/r04_mutants.rst`). The sixth, the packer's reset of its parity
-  queue count held off, is new with the late-truncation fix and has no
-  test that catches it yet.
+  (`runs/r04_mutants.rst`). The sixth (survivor 5) lets port 2's flush
+  branch of the packer's parity queue count ignore the reset. Flush is
+  itself cleared by the reset, so the two meet only in the first reset
+  cycle, and the reset branch clears the count on the second. A core
+  reset of the specified 16 cycles therefore never shows it. A 1-cycle
+  reset does show it, in a two-packer simulation that was not committed.
+  A directed run that resets the core at every cycle of a parity section
+  was written, passes on the RTL and does not catch it. That run is not
+  yet in the bench.
 - Three hand-made reset faults pass the reset runs in RTL simulation: the
   lane write pointer cleared at once instead of after four lane cycles, the
   core read side not held during a lane reset, and the core never seeing a
