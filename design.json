@@ -99,7 +99,7 @@
       "+test=alternate +seed=1",
       "+test=offsets +seed=1",
       "+test=shortened+backpressure +seed=1",
-      "+test=resets +seed=1",
+      "+test=resets+reset_parity +seed=1",
       "+test=regs+grants +seed=1",
       "+test=random +seed=1",
       "+test=alternate +seed=2",

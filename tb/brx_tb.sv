@@ -2765,8 +2765,10 @@ module brx_tb;
 
   // Fresh traffic once a core reset is released. The grant of port first is offered in the first cycle after the
   // release and the other ports follow, each burst as soon as its lane is free. STATUS and every counter are read
-  // from the first cfg cycle on. A port whose bit of searched is 0 must miss its burst.
-  task automatic after_core_reset(input int first, input logic [3:0] searched, output brx_burst lead);
+  // from the first cfg cycle on. A port whose bit of searched is 0 must miss its burst. A most_blocks above 0
+  // bounds the bursts to that many blocks, and a one_codec of 0 or 1 gives every burst that codec.
+  task automatic after_core_reset(input int first, input logic [3:0] searched, output brx_burst lead,
+                                  input int most_blocks = 0, input int one_codec = -1);
     realtime start;
     logic [31:0] data;
     longint load_edge;
@@ -2774,6 +2776,7 @@ module brx_tb;
     bit codec;
     int p;
     int preamble;
+    int length;
     int low;
     int high;
     while (core_rst_n !== 1'b1) begin
@@ -2784,6 +2787,9 @@ module brx_tb;
     for (int i = 0; i < PORTS; i++) begin
       p = (first + i) % PORTS;
       codec = random_range(0, 1) == 1;
+      if (one_codec >= 0) begin
+        codec = one_codec[0];
+      end
       start = time_of_edge(core_zero_hi + 12 + 4 * i);
       preamble = 2;
       if (lane_free_time(p) > $realtime && lane_free_time(p) + 60 * core_period > start) begin
@@ -2794,8 +2800,8 @@ module brx_tb;
         preamble = 8;
         lane_prompt[p] = 1'b1;
       end
-      b = make_burst(p, codec, random_range(1, (i == 0 ? 1 : 2) * codeword_blocks(codec)), 0, -1, preamble,
-                     random_range(0, 2));
+      length = (most_blocks > 0) ? most_blocks : (i == 0 ? 1 : 2) * codeword_blocks(codec);
+      b = make_burst(p, codec, random_range(1, length), 0, -1, preamble, random_range(0, 2));
       void'(plan_burst(b, start, 200, 80, searched[p], core_zero_hi + 1 + i));
       if (i == 0) begin
         b.grant.must_take_edge = core_zero_hi + 1;
@@ -3205,6 +3211,113 @@ module brx_tb;
     final_checks();
   endtask
 
+  // Core cycles from the capture of a codeword's first parity word to the capture of its last word
+  function automatic int parity_section_cycles(bit codec);
+    int bits;
+    bits = parity_rows(codec) * (codec ? PARITY_BITS : block_bits(codec));
+    return int'($ceil(real'(bits) / line_width(codec) * lane_nominal / core_period));
+  endfunction
+
+  // Plan one codeword of the given length on every port, starts at most three cycles apart, and return port 0's.
+  // Rows of one index then meet on one bank lane, so the parity queues hold rows while the lanes take turns.
+  function automatic brx_codeword plan_aligned_codewords(bit codec, int length);
+    realtime start;
+    brx_burst b;
+    brx_codeword reference;
+    start = cycles_from_now(40);
+    for (int p = 0; p < PORTS; p++) begin
+      b = make_burst(p, codec, length, 0, -1, 2, 0);
+      void'(plan_burst(b, start + random_range(0, 3) * core_period));
+      if (p == 0) begin
+        reference = b.codeword[0];
+      end
+    end
+    return reference;
+  endfunction
+
+  // Core reset in a given core cycle after lane 0 captured the first parity word of its codeword, while the same
+  // codeword runs on every port. Cycle 0 ends at the first core edge after that capture.
+  task automatic reset_across_parity(bit codec, int cycle);
+    brx_codeword cw;
+    brx_burst lead;
+    longint deadline;
+    int length;
+    int parity_word;
+
+    phase++;
+    length = random_range(1, codec ? 2 : 4);
+    cw = plan_aligned_codewords(codec, length);
+    parity_word = (cw.first_bit + cw.blocks * block_bits(codec)) / cw.burst.width;
+
+    // wait for the capture, then for the cycle
+    deadline = core_edges + 2000;
+    while (cw.burst.captured_words <= parity_word && core_edges < deadline) begin
+      core_wait();
+    end
+    if (core_edges >= deadline) begin
+      fail($sformatf("lane 0 never captured word %0d of its %s codeword", parity_word, codec ? "25G" : "10G"));
+      return;
+    end
+    if (cycle == 0) begin
+      #(random_real(0.0, 0.45) * core_period);
+    end else begin
+      repeat (cycle) begin
+        @(posedge core_clk);
+      end
+      #(random_real(0.05, 0.9) * core_period);
+    end
+    note($sformatf("core reset in core cycle %0d after lane 0 captured parity word %0d of a %0d-block %s codeword",
+                   cycle, parity_word, length, codec ? "25G" : "10G"));
+
+    // reset at the minimum length, then short 10G bursts on every port
+    hold_grant_across_reset();
+    assert_core_reset(16 * core_period);
+    after_core_reset(cycle % PORTS, 4'hF, lead, 2, 0);
+    check_first_beat(lead.codeword[0], "the core reset");
+    settle(20000, 40);
+    dummy_from = -1;
+  endtask
+
+  task automatic test_reset_parity();
+    logic [31:0] status;
+    brx_burst b;
+    int last;
+
+    phase = 0;
+    for (int codec = 0; codec < 2; codec++) begin
+
+      // show that the aligned codewords queue parity rows
+      phase++;
+      void'(plan_aligned_codewords(codec[0], 1));
+      settle(20000, 100);
+      read_reg(REG_STATUS, status);
+      if (status[19:16] == 0) begin
+        fail($sformatf("STATUS %08h: no parity row queued by four aligned %s codewords", status,
+                       codec ? "25G" : "10G"));
+      end
+      last = parity_section_cycles(codec[0]) + 16;
+      note($sformatf("%s: parity queue high-water mark %0d rows, core resets in cycles 0 to %0d of the parity section",
+                     codec ? "25G" : "10G", status[19:16], last));
+
+      // one core reset in each cycle
+      for (int cycle = 0; cycle <= last; cycle++) begin
+        reset_across_parity(codec[0], cycle);
+      end
+
+      // whole bursts of both codecs after the sweep
+      phase++;
+      for (int p = 0; p < PORTS; p++) begin
+        b = make_burst(p, p[0], full_length(p[0], 1) + random_range(1, 20));
+        void'(plan_burst(b, cycles_from_now(100 + 7 * p)));
+      end
+      note($sformatf("whole bursts on every port after the %s sweep", codec ? "25G" : "10G"));
+      settle();
+      check_counters();
+      check_status($sformatf("after the %s parity sweep", codec ? "25G" : "10G"));
+    end
+    final_checks();
+  endtask
+
   // Main
 
   function automatic longint seed_for(string name);
@@ -3214,7 +3327,7 @@ module brx_tb;
   // Cycles that one test may take before the watchdog stops the run
   function automatic longint test_budget(string name);
     longint cycles;
-    cycles = (name == "offsets" || name == "reset_phase") ? 120000 : watchdog_cycles;
+    cycles = (name == "offsets" || name == "reset_phase" || name == "reset_parity") ? 120000 : watchdog_cycles;
     void'($value$plusargs("watchdog=%d", cycles));
     return cycles;
   endfunction
@@ -3304,6 +3417,7 @@ module brx_tb;
         "reset_each": test_reset_each();
         "reset_phase": test_reset_phase();
         "reset_all": test_reset_all();
+        "reset_parity": test_reset_parity();
         default: fail($sformatf("unknown test %s", test_name));
       endcase
       if (tests.size() > 1) begin

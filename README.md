@@ -116,6 +116,14 @@ it.
   lane write pointer cleared at once instead of after four lane cycles, the
   core read side not held during a lane reset, and the core never seeing a
   lane reset (which only the status check of `resets` catches).
+- The mutants check keeps survivor 5, a lost reset in port 2's flush arm of
+  the packer's `parity_count`. If a flush meets the first cycle of the
+  packer's reset, the count loads the rows kept at the abort, and the next
+  reset cycle clears it again. Only a packer reset of one cycle could show
+  it, which no core reset of the minimum 16 cycles gives, so no run catches
+  it. `reset_parity` asserts the core reset in each cycle of the 10G and
+  25G parity sections while the four ports' rows wait in their queues, and
+  catches a count that the reset does not clear at all.
 
 ## Release
 
