@@ -525,9 +525,14 @@ mean arrival to the latest tree's. A leaf buffer whose registers span more
 than 50 um (width plus height) is split in two, since its clock pins would
 otherwise exceed the clock slew limit of 60 ps at TT, and a leaf buffer more
 than 10 um from the centroid of its registers moves there, so that the long
-wire carries the buffer's one input rather than every clock pin. The SRAM clock pins hang
-on buffers of their own beside the nearest register leaf, and cfg_clk gets
-delay buffers at its root until its mean arrival matches core_clk's.
+wire carries the buffer's one input rather than every clock pin. A clock
+gate or buffer more than 60 um from the buffer that drives it gets a buffer
+halfway along that wire. The tree builder hangs the four delimiter search
+gates on one buffer in the middle of the west tree, up to 95 um from each
+gate, and those wires would otherwise set the gates' clock slew. The SRAM
+clock pins hang on buffers of their own beside the nearest register leaf,
+and cfg_clk gets delay buffers at its root until its mean arrival matches
+core_clk's.
 
 Size
 ----

@@ -322,6 +322,70 @@ foreach net [$block getNets] {
 }
 puts "moved $moved_count leaf buffers farther than $clock_leaf_reach um from their sinks"
 
+# Buffer the long feeds inside the trees
+# The tree builder hangs the four delimiter search gates on one buffer in
+# the middle of the west tree, up to 95 um from each gate, and their clock
+# pins read up to 79.4 ps of slew at TT on the routed design against 60
+# (r13). The leaf moves above leave a few leaf buffers as far from their
+# parent, and in the payload channel such a 91 um feed slowed the parent's
+# other leaves, whose registers came out latest. On the nets that the tree
+# builder made, clock gates and buffers within clock_leaf_span of each
+# other form a group, and a group farther than clock_feed_reach from its
+# driver gets a buffer halfway along the feed. The trunks keep their
+# spacing.
+set feed_count 0
+foreach net [$block getNets] {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]} {
+    continue
+  }
+  set groups {}
+  foreach iterm [$net getITerms] {
+    set master [[[$iterm getInst] getMaster] getName]
+    if {![$iterm isInputSignal] || !([string match ICG* $master] && [[$iterm getMTerm] getName] eq "CLK"
+        || $master eq $clock_buffer)} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    set placed 0
+    for {set index 0} {$index < [llength $groups]} {incr index} {
+      lassign [lindex $groups $index 0] first first_x first_y
+      if {abs($x - $first_x) + abs($y - $first_y) <= [dbu $clock_leaf_span]} {
+        lset groups $index end+1 [list $iterm $x $y]
+        set placed 1
+        break
+      }
+    }
+    if {!$placed} {
+      lappend groups [list [list $iterm $x $y]]
+    }
+  }
+  lassign [$driver getAvgXY] found driver_x driver_y
+  foreach group $groups {
+    set x [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / [llength $group]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 2}]] / [llength $group]}]
+    set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+    if {$distance <= [dbu $clock_feed_reach]} {
+      continue
+    }
+    incr feed_count
+    set buffer [odb::dbInst_create $block [$db findMaster $clock_buffer] "[[$driver getInst] getName]_feed$feed_count"]
+    set branch [odb::dbNet_create $block "[$net getName]_feed$feed_count"]
+    $branch setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $branch
+    foreach sink $group {
+      set iterm [lindex $sink 0]
+      $iterm disconnect
+      $iterm connect $branch
+    }
+    $buffer setLocation [expr {($x + $driver_x) / 2}] [expr {($y + $driver_y) / 2}]
+    $buffer setPlacementStatus PLACED
+    puts [format "%s: %d sinks %.1f um from the driver, buffered halfway" [$net getName] [llength $group] [microns $distance]]
+  }
+}
+puts "buffered $feed_count clock feeds longer than $clock_feed_reach um"
+
 # Hang each SRAM clock pin beside the nearest core_clk register leaf
 # The SRAM gets a buffer of its own on the net that feeds that leaf, so it
 # is clocked with the registers and loads no register leaf.

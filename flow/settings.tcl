@@ -166,11 +166,14 @@ set wire_rc_layer_clock M5
 # channel, and everything east of it. Each is fed by a trunk with a buffer
 # every clock_trunk_step um. A leaf whose sinks span more than
 # clock_leaf_span um (width plus height) is split in two, and a leaf buffer
-# more than clock_leaf_reach um from its sinks' centroid moves there.
+# more than clock_leaf_reach um from its sinks' centroid moves there. A
+# clock buffer or gate more than clock_feed_reach um from its driver gets a
+# buffer halfway.
 set clock_split_macros {u_payload_low0 u_payload_low1}
 set clock_trunk_step 50
 set clock_leaf_span 50
 set clock_leaf_reach 10
+set clock_feed_reach 60
 
 # high-fanout register nets
 set hfns_threshold 400
