@@ -3,16 +3,16 @@ brx,bench_codeword_latency_cycles,18.663
 brx,bench_line_mbps,103125
 brx,bench_mark_latency_cycles,10.488
 brx,bench_mark_spread_cycles,0.566
-brx,cell_area_um2,23539.1
+brx,cell_area_um2,23516.8
 brx,core_area_um2,53128.3
 brx,die_area_um2,55595.3
 brx,excepted_endpoints,816
 brx,exceptions,12
-brx,hold_slack_ns,0.003568
+brx,hold_slack_ns,0.003282
 brx,max_delays_ns,4.21817
 brx,period_ns,0.888889
-brx,power_mw,124.311
-brx,setup_slack_ns,0.003324
+brx,power_mw,124.329
+brx,setup_slack_ns,0.00326
 brx,synth_cells,153801
 brx,timed_endpoints,88706
-brx,wire_length_um,1.10594e+06
+brx,wire_length_um,1.10559e+06
