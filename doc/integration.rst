@@ -8,8 +8,9 @@ register port, clocks, resets and test controls enter from the north. The
 behaviour is in ``specification.rst``, and the ports and registers are in
 ``interface.rst``.
 
-The block is signed off (run r13). The measured figures are kept in one
-table under `Status and measured figures`_, each with the run that made it.
+The block is signed off (run r13, release 1.0, and run r14 after it). The
+measured figures are kept in one table under `Status and measured
+figures`_, each with the run that made it.
 
 Edges and abutment
 ------------------
@@ -282,7 +283,16 @@ pin order files above and the 17 scan chains. Its ``signoff`` run gave
 SIGNOFF PASS, and all seven checks of ``make own-checks`` passed on its
 final views, which are the views this guide describes. The routed repair
 swapped 105 cells to SLVT and changed no wire. The figures below come from
-r13, at SS on extracted parasitics unless marked.
+r13, at SS on extracted parasitics unless marked, and describe the views of
+release 1.0.
+
+Run r14 (``runs/r14_clock_feeds.rst``) changed only the clock tree stage,
+which now buffers the long feeds to the clock gates and a few leaf
+buffers. It also gave SIGNOFF PASS, and all own checks passed. Its figures
+are within a few picoseconds of r13's (hold at FF +3.3 ps, core_clk 271.5
+to 327.9 ps at SS), and the clock gate pins read at most 29.1 ps of slew
+at TT against 79.4 ps in r13. ``make views`` on the current flow builds
+r14's views, which have had no release run yet.
 
 =============================== ==================== ======================================== =====
 Figure                          Limit                Measured                                 Run

@@ -40,6 +40,11 @@ r13   detailed route        -5.0      -10.6        +3.6      0        0        n
 r13   repair, route stopped +3.3 est  n/a          +3.6 est  n/a      153      n/a          r13_release.rst
 r13   repair, swaps only    +3.3      0            +3.6      0        0        23,539       r13_release.rst
 r13   sign-off, PASS        +3.3      0            +3.6      0        0        23,539       r13_release.rst
+r14   clock tree            -7.9      -9.8         +6.5      n/a      n/a      n/a          r14_clock_feeds.rst
+r14   global route          -2.2      -3.5         +6.9      0        n/a      n/a          r14_clock_feeds.rst
+r14   detailed route        -14.4     -32.3        +3.3      0        0        n/a          r14_clock_feeds.rst
+r14   repair, swaps only    +3.3      0            +3.3      0        0        23,517       r14_clock_feeds.rst
+r14   sign-off, PASS        +3.3      0            +3.3      0        0        23,517       r14_clock_feeds.rst
 ===== ===================== ========= ============ ========= ======== ======== ============ ========================
 
 WNS and TNS are those of core_clk, the worst clock, at SS. Hold is the worst

@@ -9,50 +9,49 @@ the RS and LDPC decoders on the east edge, and every burst start is reported
 with its local time. The block is one flat ASAP7 design with a 1.125 GHz core
 clock and seven SRAM macros.
 
-![Routed layout of brx](runs/r13_route.png)
+![Routed layout of brx](runs/r14_route.png)
 
-The picture shows run r13's routed layout, supply nets hidden. The two
+The picture shows run r14's routed layout, supply nets hidden. The two
 payload bank columns face their shared channel east of the middle, the
 parity pair faces its own channel at mid height, and the lane capture
 regions lie along the west edge.
 
 ## Status
 
-The block is **signed off**. Run r13 (`runs/r13_release.rst`) is `make
-signoff RECORD=1 NUM_THREADS=8` from a clean checkout with an empty build
-folder. It gave SIGNOFF PASS with all 28 applicable checks passed, among
-them DRC, LVS, equivalence, gate-level simulation, mutants, crossings,
-slack, clocks, electrical and IR drop, and all seven own checks passed on
-its final views. Its routed repair was changed once during the run
-(commit 8fe8e65), and make rebuilt the repair and every stage after it
-from the same run's routed database. The figures below come from that
-run, with the flow of commit 8fe8e65 and the configuration of commit
-97d537d. Figures that rest on the SRAM macros' typical-only views are
-estimates.
+The block is **signed off**. Run r14 (`runs/r14_clock_feeds.rst`) is
+`make signoff RECORD=1 NUM_THREADS=8` on the flow that buffers the long
+feeds inside the clock trees. It restarted from r13's placed database,
+whose stages had unchanged inputs, and gave SIGNOFF PASS with all 28
+applicable checks passed, among them DRC, LVS, equivalence, gate-level
+simulation, mutants, crossings, slack, clocks, electrical and IR drop. All
+seven own checks passed on its final views. The figures below come from
+that run. Release 1.0 is the earlier run r13 (see Release). Figures that
+rest on the SRAM macros' typical-only views are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Line rate, four ports at 25G | at least 103,100 Mb/s | 103,125 Mb/s | bench `workload` (r13 sign-off) |
-| Burst-start mark latency | at most 12 cycles | 10.71 cycles worst on any port | bench `alternate` (r13 sign-off `goals`) |
-| Mark latency spread | at most 1 cycle | 0.96 cycles worst on any port | bench `alternate` (r13 sign-off `goals`) |
-| First-beat latency after the last block | at most 22 cycles | 19.66 cycles worst on any port | bench `alternate` (r13 sign-off `goals`) |
-| Synthesized cells | about 50,000 planned (`cells = 100000` in the limits) | 153,808 | r13 synthesis |
-| Outline | 1.5:1 at 52% utilization | core 282.312 by 188.190 um, die 288.792 by 192.510 um (55,595 um2), 51.97% at the floorplan | r13 cell report |
-| Setup, SS | no negative slack | +3.3 ps (core_clk; TNS 0) in func, +508.1 ps in shift | r13 sign-off `slack` |
-| Hold, SS and FF | no negative slack | +3.6 ps (FF), +23.3 ps (SS) in func and shift | r13 sign-off `slack` |
-| core_clk insertion and skew, SS | at most 350 ps and 80 ps | 267.8 to 326.0 ps, skew 58.1 ps | r13 clock report |
-| cfg_clk balance to core_clk | within 80 ps | means 19.1 ps apart (SS), worst pair 52.5 ps | r13 clock report |
-| rx clocks insertion and skew, SS | at most 350 ps and 80 ps | at most 107.4 ps and 54.2 ps | r13 clock report |
-| Clock pin slew at TT | at most 60 ps | 47.4 ps worst of 21,518 register and macro pins | r13 sign-off `clocks` |
-| Lane capture budget | within 70 ps, spread at most 25 ps | worst 12.5 ps (SS) and 10.2 ps (FF), spread at most 4.0 ps | r13 lane report |
-| SLVT share of cells | at most 35% | 10.25% of 166,948 cells | r13 cell report |
-| Static IR drop | at most 3% | 1.51% on VSS, 1.42% on VDD (estimates) | r13 sign-off `ir` |
+| Line rate, four ports at 25G | at least 103,100 Mb/s | 103,125 Mb/s | bench `workload` (r14 sign-off) |
+| Burst-start mark latency | at most 12 cycles | 10.71 cycles worst on any port | bench `alternate` (r14 sign-off `goals`) |
+| Mark latency spread | at most 1 cycle | 0.96 cycles worst on any port | bench `alternate` (r14 sign-off `goals`) |
+| First-beat latency after the last block | at most 22 cycles | 19.66 cycles worst on any port | bench `alternate` (r14 sign-off `goals`) |
+| Synthesized cells | about 50,000 planned (`cells = 100000` in the limits) | 153,808 | r13 synthesis, reused by r14 |
+| Outline | 1.5:1 at 52% utilization | core 282.312 by 188.190 um, die 288.792 by 192.510 um (55,595 um2), 51.97% at the floorplan | r14 cell report |
+| Setup, SS | no negative slack | +3.3 ps (core_clk; TNS 0) in func, +516.1 ps in shift | r14 sign-off `slack` |
+| Hold, SS and FF | no negative slack | +3.3 ps (FF), +21.3 ps (SS) in func and shift | r14 sign-off `slack` |
+| core_clk insertion and skew, SS | at most 350 ps and 80 ps | 271.5 to 327.9 ps, skew 56.3 ps | r14 clock report |
+| cfg_clk balance to core_clk | within 80 ps | means 16.8 ps apart (SS), worst pair 43.0 ps | r14 clock report |
+| rx clocks insertion and skew, SS | at most 350 ps and 80 ps | at most 108.0 ps and 55.0 ps | r14 clock report |
+| Clock pin slew at TT | at most 60 ps | 41.2 ps worst of 21,518 register and macro pins | r14 sign-off `clocks` |
+| Lane capture budget | within 70 ps, spread at most 25 ps | worst 12.4 ps (SS) and 10.4 ps (FF), spread at most 4.0 ps | r14 lane report |
+| SLVT share of cells | at most 35% | 10.27% of 166,625 cells | r14 cell report |
+| Static IR drop | at most 3% | 1.51% on VSS, 1.42% on VDD (estimates) | r14 sign-off `ir` |
 
 ### Latency per port
 
 The bench prints each port's figures on the runs with 10G and 25G bursts
-alternating on every port. These come from the bench runs of r13's
-sign-off (RTL and bench unchanged since commit 0de2257), in core cycles.
+alternating on every port. These come from the bench runs of r14's
+sign-off (RTL unchanged since commit 0de2257), in core cycles, and equal
+r13's.
 
 | Run | Port | Worst mark latency | Mark spread within the port | Worst first beat |
 |---|---|---|---|---|
@@ -88,20 +87,20 @@ it.
   DRT-1231 on an untouched scan pin), nor in r13 on three slew buffers (153
   markers at 80% of the first pass, then DRT-1231 on an untouched scan
   pin).
-- The four clock gates of the delimiter searches hang on one clock net
-  whose gates lie up to 145 um apart, and their clock pins read 63.8 to
-  79.4 ps of slew at TT on r13's final design, in an OpenSTA session of its
-  own rather than by a committed check. The packer's gates share another
-  such net (55.0 ps worst). The sign-off's clock slew item does not judge
-  clock gate pins.
+- The sign-off's clock slew item does not judge clock gate pins. On r14's
+  final design they read 14.8 to 29.1 ps at TT (63.8 to 79.4 ps in r13),
+  in an OpenSTA session of its own rather than by a committed check.
 - The clock tree stage gives some trunk buffers their net's name, and every
   later session renames them before extraction.
-- core_clk insertion reaches 326.0 ps at SS on the routed design (r13),
-  within the 350 ps limit but above the 300 ps that was aimed at, and hold
-  repair adds about 9,800 buffers, most of them on scan inputs.
+- core_clk insertion reaches 327.9 ps at SS on the routed design (r14),
+  within the 350 ps limit but above the 300 ps that was aimed at. The
+  latest registers are port 3's grant queue at the north end of the
+  payload channel tree, whose tap is fed through five delay buffers that
+  match its mean arrival to the west tree's. Hold repair adds about 9,800
+  buffers, most of them on scan inputs.
 - The margins left at sign-off are small: core_clk setup +3.3 ps at SS,
-  hold +3.6 ps at FF, and the worst signal slew at SS 319.2 ps against
-  320 ps, on a pin whose driver the routed repair swapped to SLVT.
+  hold +3.3 ps at FF, and the worst signal slew at SS 317.9 ps against
+  320 ps (r14).
 - Six mutants survive the sign-off's draw. Five were read on the frozen RTL
   (`runs/r04_mutants.rst`). The sixth (survivor 5) lets port 2's flush
   branch of the packer's parity queue count ignore the reset. Flush is
@@ -109,21 +108,14 @@ it.
   cycle, and the reset branch clears the count on the second. A core
   reset of the specified 16 cycles therefore never shows it. A 1-cycle
   reset does show it, in a two-packer simulation that was not committed.
-  A directed run that resets the core at every cycle of a parity section
-  was written, passes on the RTL and does not catch it. That run is not
-  yet in the bench.
+  The bench run `reset_parity` asserts the core reset at its minimum
+  length in each cycle of the 10G and 25G parity sections while the four
+  ports' rows wait in their queues. It catches a count that the reset
+  never clears, but not survivor 5.
 - Three hand-made reset faults pass the reset runs in RTL simulation: the
   lane write pointer cleared at once instead of after four lane cycles, the
   core read side not held during a lane reset, and the core never seeing a
   lane reset (which only the status check of `resets` catches).
-- The mutants check keeps survivor 5, a lost reset in port 2's flush arm of
-  the packer's `parity_count`. If a flush meets the first cycle of the
-  packer's reset, the count loads the rows kept at the abort, and the next
-  reset cycle clears it again. Only a packer reset of one cycle could show
-  it, which no core reset of the minimum 16 cycles gives, so no run catches
-  it. `reset_parity` asserts the core reset in each cycle of the 10G and
-  25G parity sections while the four ports' rows wait in their queues, and
-  catches a count that the reset does not clear at all.
 
 ## Release
 
@@ -133,6 +125,10 @@ configuration of commit 47f739f and nothing on the pending list, gave
 SIGNOFF PASS with 29 checks passed, its figures matching the record in
 `runs/signoff.csv` (`record`: 19 of 19 items). The final database was built
 by the flow of commit 8fe8e65, and the release is tagged `v1.0`.
+
+Run r14 came after the release. It changed only the clock tree stage and
+gave SIGNOFF PASS with `--record`, but no release run has been made on
+its views yet, so it is not a release.
 
 ## Building
 
