@@ -25,7 +25,7 @@ whose stages had unchanged inputs, and gave SIGNOFF PASS with all 28
 applicable checks passed, among them DRC, LVS, equivalence, gate-level
 simulation, mutants, crossings, slack, clocks, electrical and IR drop. All
 seven own checks passed on its final views. The figures below come from
-that run. Release 1.0 is the earlier run r13 (see Release). Figures that
+that run, with the flow of commit e8b3f63. Release 1.0 is the earlier run r13 (see Release). Figures that
 rest on the SRAM macros' typical-only views are estimates.
 
 | Target | Specification | Measured | Run |
