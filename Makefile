@@ -23,15 +23,15 @@ CONSTRAINTS  := constraints/brx_flow.sdc constraints/brx_func.sdc
 
 all: place
 
-# Run one stage, keep its log and its wall time
+# Run one stage, keep its log, its wall time and its peak memory
 define run_stage
 @mkdir -p $(LOG_DIR)
 @echo "== $(1)"
 @start=$$(date +%s); \
-if ! $(2) > $(LOG_DIR)/$(1).log 2>&1; then \
+if ! /usr/bin/time -f '%M' -o $(LOG_DIR)/$(1).rss env $(2) > $(LOG_DIR)/$(1).log 2>&1; then \
   tail -n 40 $(LOG_DIR)/$(1).log; echo "$(1) failed, see $(LOG_DIR)/$(1).log"; exit 1; \
 fi; \
-echo "$(1) $$(( $$(date +%s) - start )) s" | tee $(LOG_DIR)/$(1).time
+echo "$(1) $$(( $$(date +%s) - start )) s, peak $$(( $$(tail -n 1 $(LOG_DIR)/$(1).rss) / 1024 )) MB" | tee $(LOG_DIR)/$(1).time
 endef
 
 # stages

@@ -21,8 +21,9 @@ foreach {layer strap} [list M5 $pdn_m5 M6 $pdn_m6 M7 $pdn_m7 M8 $pdn_m8 M9 $pdn_
 
 # Join the layers
 # The default via arrays above M6 break the cut spacing rules, so those
-# connections get an explicit cut pitch.
-add_pdn_connect -grid core -layers {M1 M2}
+# connections get an explicit cut pitch. The rails' vias are spaced out to
+# keep the detailed router's memory down.
+add_pdn_connect -grid core -layers {M1 M2} -cut_pitch $pdn_cut_pitch_m1_m2
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $pdn_cut_pitch_m6_m8

@@ -1,19 +1,10 @@
 # Snowbrush-BRX routing
 source flow/common.tcl
 
-# Read the slow and fast views
-define_corners slow fast
-source $platform_dir/liberty_suppressions.tcl
-foreach library [concat $liberty_files $macro_liberty_files] {
-  read_liberty -corner slow $library
-  read_liberty -corner fast [string map {_SS_ _FF_} $library]
-}
+# Read the globally routed design
+# The router needs no timing views. Without them the session holds 1.7 GB
+# less while the router climbs to its peak.
 read_db $build_dir/7_global.odb
-set ::clock_tree_built 1
-read_sdc $flow_sdc
-set_parasitics
-set_propagated_clock [all_clocks]
-set_dont_use $place_dont_use
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 
 # Repair antennas on the global routes

@@ -125,6 +125,12 @@ set pdn_m8 {1.6 3.8 10.8 2.0}
 set pdn_m9 {1.6 3.8 10.8 2.0}
 set pdn_cut_pitch_m6_m8 0.078
 set pdn_cut_pitch_m8_m9 0.114
+
+# The M1 and M2 rails overlap along every row. At the minimum cut pitch
+# they take 4.5 million V1 cuts, which the detailed router copies into every
+# routing window it holds, so the cuts stand 0.54 um apart (10 cell sites).
+set pdn_cut_pitch_m1_m2 {0.54 0.54}
+
 set layer_rc_m8 8.4e-3
 set layer_rc_m9 8.9e-3
 
