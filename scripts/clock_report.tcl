@@ -18,8 +18,8 @@ set spef $build_dir/final.spef
 if {[info exists ::env(SPEF)]} {
   set spef $::env(SPEF)
 }
-if {![info exists ::env(CORNER)] || $::env(CORNER) ni {slow fast}} {
-  give_up "CORNER must be slow or fast"
+if {![info exists ::env(CORNER)] || $::env(CORNER) ni {slow fast typical}} {
+  give_up "CORNER must be slow, fast or typical"
 }
 set corner $::env(CORNER)
 set out $build_dir/reports/clock_$corner.rpt
@@ -31,6 +31,7 @@ set insertion_limit_ps 350.0
 set skew_limit_ps 80.0
 set related_limit_ps 80.0
 set capture_limit_ps 25.0
+set gate_slew_limit_ps 60.0
 foreach file [concat [list $odb] [expr {$spef eq "" ? {} : [list $spef]}]] {
   if {![file isfile $file]} {
     give_up "missing $file"
@@ -38,9 +39,12 @@ foreach file [concat [list $odb] [expr {$spef eq "" ? {} : [list $spef]}]] {
 }
 
 # Read the corner's views
+# The SRAM macros have only a typical view, which every corner reads.
 set libraries [concat $liberty_files $macro_liberty_files]
 if {$corner eq "fast"} {
   set libraries [string map {_SS_ _FF_} $libraries]
+} elseif {$corner eq "typical"} {
+  set libraries [string map {_SS_ _TT_} $libraries]
 }
 source $platform_dir/liberty_suppressions.tcl
 foreach library $libraries {
@@ -60,6 +64,135 @@ if {$spef ne ""} {
 } else {
   estimate_parasitics -placement
   set parasitics "placement estimate"
+}
+
+# Write each line to the report and the log
+set report [open $out w]
+set failures {}
+proc note {line} {
+  puts $::report $line
+  puts "clock_report: $line"
+}
+
+# Close the report and give the verdict
+proc finish {} {
+  close $::report
+  if {[llength $::failures]} {
+    foreach failure $::failures {
+      puts "clock_report: missed: $failure"
+    }
+    puts "clock_report: FAIL"
+    exit 1
+  }
+  puts "clock_report: PASS ($::corner)"
+  exit 0
+}
+
+note "clock report, $corner corner, [file tail $odb], $parasitics, times in ps"
+
+# Read the slew at one pin of each cell, worst first
+# A pin that no clock reaches, or whose net the parasitics file leaves out,
+# has no valid slew and is listed with its problem instead.
+proc pin_slews {cells pin_name} {
+  global unannotated
+  set rows {}
+  foreach cell $cells {
+    set pin [$cell find_pin $pin_name]
+    if {$pin eq "NULL" || [llength [get_property $pin clocks]] == 0} {
+      lappend rows [list [get_full_name $cell]/$pin_name -1 "no clock"]
+      continue
+    }
+    set net [get_nets -of_objects $pin]
+    set problem ""
+    foreach driver [concat [get_pins -quiet -of_objects $net -filter "direction == output"] \
+        [get_ports -quiet -of_objects $net -filter "direction == input"]] {
+      if {[dict exists $unannotated [get_full_name $driver]]} {
+        set problem "not annotated"
+      }
+    }
+    lappend rows [list [get_full_name $pin] [get_property $pin slew_max] $problem]
+  }
+  return [lsort -real -decreasing -index 1 $rows]
+}
+
+# Report the clock gates and tree buffers at TT
+# The gate clock pins are held to the register clock pin limit. The buffer
+# and inverter inputs are listed without a limit, since none is specified.
+if {$corner eq "typical"} {
+  # Find the drivers that the parasitics leave out
+  # The annotation report escapes the brackets of instance names.
+  set unannotated {}
+  if {$spef ne ""} {
+    with_output_to_variable text {report_parasitic_annotation -report_unannotated}
+    foreach line [split $text \n] {
+      if {[regexp {^\s+(\S+)$} $line -> name]} {
+        dict set unannotated [string map {\\ ""} $name] 1
+      }
+    }
+  }
+
+  # Collect the gates and the buffers and inverters on a clock
+  puts "clock_report: reading the clock gate and tree buffer pins"
+  set gates [pin_slews [get_cells -quiet -filter {ref_name =~ ICG*} *] CLK]
+  set buffer_cells {}
+  foreach cell [get_cells -quiet -filter {ref_name =~ BUF* || ref_name =~ INV*} *] {
+    set pin [$cell find_pin A]
+    if {$pin ne "NULL" && [llength [get_property $pin clocks]]} {
+      lappend buffer_cells $cell
+    }
+  }
+  set buffers [pin_slews $buffer_cells A]
+
+  # List every gate pin
+  note [format "%-46s %8s  %s" "clock gate pin" slew status]
+  foreach row $gates {
+    lassign $row name slew problem
+    if {$problem ne ""} {
+      note [format "%-46s %8s  %s" $name - $problem]
+      lappend failures "$name: $problem"
+    } elseif {$slew > $gate_slew_limit_ps} {
+      note [format "%-46s %8.1f  FAIL" $name $slew]
+      lappend failures "$name slew [format %.1f $slew] ps"
+    } else {
+      note [format "%-46s %8.1f  pass" $name $slew]
+    }
+  }
+
+  # Summarize both groups
+  note ""
+  note [format "%-12s %6s %8s %8s  %-6s  %s" pins read worst limit status "worst pin"]
+  foreach group {gates buffers} label {"clock gates" "tree buffers"} limit [list $gate_slew_limit_ps -] {
+    set rows [set $group]
+    if {[llength $rows] == 0} {
+      note [format "%-12s %6d  none found" $label 0]
+      lappend failures "no $label read"
+      continue
+    }
+    set valid [lsearch -all -inline -index 2 -exact $rows ""]
+    set bad [expr {[llength $rows] - [llength $valid]}]
+    set status [expr {$limit eq "-" ? "listed" : "pass"}]
+    if {$bad > 0 || ($limit ne "-" && [lindex $valid 0 1] > $limit)} {
+      set status FAIL
+    }
+    if {$bad > 0 && $group eq "buffers"} {
+      lappend failures "$bad tree buffer inputs without a valid slew"
+    }
+    if {[llength $valid] == 0} {
+      note [format "%-12s %6d %8s %8s  %-6s  %s" $label [llength $rows] - $limit $status "no valid slew"]
+      continue
+    }
+    lassign [lindex $valid 0] worst_name worst_slew
+    note [format "%-12s %6d %8.1f %8s  %-6s  %s" $label [llength $rows] $worst_slew $limit $status $worst_name]
+  }
+
+  # List every buffer input in the report only
+  puts $report ""
+  puts $report [format "%-46s %8s  %s" "tree buffer input" slew status]
+  foreach row $buffers {
+    lassign $row name slew problem
+    puts $report [format "%-46s %8s  %s" $name [expr {$problem eq "" ? [format %.1f $slew] : "-"}] $problem]
+  }
+  finish
 }
 
 # Sort the macros and capture registers out
@@ -101,15 +234,6 @@ proc spread {values} {
   return [list $low [expr {$sum / [llength $values]}] $high [expr {$high - $low}]]
 }
 
-# Write each line to the report and the log
-set report [open $out w]
-set failures {}
-proc note {line} {
-  puts $::report $line
-  puts "clock_report: $line"
-}
-
-note "clock report, $corner corner, [file tail $odb], $parasitics, times in ps"
 note [format "%-9s %9s %8s %8s %8s %8s  %s" clock registers min mean max skew status]
 
 # Report each clock over its registers
@@ -205,13 +329,4 @@ foreach macro $macros {
     note [format "%-34s %8.1f %8.1f" [get_full_name $macro] $value [expr {$value - $means(core_clk)}]]
   }
 }
-close $report
-
-if {[llength $failures]} {
-  foreach failure $failures {
-    puts "clock_report: missed: $failure"
-  }
-  puts "clock_report: FAIL"
-  exit 1
-}
-puts "clock_report: PASS ($corner)"
+finish
