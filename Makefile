@@ -161,7 +161,7 @@ grep -h 'FAIL' $(REPORT_DIR)/$(1).log | tail -n 3; \
 echo "$(1) $$result"
 endef
 
-OWN_CHECKS := lane_slow lane_fast clock_slow clock_fast cells xcheck scan_sim
+OWN_CHECKS := lane_slow lane_fast clock_slow clock_fast clock_typical cells xcheck scan_sim
 
 # The project's own checks on the final views, each run to the end
 .PHONY: own-checks
@@ -173,6 +173,7 @@ own-checks: scripts/lane_report.tcl scripts/clock_report.tcl scripts/cell_report
 	$(call run_check,lane_fast,ODB=$(FINAL_ODB) SPEF=$(FINAL_SPEF) CORNER=fast $(OPENROAD) scripts/lane_report.tcl,^lane_report: PASS)
 	$(call run_check,clock_slow,ODB=$(FINAL_ODB) SPEF=$(FINAL_SPEF) CORNER=slow $(OPENROAD) scripts/clock_report.tcl,^clock_report: PASS)
 	$(call run_check,clock_fast,ODB=$(FINAL_ODB) SPEF=$(FINAL_SPEF) CORNER=fast $(OPENROAD) scripts/clock_report.tcl,^clock_report: PASS)
+	$(call run_check,clock_typical,ODB=$(FINAL_ODB) SPEF=$(FINAL_SPEF) CORNER=typical $(OPENROAD) scripts/clock_report.tcl,^clock_report: PASS)
 	$(call run_check,cells,ODB=$(FINAL_ODB) $(OPENROAD) scripts/cell_report.tcl,^cell_report: PASS)
 	$(call run_check,xcheck,scripts/xcheck.sh $(FINAL_V),^xcheck: PASS)
 	$(call run_check,scan_sim,scripts/scan_sim.sh $(FINAL_ODB),^scan_sim: PASS)
@@ -180,7 +181,7 @@ own-checks: scripts/lane_report.tcl scripts/clock_report.tcl scripts/cell_report
 	@failed=0; for check in $(OWN_CHECKS); do \
 	  if test -f $(REPORT_DIR)/$$check.status; then read name result seconds < $(REPORT_DIR)/$$check.status; \
 	  else result=FAIL; seconds=-; fi; \
-	  printf '%-11s %-5s %6s s  %s\n' $$check $$result $$seconds $(REPORT_DIR)/$$check.log; \
+	  printf '%-13s %-5s %6s s  %s\n' $$check $$result $$seconds $(REPORT_DIR)/$$check.log; \
 	  test "$$result" = PASS || failed=$$((failed + 1)); \
 	done; \
 	if test $$failed -gt 0; then echo "own checks: FAIL, $$failed of $(words $(OWN_CHECKS)) failed"; exit 1; fi; \
@@ -204,10 +205,12 @@ signoff: $(BUILD_DIR)/final.gds views
 	esac; \
 	exit $$failed
 
-# Check the clock targets after the tree at both corners
+# Check the clock targets after the tree at both corners, and the clock
+# gate slew at TT
 check-clock: $(BUILD_DIR)/6_cts.odb scripts/clock_report.tcl
 	ODB=$(BUILD_DIR)/6_cts.odb SPEF= CORNER=slow $(OPENROAD) scripts/clock_report.tcl
 	ODB=$(BUILD_DIR)/6_cts.odb SPEF= CORNER=fast $(OPENROAD) scripts/clock_report.tcl
+	ODB=$(BUILD_DIR)/6_cts.odb SPEF= CORNER=typical $(OPENROAD) scripts/clock_report.tcl
 
 # Prove that the clock report fails on a placement without a tree
 check-clock-bad: $(BUILD_DIR)/5_place.odb scripts/clock_report.tcl
