@@ -212,15 +212,61 @@ check-clock: $(BUILD_DIR)/6_cts.odb scripts/clock_report.tcl
 	ODB=$(BUILD_DIR)/6_cts.odb SPEF= CORNER=fast $(OPENROAD) scripts/clock_report.tcl
 	ODB=$(BUILD_DIR)/6_cts.odb SPEF= CORNER=typical $(OPENROAD) scripts/clock_report.tcl
 
-# Prove that the clock report fails on a placement without a tree
-check-clock-bad: $(BUILD_DIR)/5_place.odb scripts/clock_report.tcl
-	@mkdir -p $(BUILD_DIR)/bad
+# Prove that the clock report fails on a placement without a tree, on the
+# tree with its feed buffers taken out again, so that the delimiter search
+# gates hang on their long feeds, and on parasitics of the scan enable alone
+check-clock-bad: $(BUILD_DIR)/5_place.odb $(BUILD_DIR)/6_cts.odb scripts/clock_report.tcl
+	@mkdir -p $(BUILD_DIR)/bad/clock
 	@echo "== reporting the clocks of the placed design"
 	if ODB=$(BUILD_DIR)/5_place.odb SPEF= CORNER=slow OUT=$(BUILD_DIR)/bad/clock_unbuilt.rpt \
 	    $(OPENROAD) scripts/clock_report.tcl > $(BUILD_DIR)/bad/clock_unbuilt.log 2>&1; then \
 	  echo "the clock report passed a design without a clock tree"; exit 1; fi
 	grep '^clock_report: FAIL' $(BUILD_DIR)/bad/clock_unbuilt.log
-	@echo "the clock report fails without a tree, as it must"
+	@echo "== taking the feed buffers out of the tree"
+	printf '%s\n' 'read_db $(BUILD_DIR)/6_cts.odb' \
+	  'set block [ord::get_db_block]' \
+	  'set feed_buffers {}' \
+	  'foreach inst [$$block getInsts] {' \
+	  '  if {[regexp {_feed[0-9]+$$} [$$inst getName]]} {' \
+	  '    lappend feed_buffers $$inst' \
+	  '  }' \
+	  '}' \
+	  'if {[llength $$feed_buffers] == 0} {' \
+	  '  error "found no clock feed buffer"' \
+	  '}' \
+	  'foreach buffer $$feed_buffers {' \
+	  '  set feed [[$$buffer findITerm A] getNet]' \
+	  '  set branch [[$$buffer findITerm Y] getNet]' \
+	  '  foreach iterm [$$branch getITerms] {' \
+	  '    if {[$$iterm isInputSignal]} {' \
+	  '      $$iterm disconnect' \
+	  '      $$iterm connect $$feed' \
+	  '    }' \
+	  '  }' \
+	  '  odb::dbInst_destroy $$buffer' \
+	  '  odb::dbNet_destroy $$branch' \
+	  '}' \
+	  'puts "removed [llength $$feed_buffers] clock feed buffers"' \
+	  'write_db $(BUILD_DIR)/bad/clock/unfed.odb' > $(BUILD_DIR)/bad/clock/unfed.tcl
+	$(OPENROAD) $(BUILD_DIR)/bad/clock/unfed.tcl > $(BUILD_DIR)/bad/clock/unfed.log 2>&1
+	grep '^removed' $(BUILD_DIR)/bad/clock/unfed.log
+	if ODB=$(BUILD_DIR)/bad/clock/unfed.odb SPEF= CORNER=typical OUT=$(BUILD_DIR)/bad/clock/unfed.rpt \
+	    $(OPENROAD) scripts/clock_report.tcl > $(BUILD_DIR)/bad/clock/unfed_check.log 2>&1; then \
+	  echo "the clock report passed clock gates on long feeds"; exit 1; fi
+	grep '^clock_report: g_port.*u_stage_gate.* FAIL$$' $(BUILD_DIR)/bad/clock/unfed_check.log
+	grep '^clock_report: clock gates .* FAIL ' $(BUILD_DIR)/bad/clock/unfed_check.log
+	grep '^clock_report: FAIL' $(BUILD_DIR)/bad/clock/unfed_check.log
+	@echo "== reporting the tree at TT on parasitics of scan_en alone"
+	printf '%s\n' '*SPEF "IEEE 1481-1998"' '*DESIGN "brx"' '*DATE ""' '*VENDOR ""' '*PROGRAM ""' \
+	  '*VERSION ""' '*DESIGN_FLOW ""' '*DIVIDER /' '*DELIMITER :' '*BUS_DELIMITER [ ]' \
+	  '*T_UNIT 1 PS' '*C_UNIT 1 FF' '*R_UNIT 1 OHM' '*L_UNIT 1 HENRY' '*D_NET scan_en 1.0' '*END' \
+	  > $(BUILD_DIR)/bad/clock/scan_en.spef
+	if ODB=$(BUILD_DIR)/6_cts.odb SPEF=$(BUILD_DIR)/bad/clock/scan_en.spef CORNER=typical OUT=$(BUILD_DIR)/bad/clock/scan_en.rpt \
+	    $(OPENROAD) scripts/clock_report.tcl > $(BUILD_DIR)/bad/clock/scan_en_check.log 2>&1; then \
+	  echo "the clock report passed clock gates without parasitics"; exit 1; fi
+	grep -m 3 '^clock_report: .*/CLK .* not annotated$$' $(BUILD_DIR)/bad/clock/scan_en_check.log
+	grep '^clock_report: FAIL' $(BUILD_DIR)/bad/clock/scan_en_check.log
+	@echo "the clock report fails on every bad input, as it must"
 
 # Prove that the lane report fails after the tree when the clock of one
 # capture flop in lane 0 passes through four buffers more than its
