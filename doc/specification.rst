@@ -534,6 +534,11 @@ clock pins hang on buffers of their own beside the nearest register leaf,
 and cfg_clk gets delay buffers at its root until its mean arrival matches
 core_clk's.
 
+The clock slew limit at TT holds for the clock pins of the clock gates as it
+does for those of the registers. The clock report checks the gate pins at TT
+and also lists the input slew of every clock tree buffer and inverter, for
+which no limit is set.
+
 Size
 ----
 

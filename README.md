@@ -24,8 +24,9 @@ feeds inside the clock trees. It restarted from r13's placed database,
 whose stages had unchanged inputs, and gave SIGNOFF PASS with all 28
 applicable checks passed, among them DRC, LVS, equivalence, gate-level
 simulation, mutants, crossings, slack, clocks, electrical and IR drop. All
-seven own checks passed on its final views. The figures below come from
-that run, with the flow of commit e8b3f63. Release 1.0 is the earlier run r13 (see Release). Figures that
+seven own checks of that time passed on its final views, and the eighth,
+the clock report at TT, was added later and passes on them too. The
+figures below come from that run, with the flow of commit e8b3f63. Release 1.0 is the earlier run r13 (see Release). Figures that
 rest on the SRAM macros' typical-only views are estimates.
 
 | Target | Specification | Measured | Run |
@@ -42,6 +43,7 @@ rest on the SRAM macros' typical-only views are estimates.
 | cfg_clk balance to core_clk | within 80 ps | means 16.8 ps apart (SS), worst pair 43.0 ps | r14 clock report |
 | rx clocks insertion and skew, SS | at most 350 ps and 80 ps | at most 108.0 ps and 55.0 ps | r14 clock report |
 | Clock pin slew at TT | at most 60 ps | 41.2 ps worst of 21,518 register and macro pins | r14 sign-off `clocks` |
+| Clock gate pin slew at TT | at most 60 ps | 29.1 ps worst of 8 gates | r14 clock report |
 | Lane capture budget | within 70 ps, spread at most 25 ps | worst 12.4 ps (SS) and 10.4 ps (FF), spread at most 4.0 ps | r14 lane report |
 | SLVT share of cells | at most 35% | 10.27% of 166,625 cells | r14 cell report |
 | Static IR drop | at most 3% | 1.51% on VSS, 1.42% on VDD (estimates) | r14 sign-off `ir` |
@@ -87,9 +89,13 @@ it.
   DRT-1231 on an untouched scan pin), nor in r13 on three slew buffers (153
   markers at 80% of the first pass, then DRT-1231 on an untouched scan
   pin).
-- The sign-off's clock slew item does not judge clock gate pins. On r14's
-  final design they read 14.8 to 29.1 ps at TT (63.8 to 79.4 ps in r13),
-  in an OpenSTA session of its own rather than by a committed check.
+- The sign-off's clock slew item does not judge clock gate pins. The clock
+  report judges them against the same limit in a TT session of its own
+  (`clock_typical` in `make own-checks`). On r14's final design the
+  eight gates read 14.8 to 29.1 ps and pass. On r13's they read 63.8 to
+  79.4 ps, and the report fails. The report also lists the inputs of the
+  1,079 clock tree buffers and inverters, which have no limit. Their worst
+  is 91.3 ps in r14, at a leaf buffer of the payload channel tree.
 - The clock tree stage gives some trunk buffers their net's name, and every
   later session renames them before extraction.
 - core_clk insertion reaches 327.9 ps at SS on the routed design (r14),
@@ -144,7 +150,7 @@ command, which is the project's sign-off tool.
 | `make cts global route eco finish` | clock tree, global routing with repair on its parasitics, detailed routing, the repair of the routed design, fill, extraction and GDS |
 | `make views` | hand-off views: GDS, Liberty at each corner, abstract LEF, netlist, SPEF, both modes' SDC and the lane capture report at SS and FF in `build/brx/views/` |
 | `make signoff` | the whole flow and the views, then `signoff run signoff/brx.toml` and `make own-checks` (`RECORD=1` adds `--record`, `RELEASE=1` adds `--release`) |
-| `make own-checks` | the project's own checks on the final views: lane capture report and clock report at SS and FF, cell report (SLVT share, outline, utilization), four-state reset simulation, scan shift simulation |
+| `make own-checks` | the project's own checks on the final views: lane capture report and clock report at SS and FF, clock gate slew at TT, cell report (SLVT share, outline, utilization), four-state reset simulation, scan shift simulation |
 | `make check-floorplan-bad check-clock-bad check-lane-bad check-cells-bad check-xcheck-bad check-scan-bad check-views-bad` | each own check run once on a bad input, which it must fail |
 
 `build/` may be a link to a scratch folder. Every stage reads the previous
