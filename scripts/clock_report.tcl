@@ -187,10 +187,10 @@ if {$corner eq "typical"} {
 
   # List every buffer input in the report only
   puts $report ""
-  puts $report [format "%-46s %8s  %s" "tree buffer input" slew status]
+  puts $report [format "%-54s %8s  %s" "tree buffer input" slew status]
   foreach row $buffers {
     lassign $row name slew problem
-    puts $report [format "%-46s %8s  %s" $name [expr {$problem eq "" ? [format %.1f $slew] : "-"}] $problem]
+    puts $report [format "%-54s %8s  %s" $name [expr {$problem eq "" ? [format %.1f $slew] : "-"}] $problem]
   }
   finish
 }
