@@ -95,6 +95,49 @@ inputs of the eight feed buffers                               13.9 to 49.0
 
 No clock pin of r14, register, macro or gate, reads over 55 ps at TT.
 
+The clock report now reads the same pins in a TT session of its own
+(``CORNER=typical``, own check ``clock_typical``). On r14's final views, in
+``make own-checks`` (83 s), where all eight own checks passed::
+
+  clock_report: pins           read    worst    limit  status  worst pin
+  clock_report: clock gates       8     29.1     60.0  pass    u_packer.g_port[2].u_partial_gate.u_cell/CLK
+  clock_report: tree buffers   1079     91.3        -  listed  clkbuf_leaf_33_core_clk_channel_split7/A
+  clock_report: PASS (typical)
+
+On r13's final views, run by hand::
+
+  clock_report: g_port[3].u_search.u_stage_gate.u_cell/CLK         79.4  FAIL
+  clock_report: g_port[2].u_search.u_stage_gate.u_cell/CLK         75.0  FAIL
+  clock_report: g_port[0].u_search.u_stage_gate.u_cell/CLK         66.5  FAIL
+  clock_report: g_port[1].u_search.u_stage_gate.u_cell/CLK         63.8  FAIL
+  clock_report: pins           read    worst    limit  status  worst pin
+  clock_report: clock gates       8     79.4     60.0  FAIL    g_port[3].u_search.u_stage_gate.u_cell/CLK
+  clock_report: tree buffers   1071    100.6        -  listed  clkbuf_leaf_1_core_clk_east_split6_split10_split11/A
+  clock_report: FAIL
+
+Every gate figure equals the scratch session's above. The tree buffer and
+inverter inputs have no limit and are only listed. In r14, 23 of them read
+over 60 ps, all of them leaf buffers of the core_clk trees or the clock
+buffers of the two upper payload macros, and the worst is 91.3 ps.
+
+``make check-clock-bad`` takes the eight feed buffers out of r14's clock
+tree database again. On placement parasitics the delimiter search gates
+then read 68.5 to 78.3 ps and the packer gates 58.6 to 59.1 ps, and the
+report fails::
+
+  removed 8 clock feed buffers
+  clock_report: g_port[3].u_search.u_stage_gate.u_cell/CLK         78.3  FAIL
+  clock_report: g_port[0].u_search.u_stage_gate.u_cell/CLK         72.7  FAIL
+  clock_report: g_port[2].u_search.u_stage_gate.u_cell/CLK         70.6  FAIL
+  clock_report: g_port[1].u_search.u_stage_gate.u_cell/CLK         68.5  FAIL
+  clock_report: clock gates       8     78.3     60.0  FAIL    g_port[3].u_search.u_stage_gate.u_cell/CLK
+  clock_report: FAIL
+
+The same target reads the tree with a parasitics file that holds scan_en
+alone. Every gate pin is then reported as not annotated, and the report
+fails instead of passing on the 9.7 ps at most that the gate pins read
+without wire parasitics.
+
 Sign-off
 --------
 
