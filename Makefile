@@ -161,7 +161,7 @@ grep -h 'FAIL' $(REPORT_DIR)/$(1).log | tail -n 3; \
 echo "$(1) $$result"
 endef
 
-OWN_CHECKS := lane_slow lane_fast clock_slow clock_fast cells xcheck scan_sim
+OWN_CHECKS := lane_slow lane_fast clock_slow clock_fast clock_typical cells xcheck scan_sim
 
 # The project's own checks on the final views, each run to the end
 .PHONY: own-checks
@@ -173,6 +173,7 @@ own-checks: scripts/lane_report.tcl scripts/clock_report.tcl scripts/cell_report
 	$(call run_check,lane_fast,ODB=$(FINAL_ODB) SPEF=$(FINAL_SPEF) CORNER=fast $(OPENROAD) scripts/lane_report.tcl,^lane_report: PASS)
 	$(call run_check,clock_slow,ODB=$(FINAL_ODB) SPEF=$(FINAL_SPEF) CORNER=slow $(OPENROAD) scripts/clock_report.tcl,^clock_report: PASS)
 	$(call run_check,clock_fast,ODB=$(FINAL_ODB) SPEF=$(FINAL_SPEF) CORNER=fast $(OPENROAD) scripts/clock_report.tcl,^clock_report: PASS)
+	$(call run_check,clock_typical,ODB=$(FINAL_ODB) SPEF=$(FINAL_SPEF) CORNER=typical $(OPENROAD) scripts/clock_report.tcl,^clock_report: PASS)
 	$(call run_check,cells,ODB=$(FINAL_ODB) $(OPENROAD) scripts/cell_report.tcl,^cell_report: PASS)
 	$(call run_check,xcheck,scripts/xcheck.sh $(FINAL_V),^xcheck: PASS)
 	$(call run_check,scan_sim,scripts/scan_sim.sh $(FINAL_ODB),^scan_sim: PASS)
@@ -180,7 +181,7 @@ own-checks: scripts/lane_report.tcl scripts/clock_report.tcl scripts/cell_report
 	@failed=0; for check in $(OWN_CHECKS); do \
 	  if test -f $(REPORT_DIR)/$$check.status; then read name result seconds < $(REPORT_DIR)/$$check.status; \
 	  else result=FAIL; seconds=-; fi; \
-	  printf '%-11s %-5s %6s s  %s\n' $$check $$result $$seconds $(REPORT_DIR)/$$check.log; \
+	  printf '%-13s %-5s %6s s  %s\n' $$check $$result $$seconds $(REPORT_DIR)/$$check.log; \
 	  test "$$result" = PASS || failed=$$((failed + 1)); \
 	done; \
 	if test $$failed -gt 0; then echo "own checks: FAIL, $$failed of $(words $(OWN_CHECKS)) failed"; exit 1; fi; \
@@ -204,20 +205,68 @@ signoff: $(BUILD_DIR)/final.gds views
 	esac; \
 	exit $$failed
 
-# Check the clock targets after the tree at both corners
+# Check the clock targets after the tree at both corners, and the clock
+# gate slew at TT
 check-clock: $(BUILD_DIR)/6_cts.odb scripts/clock_report.tcl
 	ODB=$(BUILD_DIR)/6_cts.odb SPEF= CORNER=slow $(OPENROAD) scripts/clock_report.tcl
 	ODB=$(BUILD_DIR)/6_cts.odb SPEF= CORNER=fast $(OPENROAD) scripts/clock_report.tcl
+	ODB=$(BUILD_DIR)/6_cts.odb SPEF= CORNER=typical $(OPENROAD) scripts/clock_report.tcl
 
-# Prove that the clock report fails on a placement without a tree
-check-clock-bad: $(BUILD_DIR)/5_place.odb scripts/clock_report.tcl
-	@mkdir -p $(BUILD_DIR)/bad
+# Prove that the clock report fails on a placement without a tree, on the
+# tree with its feed buffers taken out again, so that the delimiter search
+# gates hang on their long feeds, and on parasitics of the scan enable alone
+check-clock-bad: $(BUILD_DIR)/5_place.odb $(BUILD_DIR)/6_cts.odb scripts/clock_report.tcl
+	@mkdir -p $(BUILD_DIR)/bad/clock
 	@echo "== reporting the clocks of the placed design"
 	if ODB=$(BUILD_DIR)/5_place.odb SPEF= CORNER=slow OUT=$(BUILD_DIR)/bad/clock_unbuilt.rpt \
 	    $(OPENROAD) scripts/clock_report.tcl > $(BUILD_DIR)/bad/clock_unbuilt.log 2>&1; then \
 	  echo "the clock report passed a design without a clock tree"; exit 1; fi
 	grep '^clock_report: FAIL' $(BUILD_DIR)/bad/clock_unbuilt.log
-	@echo "the clock report fails without a tree, as it must"
+	@echo "== taking the feed buffers out of the tree"
+	printf '%s\n' 'read_db $(BUILD_DIR)/6_cts.odb' \
+	  'set block [ord::get_db_block]' \
+	  'set feed_buffers {}' \
+	  'foreach inst [$$block getInsts] {' \
+	  '  if {[regexp {_feed[0-9]+$$} [$$inst getName]]} {' \
+	  '    lappend feed_buffers $$inst' \
+	  '  }' \
+	  '}' \
+	  'if {[llength $$feed_buffers] == 0} {' \
+	  '  error "found no clock feed buffer"' \
+	  '}' \
+	  'foreach buffer $$feed_buffers {' \
+	  '  set feed [[$$buffer findITerm A] getNet]' \
+	  '  set branch [[$$buffer findITerm Y] getNet]' \
+	  '  foreach iterm [$$branch getITerms] {' \
+	  '    if {[$$iterm isInputSignal]} {' \
+	  '      $$iterm disconnect' \
+	  '      $$iterm connect $$feed' \
+	  '    }' \
+	  '  }' \
+	  '  odb::dbInst_destroy $$buffer' \
+	  '  odb::dbNet_destroy $$branch' \
+	  '}' \
+	  'puts "removed [llength $$feed_buffers] clock feed buffers"' \
+	  'write_db $(BUILD_DIR)/bad/clock/unfed.odb' > $(BUILD_DIR)/bad/clock/unfed.tcl
+	$(OPENROAD) $(BUILD_DIR)/bad/clock/unfed.tcl > $(BUILD_DIR)/bad/clock/unfed.log 2>&1
+	grep '^removed' $(BUILD_DIR)/bad/clock/unfed.log
+	if ODB=$(BUILD_DIR)/bad/clock/unfed.odb SPEF= CORNER=typical OUT=$(BUILD_DIR)/bad/clock/unfed.rpt \
+	    $(OPENROAD) scripts/clock_report.tcl > $(BUILD_DIR)/bad/clock/unfed_check.log 2>&1; then \
+	  echo "the clock report passed clock gates on long feeds"; exit 1; fi
+	grep '^clock_report: g_port.*u_stage_gate.* FAIL$$' $(BUILD_DIR)/bad/clock/unfed_check.log
+	grep '^clock_report: clock gates .* FAIL ' $(BUILD_DIR)/bad/clock/unfed_check.log
+	grep '^clock_report: FAIL' $(BUILD_DIR)/bad/clock/unfed_check.log
+	@echo "== reporting the tree at TT on parasitics of scan_en alone"
+	printf '%s\n' '*SPEF "IEEE 1481-1998"' '*DESIGN "brx"' '*DATE ""' '*VENDOR ""' '*PROGRAM ""' \
+	  '*VERSION ""' '*DESIGN_FLOW ""' '*DIVIDER /' '*DELIMITER :' '*BUS_DELIMITER [ ]' \
+	  '*T_UNIT 1 PS' '*C_UNIT 1 FF' '*R_UNIT 1 OHM' '*L_UNIT 1 HENRY' '*D_NET scan_en 1.0' '*END' \
+	  > $(BUILD_DIR)/bad/clock/scan_en.spef
+	if ODB=$(BUILD_DIR)/6_cts.odb SPEF=$(BUILD_DIR)/bad/clock/scan_en.spef CORNER=typical OUT=$(BUILD_DIR)/bad/clock/scan_en.rpt \
+	    $(OPENROAD) scripts/clock_report.tcl > $(BUILD_DIR)/bad/clock/scan_en_check.log 2>&1; then \
+	  echo "the clock report passed clock gates without parasitics"; exit 1; fi
+	grep -m 3 '^clock_report: .*/CLK .* not annotated$$' $(BUILD_DIR)/bad/clock/scan_en_check.log
+	grep '^clock_report: FAIL' $(BUILD_DIR)/bad/clock/scan_en_check.log
+	@echo "the clock report fails on every bad input, as it must"
 
 # Prove that the lane report fails after the tree when the clock of one
 # capture flop in lane 0 passes through four buffers more than its
