@@ -175,7 +175,9 @@ Address Name          Type Reset        Fields
 0x030   STATUS        RO   see fields   bits 6:0: free row groups (64 after reset),
                                         bits 11:8: lanes in reset (bit per lane, as seen
                                         by the core), bits 19:16: highest parity queue
-                                        depth seen on any port since the core reset
+                                        depth seen on any port since the core reset,
+                                        bits 23:20: ports in a burst (bit per port, from
+                                        release 1.1, 0 in release 1.0)
 0x100   COUNT_MARK0   RO   0            bursts found on port 0
 0x104   COUNT_MISS0   RO   0            grants of port 0 retired with no delimiter
 0x108   COUNT_DROP0   RO   0            codewords of port 0 dropped for want of a group
@@ -208,6 +210,10 @@ Counter read while the counter counts          The read returns the count at the
                                                that loads RDATA. An event in the same cycle is
                                                seen by the next read. Counter bits are not
                                                mixed between two counts.
+STATUS read in the cycle in which a port's     The read returns the bit as it was before the
+burst state bit (23:20) changes                edge that takes the read address. The change
+                                               is seen by the next read. All STATUS fields are
+                                               taken at that edge.
 Grant arriving as a burst takes its grant      Not possible. A grant applies from the cycle
                                                after it is taken. A grant taken while its port
                                                is hunting under an earlier grant waits in the

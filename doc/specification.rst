@@ -304,6 +304,62 @@ and thresholds serve all four ports, change them only while the ports are
 disabled. Counters count core events, wrap at 2\ :sup:`16`, and are cleared by
 the core reset.
 
+Burst state
+~~~~~~~~~~~
+
+From release 1.1 (ECO 1), STATUS bits 23:20 show which ports are receiving a
+burst. In release 1.0 these bits read 0. Bit 20+p is 1 while the burst sync of
+port p delineates a burst, from the accepted delimiter until the burst is
+complete or aborted, and 0 otherwise.
+
+The burst sync of each port is in one of three states. It hunts under its head
+grant (HUNT), delineates the burst once it has accepted a delimiter match
+(SYNC), and after a complete burst waits for burst-valid to fall (DONE). Bit
+20+p is the SYNC state of port p gated by the port's synchronized lane reset,
+which STATUS shows in bit 8+p. Both are existing core_clk flip-flops, and the
+bit adds gates only. The burst sync enters SYNC at the core_clk edge at which
+it accepts a delimiter match. It leaves SYNC at the edge at which it delineates
+the last parity row of the burst's last codeword, at the edge at which it reads
+a word with burst-valid 0 before the burst is complete, and one edge after the
+synchronized lane reset rises. The lane reset term clears the bit one edge
+before the state changes, at the edge at which bit 8+p rises. The bit is therefore 0 while the port hunts, in DONE,
+for a burst whose delimiter is not found, while the lane is in reset and after
+the core reset, which puts every burst sync in HUNT.
+
+The table gives the edges as seen from the pins. C is the first synchronizer
+stage that samples the write pointer of the word named (see `Latency`_), and
+times after a capture are counted in core_clk cycles from the lane clock edge
+at which that word is captured.
+
+==================== ====== ==================================================
+Event                Bit    core_clk edge
+==================== ====== ==================================================
+delimiter match      rises  C+5 of the word that holds the delimiter's last
+accepted                    bit, 6.745 to 7.745 cycles after its capture and
+                            three edges before the edge at which the receiver
+                            samples mk_valid[p] = 1
+burst complete       falls  C+6 of the word that holds the last bit of the
+                            last parity row, 7.745 to 8.745 cycles after its
+                            capture
+burst-valid falls    falls  C+5 of the first word with rx_validN = 0, 6.745
+                            to 7.745 cycles after its capture
+lane reset asserted  falls  the edge at which bit 8+p rises. The lane's
+                            synchronizer takes the assertion at the second
+                            lane clock edge after rx_rst_nN falls, and bit
+                            8+p rises 2 to 3 core_clk cycles after that edge.
+lane reset released  stays  0 until the burst sync accepts the next delimiter
+                     0      match after the release
+core reset asserted  falls  3 to 4 cycles after core_rst_n falls, then 0 until
+                            a delimiter match is accepted after the release
+==================== ====== ==================================================
+
+A read returns the bits as they are at the cfg_clk edge that takes the read
+address (ARVALID and ARREADY both 1) and loads RDATA. A change at that same
+edge is seen by the next read. With M the core_clk edge at which mk_valid[p] is
+sampled 1, a read taken at edge M-3 returns 0, and one taken at M-1 returns 1
+unless the burst has ended by then. All STATUS fields are taken at the same
+edge, so no read shows both bit 20+p and bit 8+p set.
+
 Resets
 ------
 
