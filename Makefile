@@ -443,3 +443,26 @@ check-views-bad: $(BUILD_DIR)/final.gds flow/9_views.tcl
 	  echo "the views were written from a driven clock port"; exit 1; fi
 	grep '^9_views: FAIL .* set_driving_cell' $(BUILD_DIR)/bad/views/driven.log
 	@echo "the views refuse a driven input, as they must"
+
+# ECO 1: burst state in STATUS
+# The frozen sources stay as they are, so that make rebuilds the released
+# database. ECO 1's change to the RTL, the model, the bench and design.json is
+# eco/eco1.patch, applied here to a copy of the sources. The copy's
+# design.json names the files inside the copy, so that a sign-off
+# configuration can read it from the project's root.
+ECO1_DIR   := build/eco1
+ECO1_SRC   := $(ECO1_DIR)/src
+ECO1_PATCH := eco/eco1.patch
+ECO1_COPY  := rtl model tb flow constraints design.json
+
+.PHONY: eco1-src
+eco1-src: $(ECO1_PATCH)
+	rm -rf $(ECO1_SRC) $(ECO1_DIR)/design.json
+	mkdir -p $(ECO1_SRC)
+	cp -R $(ECO1_COPY) $(ECO1_SRC)/
+	@echo "== applying $(ECO1_PATCH) to $(ECO1_SRC)"
+	patch -d $(ECO1_SRC) -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -r - < $(ECO1_PATCH) \
+	  || { rm -rf $(ECO1_SRC); echo "eco1-src: FAIL, $(ECO1_PATCH) does not apply cleanly"; exit 1; }
+	sed -E 's#"(rtl|model|tb|flow|constraints)/#"$(ECO1_SRC)/\1/#' $(ECO1_SRC)/design.json > $(ECO1_DIR)/design.json
+	python3 -m json.tool $(ECO1_DIR)/design.json > /dev/null
+	@echo "eco1-src: $(ECO1_SRC) and $(ECO1_DIR)/design.json written"
