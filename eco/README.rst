@@ -1,0 +1,89 @@
+ECO 1: burst state in STATUS
+============================
+
+ECO 1 makes release 1.1. It adds STATUS bits 23:20, where bit 20+p reads 1
+while port p delineates a burst. The specification (Burst state) defines the
+bits and their timing. Each bit is decoded by gates from two core_clk
+flip-flops that release 1.0 already has, the state of the port's burst sync and
+the core side's synchronized lane reset. No flip-flop is added, and only the
+read data flops of RDATA bits 23:20 get a new fan-in cone.
+
+The release 1.0 sources stay frozen, so that make still rebuilds the released
+database. The change to the RTL, the reference model, the testbench and
+``design.json`` is ``eco1.patch``, which make applies to a copy of the sources.
+
+Patched sources
+---------------
+
+Run ``make eco1-src`` from the project root. It copies ``rtl/``, ``model/``,
+``tb/``, ``flow/``, ``constraints/`` and ``design.json`` to ``build/eco1/src/``
+and applies ``eco1.patch`` there with ``patch -p1`` and no fuzz. It then writes
+``build/eco1/design.json``, the patched ``design.json`` with every path of the
+copied folders moved into ``build/eco1/src/``, so that a sign-off configuration
+can name it as its design and run from the project root. The documents are not
+copied, and the design's specification is still ``doc/specification.rst``.
+
+The target fails and removes the copy if any hunk does not apply exactly. This
+happens when the frozen sources change under the patch, and you must then
+rebase the patch onto them.
+
+Files in the patch
+------------------
+
+======================= ======================================================
+File                    Change
+======================= ======================================================
+rtl/brx_burst_sync.sv   output ``in_burst``, SYNC and not ``lane_reset``
+rtl/brx.sv              ``in_burst`` of each port wired to the registers
+rtl/brx_regs.sv         STATUS bits 23:20 read ``in_burst``
+model/brx_model.sv      the value that a STATUS read may return for each
+                        burst, and the window of its fall, from the
+                        specification's timing
+tb/brx_tb.sv            the ``status_bits`` run
+design.json             ``status_bits`` chained into the ``regs+grants`` run
+======================= ======================================================
+
+The rest of the bench is unchanged. Its existing STATUS compares expect bits
+31:20 to be 0 only when no burst is open, which holds in release 1.1 as well.
+
+The status_bits run
+-------------------
+
+The run reads STATUS back to back, one read every second cfg_clk cycle, while
+every port goes through six rounds, alternately at 10G and 25G. Each round
+holds a lane reset inside a codeword, a complete burst, a truncated burst and a
+burst whose delimiter is not found. After the traffic, each read is judged on
+every port against the model. The rise is taken from the mark, three edges
+before mk_valid is sampled, and each fall from the capture times or the lane
+reset assertion, within the windows of the specification. No read may show bits
+20+p and 8+p both set. The run also fails if a port and codec has no read in
+one of the stages hunt, preamble, delimiter, delineation, burst end, truncation
+and lane reset, or if no read was taken at the edge of a rise.
+
+With seed 1 the run makes 1,337 reads. 5,320 port bits are judged exactly and
+28 fall inside a timing window, and 16 reads are taken at a rise edge. With the
+patch the twelve runs took 24.3 s in all on one core, against 23.8 s for the
+base bench.
+
+Bad inputs
+----------
+
+The run was seen to fail on two bad inputs in ``tests/cases/``. Each was
+applied with ``patch -p1`` to a copy of ``build/eco1/src/``, and the
+``regs+grants+status_bits`` run was simulated on it.
+
+================================== ===================================================
+Bad input                          Result
+================================== ===================================================
+eco1_status_tied_low.patch         BENCH FAIL at the first read after a rise
+                                   ("STATUS bit 20 read 0 at edge 12617, expected 1"),
+                                   stopped after 40 errors
+eco1_no_lane_reset_term.patch      BENCH FAIL with 15 errors. At 8 of the 24 lane
+                                   resets a read shows a port in a burst with its lane
+                                   in reset, and 7 of those reads also lie after the
+                                   fall window
+================================== ===================================================
+
+A read catches the missing lane reset term only when it is taken in the one
+core_clk cycle in which the synchronized lane reset is 1 and the state is still
+SYNC, which is why only some lane resets show it.
