@@ -3,6 +3,8 @@
 DESIGN      := brx
 BUILD_DIR   ?= build/$(DESIGN)
 LOG_DIR     := $(BUILD_DIR)/logs
+ECO1_DIR    := build/eco1
+ECO1_START  := $(BUILD_DIR)/final.odb
 NUM_THREADS ?= 8
 FLOW_HOME   ?= /opt/orfs/flow
 
@@ -24,15 +26,18 @@ CONSTRAINTS  := constraints/brx_flow.sdc constraints/brx_func.sdc
 all: place
 
 # Run one stage, keep its log, its wall time and its peak memory
-define run_stage
-@mkdir -p $(LOG_DIR)
-@echo "== $(1)"
+# run_stage_in takes the log folder first, run_stage logs to LOG_DIR.
+define run_stage_in
+@mkdir -p $(1)
+@echo "== $(2)"
 @start=$$(date +%s); \
-if ! /usr/bin/time -f '%M' -o $(LOG_DIR)/$(1).rss env $(2) > $(LOG_DIR)/$(1).log 2>&1; then \
-  tail -n 40 $(LOG_DIR)/$(1).log; echo "$(1) failed, see $(LOG_DIR)/$(1).log"; exit 1; \
+if ! /usr/bin/time -f '%M' -o $(1)/$(2).rss env $(3) > $(1)/$(2).log 2>&1; then \
+  tail -n 40 $(1)/$(2).log; echo "$(2) failed, see $(1)/$(2).log"; exit 1; \
 fi; \
-echo "$(1) $$(( $$(date +%s) - start )) s, peak $$(( $$(tail -n 1 $(LOG_DIR)/$(1).rss) / 1024 )) MB" | tee $(LOG_DIR)/$(1).time
+echo "$(2) $$(( $$(date +%s) - start )) s, peak $$(( $$(tail -n 1 $(1)/$(2).rss) / 1024 )) MB" | tee $(1)/$(2).time
 endef
+
+run_stage = $(call run_stage_in,$(LOG_DIR),$(1),$(2))
 
 # stages
 synth:     $(BUILD_DIR)/1_synth.v
@@ -145,6 +150,7 @@ FINAL_SPEF ?= $(BUILD_DIR)/final.spef
 FINAL_V    ?= $(BUILD_DIR)/final.v
 REPORT_DIR := $(BUILD_DIR)/reports
 SIGNOFF_OUT ?= build/signoff/brx
+ECO1_SIGNOFF_OUT ?= build/signoff/brx_eco1
 RECORD ?= 0
 RELEASE ?= 0
 SIGNOFF_JOBS ?= 8
@@ -187,23 +193,36 @@ own-checks: scripts/lane_report.tcl scripts/clock_report.tcl scripts/cell_report
 	if test $$failed -gt 0; then echo "own checks: FAIL, $$failed of $(words $(OWN_CHECKS)) failed"; exit 1; fi; \
 	echo "own checks: PASS, all $(words $(OWN_CHECKS))"
 
-# Sign off the final layout, then run the own checks
-# Every report is produced before the exit status is decided. The sign-off
+# Sign off one configuration, then run the own checks on its final views
+# $(1) is the configuration, $(2) its output folder and $(3) its build
+# folder. Every report is produced before the exit status is decided. The
 # verdict must be PASS or OPEN, and OPEN leaves only the pending list open.
-signoff: $(BUILD_DIR)/final.gds views
-	@mkdir -p $(REPORT_DIR)
-	@echo "== signoff run signoff/brx.toml"
-	@signoff run signoff/brx.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(if $(filter 1,$(RECORD)),--record) \
-	  $(if $(filter 1,$(RELEASE)),--release) 2>&1 \
-	  | tee $(REPORT_DIR)/signoff.log || true
+define signoff_run
+@mkdir -p $(3)/reports
+@echo "== signoff run $(1)"
+@signoff run $(1) -j $(SIGNOFF_JOBS) --out $(2) $(if $(filter 1,$(RECORD)),--record) \
+  $(if $(filter 1,$(RELEASE)),--release) 2>&1 \
+  | tee $(3)/reports/signoff.log || true
+@failed=0; \
+FLOORPLAN_ODB=$(BUILD_DIR)/2_floorplan.odb $(MAKE) --no-print-directory own-checks BUILD_DIR=$(3) || failed=1; \
+verdict=$$(grep '^SIGNOFF ' $(3)/reports/signoff.log | tail -n 1); \
+case "$$verdict" in \
+  "SIGNOFF PASS"|"SIGNOFF PASS "*|"SIGNOFF OPEN"|"SIGNOFF OPEN "*) echo "signoff run $(1): $$verdict" ;; \
+  *) echo "signoff run $(1): FAIL, verdict '$${verdict:-none}', see $(3)/reports/signoff.log"; failed=1 ;; \
+esac; \
+exit $$failed
+endef
+
+# Sign off the base and then ECO 1, each with its own checks
+.PHONY: signoff-base
+signoff: $(BUILD_DIR)/final.gds base-views $(ECO1_DIR)/final.gds eco1-views
 	@failed=0; \
-	$(MAKE) --no-print-directory own-checks || failed=1; \
-	verdict=$$(grep '^SIGNOFF ' $(REPORT_DIR)/signoff.log | tail -n 1); \
-	case "$$verdict" in \
-	  "SIGNOFF PASS"|"SIGNOFF PASS "*|"SIGNOFF OPEN"|"SIGNOFF OPEN "*) echo "signoff run: $$verdict" ;; \
-	  *) echo "signoff run: FAIL, verdict '$${verdict:-none}', see $(REPORT_DIR)/signoff.log"; failed=1 ;; \
-	esac; \
+	$(MAKE) --no-print-directory signoff-base || failed=1; \
+	$(MAKE) --no-print-directory signoff-eco1 || failed=1; \
 	exit $$failed
+
+signoff-base: $(BUILD_DIR)/final.gds base-views
+	$(call signoff_run,signoff/brx.toml,$(SIGNOFF_OUT),$(BUILD_DIR))
 
 # Check the clock targets after the tree at both corners, and the clock
 # gate slew at TT
@@ -461,9 +480,13 @@ ci-early: $(CI_PLACED)
 	signoff run signoff/brx.toml --early $(CI_PLACED) -j $(CI_EARLY_JOBS) --out build/signoff/ci-early
 
 # hand-off views
-.PHONY: views check-views-bad
+# Release 1.1 hands over the views of ECO 1's final design. The base's
+# views are built for its own sign-off.
+.PHONY: views base-views check-views-bad
 
-views: $(BUILD_DIR)/views/brx_slow.lib $(BUILD_DIR)/views/brx_fast.lib \
+views: eco1-views
+
+base-views: $(BUILD_DIR)/views/brx_slow.lib $(BUILD_DIR)/views/brx_fast.lib \
     $(BUILD_DIR)/views/brx_lane_slow.rpt $(BUILD_DIR)/views/brx_lane_fast.rpt
 
 # Write the lane capture report of each corner with the views
@@ -494,24 +517,107 @@ check-views-bad: $(BUILD_DIR)/final.gds flow/9_views.tcl
 	@echo "the views refuse a driven input, as they must"
 
 # ECO 1: burst state in STATUS
+# The patched sources are synthesized with the base's own script. Their
+# changed cones are found against the base's netlist and copied into the
+# base's final database, and the finishing stage fills and streams it.
+.PHONY: eco1 eco1-views signoff-eco1
+
+# Apply the patch to a copy of the sources
 # The frozen sources stay as they are, so that make rebuilds the released
 # database. ECO 1's change to the RTL, the model, the bench and design.json is
 # eco/eco1.patch, applied here to a copy of the sources. The copy's
 # design.json names the files inside the copy, so that a sign-off
 # configuration can read it from the project's root.
-ECO1_DIR   := build/eco1
 ECO1_SRC   := $(ECO1_DIR)/src
 ECO1_PATCH := eco/eco1.patch
 ECO1_COPY  := rtl model tb flow constraints design.json
 
 .PHONY: eco1-src
-eco1-src: $(ECO1_PATCH)
+eco1-src: $(ECO1_DIR)/design.json
+
+$(ECO1_DIR)/design.json: $(ECO1_PATCH) $(RTL) $(wildcard model/* tb/* flow/* constraints/*) design.json
 	rm -rf $(ECO1_SRC) $(ECO1_DIR)/design.json
 	mkdir -p $(ECO1_SRC)
 	cp -R $(ECO1_COPY) $(ECO1_SRC)/
 	@echo "== applying $(ECO1_PATCH) to $(ECO1_SRC)"
 	patch -d $(ECO1_SRC) -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -r - < $(ECO1_PATCH) \
 	  || { rm -rf $(ECO1_SRC); echo "eco1-src: FAIL, $(ECO1_PATCH) does not apply cleanly"; exit 1; }
-	sed -E 's#"(rtl|model|tb|flow|constraints)/#"$(ECO1_SRC)/\1/#' $(ECO1_SRC)/design.json > $(ECO1_DIR)/design.json
-	python3 -m json.tool $(ECO1_DIR)/design.json > /dev/null
+	sed -E 's#"(rtl|model|tb|flow|constraints)/#"$(ECO1_SRC)/\1/#' $(ECO1_SRC)/design.json > $(ECO1_DIR)/design.json.tmp
+	python3 -m json.tool $(ECO1_DIR)/design.json.tmp > /dev/null
+	mv $(ECO1_DIR)/design.json.tmp $(ECO1_DIR)/design.json
 	@echo "eco1-src: $(ECO1_SRC) and $(ECO1_DIR)/design.json written"
+
+
+eco1: $(ECO1_DIR)/final.gds
+
+$(ECO1_DIR)/synth/1_synth.v: $(ECO1_DIR)/design.json
+	$(call run_stage_in,$(ECO1_DIR)/logs,eco1_synth,sh -c 'cd $(ECO1_DIR)/src && BUILD_DIR=$(abspath $(ECO1_DIR))/synth $(YOSYS) -c flow/1_synth.tcl')
+
+$(ECO1_DIR)/json/base.json: $(BUILD_DIR)/1_synth.v eco/netlist_json.tcl
+	@mkdir -p $(ECO1_DIR)/json
+	$(call run_stage_in,$(ECO1_DIR)/logs,eco1_base_json,NETLIST=$< JSON=$@ $(YOSYS) -c eco/netlist_json.tcl)
+
+$(ECO1_DIR)/json/patched.json: $(ECO1_DIR)/synth/1_synth.v eco/netlist_json.tcl
+	@mkdir -p $(ECO1_DIR)/json
+	$(call run_stage_in,$(ECO1_DIR)/logs,eco1_patched_json,NETLIST=$< JSON=$@ $(YOSYS) -c eco/netlist_json.tcl)
+
+$(ECO1_DIR)/start_nets.txt: $(ECO1_START) eco/start_nets.tcl
+	$(call run_stage_in,$(ECO1_DIR)/logs,eco1_start_nets,ECO_START=$(ECO1_START) NETS=$@ $(OPENROAD) eco/start_nets.tcl)
+
+# Find the changed cones
+# The comparison stops unless exactly the registers that eco/eco1.sinks
+# names changed.
+$(ECO1_DIR)/cones.tcl: eco/cone_diff.py eco/eco1.sinks $(ECO1_DIR)/json/base.json $(ECO1_DIR)/json/patched.json $(ECO1_DIR)/start_nets.txt
+	@mkdir -p $(ECO1_DIR)/reports
+	$(call run_stage_in,$(ECO1_DIR)/logs,eco1_cones,python3 eco/cone_diff.py $(ECO1_DIR)/json/base.json $(ECO1_DIR)/json/patched.json \
+	  --liberty $(ECO1_DIR)/json/base.json.libs --start-nets $(ECO1_DIR)/start_nets.txt \
+	  --expect eco/eco1.sinks --tcl $@ --report $(ECO1_DIR)/reports/eco1_cones.rpt)
+
+# Prove that the comparison stops when the changed pins are not the
+# expected ones: here the expectation leaves out bit 23
+.PHONY: check-eco1-cones-bad
+check-eco1-cones-bad: eco/cone_diff.py eco/eco1.sinks $(ECO1_DIR)/json/base.json $(ECO1_DIR)/json/patched.json $(ECO1_DIR)/start_nets.txt
+	@mkdir -p $(ECO1_DIR)/bad
+	grep -v 'rdata.23' eco/eco1.sinks > $(ECO1_DIR)/bad/eco1.sinks
+	if python3 eco/cone_diff.py $(ECO1_DIR)/json/base.json $(ECO1_DIR)/json/patched.json \
+	    --liberty $(ECO1_DIR)/json/base.json.libs --start-nets $(ECO1_DIR)/start_nets.txt \
+	    --expect $(ECO1_DIR)/bad/eco1.sinks --tcl $(ECO1_DIR)/bad/cones.tcl \
+	    --report $(ECO1_DIR)/bad/cones.rpt > $(ECO1_DIR)/bad/cones.log 2>&1; then \
+	  echo "the cone comparison passed a change it did not expect"; exit 1; fi
+	grep '^cone_diff: FAIL, the changed pins are not the expected ones: unexpected .*rdata\[23\]' $(ECO1_DIR)/bad/cones.log
+	@echo "the cone comparison stops on an unexpected change, as it must"
+
+# Copy the cones, place and route them
+$(ECO1_DIR)/eco1_global.odb: eco/eco1.tcl $(ECO1_DIR)/cones.tcl $(ECO1_START) $(FLOW_COMMON) $(CONSTRAINTS)
+	$(call run_stage_in,$(ECO1_DIR)/logs,eco1_place,ECO_START=$(ECO1_START) ECO_CONES=$(ECO1_DIR)/cones.tcl ECO_DIR=$(ECO1_DIR) \
+	  BUILD_DIR=$(ECO1_DIR) $(OPENROAD) eco/eco1.tcl)
+
+$(ECO1_DIR)/7_eco.odb: eco/eco1_route.tcl $(ECO1_DIR)/eco1_global.odb
+	$(call run_stage_in,$(ECO1_DIR)/logs,eco1_route,ECO_DIR=$(ECO1_DIR) BUILD_DIR=$(ECO1_DIR) $(OPENROAD) eco/eco1_route.tcl)
+
+# Fill, write and stream the changed design with the base's finishing stage
+$(ECO1_DIR)/final.gds: flow/8_finish.tcl flow/stream_gds.py $(ECO1_DIR)/7_eco.odb $(FLOW_COMMON) $(CONSTRAINTS)
+	$(call run_stage_in,$(ECO1_DIR)/logs,eco1_finish,BUILD_DIR=$(ECO1_DIR) $(OPENROAD) flow/8_finish.tcl)
+
+
+# Write the hand-off views of the changed design
+eco1-views: $(ECO1_DIR)/views/brx_slow.lib $(ECO1_DIR)/views/brx_fast.lib \
+    $(ECO1_DIR)/views/brx_lane_slow.rpt $(ECO1_DIR)/views/brx_lane_fast.rpt
+
+$(ECO1_DIR)/views/brx_lane_%.rpt: scripts/lane_report.tcl $(ECO1_DIR)/final.gds
+	@mkdir -p $(ECO1_DIR)/views
+	BUILD_DIR=$(ECO1_DIR) ODB=$(ECO1_DIR)/final.odb SPEF=$(ECO1_DIR)/final.spef CORNER=$* OUT=$@ \
+	  $(OPENROAD) scripts/lane_report.tcl > $(ECO1_DIR)/views/brx_lane_$*.log 2>&1 \
+	  || { tail -n 5 $(ECO1_DIR)/views/brx_lane_$*.log; rm -f $@; exit 1; }
+	test -s $@
+
+$(ECO1_DIR)/views/brx_%.lib: flow/9_views.tcl $(ECO1_DIR)/final.gds $(FLOW_COMMON) $(CONSTRAINTS) constraints/brx_shift.sdc
+	$(call run_stage_in,$(ECO1_DIR)/logs,eco1_views_$*,BUILD_DIR=$(ECO1_DIR) CORNER=$* $(OPENROAD) flow/9_views.tcl)
+
+# Sign off the changed design against its own configuration
+# The scan chains are the base's, so the scan simulation reads the base's
+# stitching report.
+signoff-eco1: $(ECO1_DIR)/final.gds eco1-views
+	@mkdir -p $(ECO1_DIR)/reports
+	cp $(BUILD_DIR)/reports/5_scan_chains.rpt $(ECO1_DIR)/reports/
+	$(call signoff_run,signoff/brx_eco1.toml,$(ECO1_SIGNOFF_OUT),$(ECO1_DIR))
