@@ -322,5 +322,18 @@ foreach name [lsort [dict keys $touched_nets]] {
 close $handle
 puts "eco1: rerouting [dict size $touched_nets] nets"
 global_route -end_incremental -congestion_report_file $eco_dir/reports/eco1_congestion.rpt
+
+# Keep guides only on the rerouted nets
+# The detailed router routes every net that has guides, and the start
+# database keeps the base's guides of all nets. Without theirs the other
+# nets keep their wires as they are.
+set cleared 0
+foreach net [$block getNets] {
+  if {![dict exists $touched_nets [$net getName]] && [llength [$net getGuides]] > 0} {
+    $net clearGuides
+    incr cleared
+  }
+}
+puts "eco1: dropped the guides of $cleared nets that keep their wires"
 write_db $eco_dir/eco1_global.odb
 puts "eco1: placed and routed globally"
