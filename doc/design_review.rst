@@ -91,25 +91,25 @@ After the first sign-off
 ID    Failing case                                 Severity Fix                                          Covered by
 ===== ============================================ ======== ============================================ ===============================================
 R13   Routed core_clk setup of -149.9 ps at SS     high     Bands derived from the measured unit areas,  Timing on the global routes before detailed
-      (r07). The bands were sized for a 212 um             the payload banks as two columns facing a    routing (stage ``7_global``), then the full
-      core, the packer's 20 um band held a fifth           shared channel, the packer west of it and    sign-off run.
-      of the logic, and 768 row and read bits              the hand-off east (specification,
-      crossed the macros on M6 over half the core          "Floorplan"), reviewed below.
+      (r07). The bands were sized for a 212 um              the payload banks as two columns facing a    routing (stage ``7_global``), then the full
+      core, the packer's 20 um band held a fifth            shared channel, the packer west of it and    sign-off run.
+      of the logic, and 768 row and read bits               the hand-off east (specification,
+      crossed the macros on M6 over half the core           "Floorplan"), reviewed below.
       height.
 R14   A burst truncated a few cycles after a       medium   Only the open codeword is aborted. A ready   ``truncate``: a burst cut at each cycle from
       codeword's last parity row loses that                 item still leaves the burst sync, and the    the last parity row of one codeword to the first
       complete codeword, because the abort empties          packer keeps the complete codeword's         block of the next, at 10G and 25G.
       the port's whole parity queue.                        queued parity rows.
 R15   core_clk chains of 6,593 flops against lane  low      core_clk split into twelve chains of about   Scan shift simulation through every chain.
-      chains of 381, so every pattern shifts               1,650 flops, one domain per chain, 17
-      6,594 cycles.                                        chains in all.
+      chains of 381, so every pattern shifts                1,650 flops, one domain per chain, 17
+      6,594 cycles.                                         chains in all.
 ===== ============================================ ======== ============================================ ===============================================
 
 Review of the revised floorplan
 -------------------------------
 
 The revised floorplan was read before its first run by a reader who had only
-the requirements and the revised specification. The reader recomputed the
+the requirements and the revised specification. The reader  recomputed the
 track counts over each macro column, the pin counts per edge, the row, read
 and parity paths against 888.9 ps, and the clock's reach from its pin, and
 found these faults. The timing paths kept at least 220 ps of slack in the
@@ -120,22 +120,87 @@ and every edge had at least 7 tracks per pin.
 Case  Failing case                                 Severity Fix                                          Covered by
 ===== ============================================ ======== ============================================ ===============================================
 1     The band table left 2,565 um2 (12.5%) of     medium   The hand-off band takes every unit east of   The floorplan stage stops below 98% coverage
-      the cells in no band, and the west bands at          the banks. All bands share the one density   or above a density of 0.55. Its report gives
-      0.55 had no room for 10 to 20% growth, while         that fills the core (0.503), which moves     the figures of each run.
-      the hand-off band sat at 0.14.                       the macro group 15 um east.
+      the cells in no band, and the west bands at           the banks. All bands share the one density   or above a density of 0.55. Its report gives
+      0.55 had no room for 10 to 20% growth, while          that fills the core (0.503), which moves     the figures of each run.
+      the hand-off band sat at 0.14.                        the macro group 15 um east.
 2     The channel rule counted plain flops at the  medium   Channels sized from the write pin rows: a    The floorplan report (pin pitch and channel
-      column's average density. A row beside the           scan register, a select and two hold         width), and hold at FF on the macro inputs
-      write pins holds 1.9 registers and their             buffers per pin at 0.6, so 11.4 um in place  after the global route repair.
-      hold buffers, 0.54 to 0.79 of the channel.           of 9.3 and 9.7 um.
+      column's average density. A row beside the            scan register, a select and two hold         width), and hold at FF on the macro inputs
+      write pins holds 1.9 registers and their              buffers per pin at 0.6, so 11.4 um in place  after the global route repair.
+      hold buffers, 0.54 to 0.79 of the channel.            of 9.3 and 9.7 um.
 3     The lane resets sat on the west edge,        low      ``rx_rst_n0`` to ``rx_rst_n3`` moved to the  The floorplan check (pin sides from the pin
-      against the rule that control enters on the          north edge over the capture band.            order files).
+      against the rule that control enters on the           north edge over the capture band.            order files).
       north edge.
 4     The die was 1.489 times as wide as it was    low      The west and east margins are widened so     The floorplan report (die 288.792 by
-      tall, because equal margins break the core's         the die is 1.5 times as wide as it is tall.  192.510 um) and the outline goal in the
-      ratio.                                                                                              sign-off.
+      tall, because equal margins break the core's          the die is 1.5 times as wide as it is tall.  192.510 um) and the outline goal in the
+      ratio.                                                                                             sign-off.
 5     The first-beat column of the latency table   low      The sampling edge counts as in the mark      ``alternate`` and ``workload``: measured
-      added to one cycle more than its total.              column, so the row gives 1.                  codeword latency against the total.
+      added to one cycle more than its total.               column, so the row gives 1.                  codeword latency against the total.
 6     The east pin order did not say from which    low      The files and the specification state the    The floorplan check (pin order along each
-      end it runs. From the north, read bits 0 to          direction: west and east from the south,     edge).
-      127 would run 170 um north to their pins.            north from the west.
+      end it runs. From the north, read bits 0 to           direction: west and east from the south,     edge).
+      127 would run 170 um north to their pins.             north from the west.
+===== ============================================ ======== ============================================ ===============================================
+
+Review of ECO 1
+---------------
+
+Before ECO 1 was designed, the change and its method were given to one
+reader who had only the requirements, the plan and the specification. The
+reader worked reads, lane resets, truncations, the related-clock read path,
+scan shift and the ECO's steps through the design. Reads in the cycle of a
+change, hold on the core_clk to cfg_clk path, each reset alone, scan shift
+and the claim that no flip-flop is needed held. These faults were found.
+
+===== ============================================ ======== ============================================ ===============================================
+Case  Failing case                                 Severity Fix                                          Covered by
+===== ============================================ ======== ============================================ ===============================================
+1     The change ended the burst at the grant's    high     The bit follows the SYNC state, which ends   ``status_bits``: reads in every stage of each
+      last block. A 25G burst then reads "not in a          only at the last parity row of the last      burst at 10G and 25G, its end included, and
+      burst" for 117 cycles of parity and can               codeword, at a truncation or at a lane       truncated bursts.
+      still be truncated.                                   reset. The specification (Burst state)
+                                                            defines it so.
+2     A sign-off against the resynthesized netlist high     None needed. The sign-off writes the netlist ECO 1's sign-off run. Not done: a fault planted
+      alone would pass a cone wired to the wrong            of the ECO's final database itself and       in the ECO script, which would need a second
+      port.                                                 proves it against the resynthesized netlist  ECO route.
+                                                            (``equiv``) and the patched RTL (``rtl``),
+                                                            and LVS reads the ECO's own GDS.
+3     Copying each whole cone gives new loads to   medium   Nets of the new cones that the start         The cone report (``eco1_cones.rpt``): 22 cells
+      16 pattern flops, the address pins, the               database already carries are taken over      copied, 25 nets taken over, 75 nets rerouted.
+      reset root and shared decode, all of which            where z3 proves them equal, so only the
+      must then be rerouted.                                changed logic is copied.
+4     A final database has fill on every free      medium   Fill is removed first and put back by the    ECO 1's sign-off run (``placement``,
+      site, the new nets may be long and                    finishing stage. New cells are placed at the ``electrical``, ``slack``, ``routing``,
+      unbuffered, removed nets leave wire, and a            middle of their pins and legalized with      ``drc``, ``lvs``, ``frozen``). The ECO script
+      sweep may delete cells that drive nothing by          every start cell locked. Only nets that lost stops if a start cell moved.
+      nature.                                               a load are swept, and only core logic cells
+                                                            on them. Every net that gained or lost a pin
+                                                            loses its wires and is routed again. The
+                                                            cone's setup slack on placement estimates
+                                                            was +103.8 ps, so no buffer is added.
+5     Matching cones by structure and register     medium   Registers are paired by name where both      ``make check-eco1-cones-bad``: an expectation
+      name can pick the wrong flops, because                netlists name an array alike and by logic    without bit 23 stops the comparison.
+      synthesis names arrays and merged registers           otherwise. Changed pins are found by
+      differently and restructures shared logic.            simulation and proved with z3, and the
+                                                            script stops unless exactly the pins in
+                                                            ``eco/eco1.sinks`` changed. Only D pins of
+                                                            existing registers are reconnected.
+6     The timing was given at internal edges, and  medium   The specification gives every edge from the  ``status_bits``: every read checked, exactly
+      a read lands in the one cycle where the lane          pins, with its window, and a read inside a   outside the windows. It fails with the term
+      reset term matters only one time in four.             window may return either value.              left out (8 of 24 lane resets show it).
+7     "0 while the lane is in reset" is false at   low      The bit is 0 while bit 8+p reads 1, and the  ``status_bits``: no read shows bits 20+p and
+      the pins for up to 7.3 ns after                       specification gives the lane reset's edge    8+p both set.
+      ``rx_rst_nN`` falls.                                  from the pins.
+8     "Aborted" is not the specification's term    low      The burst ends when it is complete or        ``status_bits`` (truncation). A cleared enable
+      for a burst, and a dropped codeword or a              truncated, or at a lane or core reset. A     in mid-burst is not tested.
+      cleared port enable could be read as one.             dropped codeword or a cleared enable does
+                                                            not end it.
+9     The frozen table keeps no scan chains, no    low      The scan shift simulation runs on the ECO's  ECO 1's own checks (``scan_sim``) and the ECO's
+      existing routes and no list of removed                final database. The ECO script writes the    reports.
+      cells.                                                lists of removed gates and rerouted nets.
+10    A read at a shared edge in RTL simulation    low      The bench drives both clock pins from one    ``status_bits``: reads taken at rise edges
+      depends on how the bench makes cfg_clk.               generator, so that their edges fall in one   return the value before the change.
+                                                            time step.
+11    A lane reset racing the delimiter or the     none     None needed, as long as the bit, COUNT_TRUNC ``status_bits``: a lane reset inside a codeword
+      burst's last word.                                    and the hand-off agree.                      in every round. The exact race is not swept.
+12    Words after a complete burst while the next  none     None needed. DONE waits for burst-valid to   Not covered by a run of its own.
+      grant's window is open could be searched.             fall.
 ===== ============================================ ======== ============================================ ===============================================

@@ -310,7 +310,9 @@ Burst state
 From release 1.1 (ECO 1), STATUS bits 23:20 show which ports are receiving a
 burst. In release 1.0 these bits read 0. Bit 20+p is 1 while the burst sync of
 port p delineates a burst, from the accepted delimiter until the burst is
-complete or aborted, and 0 otherwise.
+complete or truncated or its lane or the core is reset, and 0 otherwise. A
+codeword dropped for want of a group does not end the burst, and neither does
+clearing the port's bit in PORT_ENABLE, which only stops the search.
 
 The burst sync of each port is in one of three states. It hunts under its head
 grant (HUNT), delineates the burst once it has accepted a delimiter match

@@ -87,3 +87,60 @@ eco1_no_lane_reset_term.patch      BENCH FAIL with 15 errors. At 8 of the 24 lan
 A read catches the missing lane reset term only when it is taken in the one
 core_clk cycle in which the synchronized lane reset is 1 and the state is still
 SYNC, which is why only some lane resets show it.
+
+The ECO on the routed database
+------------------------------
+
+``make eco1`` builds the changed layout from the base's final database,
+``build/brx/final.odb``, in ``build/eco1/``. Each step is a make target of
+its own and logs its time and peak memory in ``build/eco1/logs/``.
+
+============================ =================================================
+Step                         What it does
+============================ =================================================
+``eco1_synth``               synthesizes the patched copy with the base's own
+                             ``flow/1_synth.tcl``
+``eco1_base_json``,          write the base and the patched netlist as Yosys
+``eco1_patched_json``        JSON (``netlist_json.tcl``)
+``eco1_start_nets``          lists every net of the start database with its
+                             driver (``start_nets.tcl``)
+``eco1_cones``               finds the register pins whose logic changed and
+                             writes their new cones (``cone_diff.py``)
+``eco1_place``               copies the cones into the start database, removes
+                             the gates that no longer drive anything, places
+                             the new cells and routes the changed nets
+                             globally (``eco1.tcl``)
+``eco1_route``               routes in detail (``eco1_route.tcl``)
+``eco1_finish``              fills the rows, writes the final views and streams
+                             the GDS with the base's ``flow/8_finish.tcl``
+============================ =================================================
+
+``cone_diff.py`` pairs the registers of the two netlists. Synthesis names a
+register after a wire that holds its output, and where an array is held by
+wires of different shapes the two netlists name its bits differently. Such
+arrays, and registers without a name of their own, are paired by logic. Both
+netlists are then simulated with the same random patterns at every register
+output and input port, and a register pin whose patterns differ has changed.
+Equal patterns over different cone inputs can hide a change that only a rare
+input shows (the STATUS address decode is one), so those pins are proved with
+z3. The comparison stops unless the changed pins are exactly those that
+``eco1.sinks`` names. In the new cones, a net is taken over from the start
+database where the base netlist has a net of the same logic that the start
+database still holds under its name and driver, and z3 proves the two equal.
+Only the rest is copied.
+
+``eco1.tcl`` names every new cell and net ``eco1_`` and the old name. It
+moves each changed register pin to its new cone and then removes, from the
+nets that lost a load, every core cell that no longer drives anything. New
+cells are placed at the middle of the pins they connect and legalized with
+every start cell locked, and the script stops if a start cell moved. Every
+net that gained or lost a pin loses its wires and is routed again. The router
+then connects the new pins and keeps the wires of every other net.
+
+The sign-off configuration ``signoff/brx_eco1.toml`` includes the same locked
+limits, points at the patched design and the resynthesized netlist, and holds
+the layout to the base's final database in its ``[frozen]`` table: ports,
+pins, pin order, outline, placement and the clock tree. Fill is excepted,
+because the rows are filled again, and so are the gates that the ECO removes.
+Its own goals are at most 44 added cells, twice the 22 that the changed cones
+need, and no start cell moved.
