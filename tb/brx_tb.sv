@@ -88,6 +88,10 @@ module brx_tb;
   int lane_driven_index [PORTS];
   int lane_idle [PORTS];
   bit lane_after_reset [PORTS];
+  bit lane_hold_valid [PORTS];
+  bit lane_reset_first [PORTS];
+  bit lane_reset_seen [PORTS];
+  int lane_written [PORTS];
   bit ready_hold_low [2];
   int ready_percent [2];
   logic [1:0] ready_prev;
@@ -243,6 +247,12 @@ module brx_tb;
 
   function automatic void lane_capture(int p);
     brx_burst b;
+
+    // count FIFO writes behind the lane's two-stage reset synchronizer
+    lane_written[p] = lane_reset_seen[p] ? 0 : lane_written[p] + 1;
+    lane_reset_seen[p] = lane_reset_first[p];
+    lane_reset_first[p] = !rx_rst_n[p];
+
     b = lane_driven[p];
     if (b != null) begin
       b.capture[lane_driven_index[p]] = $realtime;
@@ -274,8 +284,9 @@ module brx_tb;
     rx_data[p] = random_bits40();
     rx_valid[p] = 1'b0;
 
-    // stop a burst at a lane reset
+    // stop a burst at a lane reset, with the PMA still sending if told to
     if (!rx_rst_n[p]) begin
+      rx_valid[p] = lane_hold_valid[p];
       if (lane_current[p] != null) begin
         lane_cut(lane_current[p], lane_index[p]);
         lane_current[p] = null;
