@@ -105,7 +105,7 @@
       "+test=alternate +seed=2",
       "+test=random +seed=2",
       "+test=handoff +seed=1",
-      "+test=truncate +seed=1",
+      "+test=truncate+reset_lane +seed=1",
       "+test=reset_each+reset_phase+reset_all +seed=1"
     ]
   },

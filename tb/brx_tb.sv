@@ -3329,6 +3329,265 @@ module brx_tb;
     final_checks();
   endtask
 
+  // Lane resets with the PMA sending
+
+  // Bursts of port p found and truncated since the last core reset
+  function automatic int truncations(int p);
+    int count;
+    count = 0;
+    foreach (all_bursts[i]) begin
+      count += all_bursts[i].port == p && !all_bursts[i].voided && all_bursts[i].found && all_bursts[i].truncated;
+    end
+    return count;
+  endfunction
+
+  // Reset lane p for 16 lane cycles in the middle of a codeword while its four grants fill the queue and burst-valid
+  // stays high. The lane reset retires the head grant as soon as the core sees it, so gr_ready must return before
+  // the release, and the grant offered behind the full queue then serves a burst from the first lane cycle after it.
+  task automatic lane_reset_queue_full(int p);
+    realtime asserted;
+    realtime released;
+    longint rise_edge;
+    brx_burst b;
+    bit codec;
+    bit found;
+
+    // Queue three grants behind the burst's own. Their windows close before the burst starts, so each one misses as
+    // soon as it reaches the head.
+    phase++;
+    codec = random_range(0, 1) == 1;
+    b = make_burst(p, codec, full_length(codec, 2) + random_range(1, 20));
+    void'(plan_burst(b, cycles_from_now(60)));
+    for (int i = 0; i < 3; i++) begin
+      void'(plan_phantom(p, codec, b.grant.start_edge + 1 + i, b.grant.start_edge + 2 + i,
+                         b.grant.start_edge + 1 + i - b.grant.issue_edge));
+    end
+    wait_mid_codeword(p, found);
+    if (!found) begin
+      return;
+    end
+    #(random_real(0.05, 0.95) * lane_period[p]);
+    if (gr_ready !== 1'b0) begin
+      fail($sformatf("gr_ready %b before the lane %0d reset, with four grants queued on port %0d", gr_ready, p, p));
+    end
+
+    // assert with the queue full and the lane still sending
+    asserted = $realtime;
+    released = asserted + 16 * lane_period[p];
+    lane_hold_valid[p] = 1'b1;
+    void'(restart_lane(p, random_range(0, 1) == 1, released));
+    note($sformatf("lane %0d reset for 16 lane cycles at word %0d with four grants queued and burst-valid high", p,
+                   lane_index[p]));
+    fork
+      assert_lane_reset(p, 16 * lane_period[p]);
+    join_none
+
+    // the head grant retires while the lane is still in reset
+    rise_edge = -1;
+    while (rise_edge < 0 && $realtime < released + 20 * core_period) begin
+      core_wait();
+      if (gr_ready === 1'b1) begin
+        rise_edge = core_edges + 1;
+      end
+    end
+    if (rise_edge < 0 || time_of_edge(rise_edge) > released) begin
+      fail($sformatf("gr_ready still low at the release of the lane %0d reset, so port %0d's head grant stayed", p,
+                     p));
+    end else if (time_of_edge(rise_edge) < asserted + lane_period[p] + 2 * core_period) begin
+      fail($sformatf("gr_ready rose %.3f ns after the lane %0d reset, before the core could see it",
+                     time_of_edge(rise_edge) - asserted, p));
+    end else begin
+      note($sformatf("gr_ready rose %.1f core cycles after the assertion, %.1f before the release",
+                     (time_of_edge(rise_edge) - asserted) / core_period,
+                     (released - time_of_edge(rise_edge)) / core_period));
+    end
+    wait (rx_rst_n[p] === 1'b1);
+    lane_hold_valid[p] = 1'b0;
+    settle();
+    check_counters();
+  endtask
+
+  // Reset lane p for 64 lane cycles in its burst's only codeword, with burst-valid high throughout, while STATUS is
+  // read without a break. The lane bit of STATUS follows the reset through the lane and core synchronizers. While the
+  // lane is still in reset, COUNT_TRUNC must have counted the burst and the aborted codeword's groups must be free.
+  task automatic lane_reset_status(int p);
+    realtime asserted;
+    realtime released;
+    realtime loaded;
+    logic [31:0] data;
+    longint load_edge;
+    brx_burst b;
+    bit codec;
+    bit found;
+    bit done;
+    bit counted;
+    int free_reads;
+    int set_reads;
+    real lane;
+
+    phase++;
+    lane = lane_period[p];
+    codec = random_range(0, 1) == 1;
+    b = make_burst(p, codec, codec ? random_range(40, 56) : random_range(22, 27));
+    void'(plan_burst(b, cycles_from_now(60)));
+    asserted = -1.0;
+    released = -1.0;
+    done = 1'b0;
+    counted = 1'b0;
+    free_reads = 0;
+    set_reads = 0;
+    fork
+      begin
+        wait_mid_codeword(p, found);
+        if (found) begin
+          #(random_real(0.05, 0.95) * lane);
+          lane_hold_valid[p] = 1'b1;
+          void'(restart_lane(p, random_range(0, 1) == 1, $realtime + 64 * lane));
+          note($sformatf("lane %0d reset for 64 lane cycles at word %0d with burst-valid high, STATUS read throughout",
+                         p, lane_index[p]));
+          asserted = $realtime;
+          released = asserted + 64 * lane;
+          assert_lane_reset(p, 64 * lane);
+          lane_hold_valid[p] = 1'b0;
+        end
+        done = 1'b1;
+      end
+      begin
+        while (!done || $realtime < released + 3 * lane + 12 * core_period) begin
+
+          // COUNT_TRUNC once the core has seen the reset
+          if (asserted >= 0.0 && !counted && $realtime > asserted + 3 * lane + 8 * core_period) begin
+            axi_read(counter_address(p, COUNT_TRUNC), data, load_edge);
+            loaded = time_of_edge(load_edge);
+            if (loaded < released) begin
+              counted = 1'b1;
+              if (data !== 32'(truncations(p))) begin
+                fail($sformatf("COUNT_TRUNC%0d read %0d %.1f core cycles into the lane reset, expected %0d", p, data,
+                               (loaded - asserted) / core_period, truncations(p)));
+              end
+            end
+            continue;
+          end
+          axi_read(REG_STATUS, data, load_edge);
+          loaded = time_of_edge(load_edge);
+
+          // lane bit as seen by the core
+          if (data[11:8] & ~(4'b1 << p)) begin
+            fail($sformatf("STATUS %08h shows lanes %b in reset during the lane %0d reset", data, data[11:8], p));
+          end else if (asserted < 0.0 || loaded <= asserted + lane + 2 * core_period ||
+                       loaded >= released + 3 * lane + 4 * core_period) begin
+            if (data[8 + p] !== 1'b0) begin
+              fail($sformatf("STATUS %08h shows lane %0d in reset %.1f core cycles from the %s", data, p,
+                             (loaded - (loaded < released ? asserted : released)) / core_period,
+                             loaded < released ? "assertion" : "release"));
+            end
+          end else if (loaded >= asserted + 3 * lane + 4 * core_period &&
+                       loaded <= released + lane + 2 * core_period) begin
+            set_reads++;
+            if (data[8 + p] !== 1'b1) begin
+              fail($sformatf("STATUS %08h does not show lane %0d in reset %.1f core cycles after the assertion", data,
+                             p, (loaded - asserted) / core_period));
+            end
+          end
+
+          // groups of the aborted codeword back before the release
+          if (asserted >= 0.0 && loaded >= asserted + 3 * lane + 44 * core_period && loaded < released) begin
+            free_reads++;
+            if (data[6:0] !== 7'd64) begin
+              fail($sformatf("STATUS %08h shows %0d free groups %.1f core cycles into the lane %0d reset, expected 64",
+                             data, data[6:0], (loaded - asserted) / core_period, p));
+            end
+          end
+        end
+      end
+    join
+    if (found && (!counted || free_reads == 0 || set_reads == 0)) begin
+      fail($sformatf("lane %0d reset: %0d STATUS reads in reset, %0d of them after the abort, COUNT_TRUNC read %0d",
+                     p, set_reads, free_reads, counted));
+    end
+    settle();
+    check_counters();
+    check_status($sformatf("after the long lane %0d reset", p));
+  endtask
+
+  // Reset lane p for 16 lane cycles so that its FIFO write side stops at write pointer value pointer (of 16) and the
+  // last pointer change meets core_clk in the given eighth of its cycle. Burst-valid stays high through the reset
+  // in half of the cases, and a burst starts in the first lane cycle after the release.
+  task automatic lane_reset_at_pointer(int p, int pointer, int eighth);
+    realtime start;
+    realtime crossing;
+    real fraction;
+    brx_burst b;
+    brx_burst target;
+    brx_codeword cw;
+    bit codec;
+    bit hold;
+    bit found;
+    int stop;
+
+    // a long burst on lane p and short ones elsewhere
+    phase++;
+    start = cycles_from_now(40);
+    for (int q = 0; q < PORTS; q++) begin
+      codec = random_range(0, 1) == 1;
+      if (q == p) begin
+        b = make_burst(q, codec, full_length(codec, codec ? 3 : 8));
+        target = b;
+      end else begin
+        b = make_burst(q, codec, random_range(1, codec ? 60 : 30));
+      end
+      void'(plan_burst(b, start + random_range(0, 30) * core_period));
+    end
+
+    // A reset asserted in the cycle after edge E stops the writes after edge E + 2
+    found = 1'b0;
+    while (!found && (lane_current[p] == target || lane_jobs[p].size() > 0)) begin
+      @(posedge rx_clk[p]);
+      #(0.02 * lane_period[p]);
+      stop = (lane_written[p] + 2) % 16;
+      crossing = $realtime - 0.02 * lane_period[p] + 2 * lane_period[p];
+      fraction = (crossing - core_edge_time) / core_period;
+      fraction = fraction - $floor(fraction);
+      if (lane_current[p] != target || stop != pointer || int'($floor(8.0 * fraction)) != eighth) begin
+        continue;
+      end
+      foreach (target.codeword[i]) begin
+        cw = target.codeword[i];
+        found |= lane_index[p] >= cw.first_word + 24 && lane_index[p] + 24 <= cw.last_word;
+      end
+    end
+    if (!found) begin
+      fail($sformatf("lane %0d never stopped at write pointer %0d in eighth %0d of core_clk mid-codeword", p, pointer,
+                     eighth));
+      settle();
+      return;
+    end
+    #(random_real(0.0, 0.9) * lane_period[p]);
+    hold = random_range(0, 1) == 1;
+    lane_hold_valid[p] = hold;
+    void'(restart_lane(p, random_range(0, 1) == 1, $realtime + 16 * lane_period[p]));
+    note($sformatf("lane %0d reset at word %0d, writes stop at pointer %0d in eighth %0d of core_clk, burst-valid %s",
+                   p, lane_index[p], pointer, eighth, hold ? "high" : "low"));
+    assert_lane_reset(p, 16 * lane_period[p]);
+    lane_hold_valid[p] = 1'b0;
+    settle();
+    check_counters();
+  endtask
+
+  task automatic test_reset_lane();
+    phase = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      lane_reset_queue_full(p);
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      lane_reset_status(p);
+    end
+    for (int pointer = 0; pointer < 16; pointer++) begin
+      lane_reset_at_pointer(pointer % PORTS, pointer, (3 * pointer) % 8);
+    end
+    final_checks();
+  endtask
+
   // Main
 
   function automatic longint seed_for(string name);
@@ -3429,6 +3688,7 @@ module brx_tb;
         "reset_phase": test_reset_phase();
         "reset_all": test_reset_all();
         "reset_parity": test_reset_parity();
+        "reset_lane": test_reset_lane();
         default: fail($sformatf("unknown test %s", test_name));
       endcase
       if (tests.size() > 1) begin
