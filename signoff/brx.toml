@@ -76,3 +76,8 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are stitched after synthesis; scan_out is tied low in the RTL"
+
+# lane reset faults; the other two patches in tests/faults change no pin in RTL simulation
+[[fault]]
+patch = "tests/faults/lane_reset_unseen.patch"
+fails = "bench:run/test=truncate+reset_lane,seed=1"
