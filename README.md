@@ -112,10 +112,21 @@ it.
   length in each cycle of the 10G and 25G parity sections while the four
   ports' rows wait in their queues. It catches a count that the reset
   never clears, but not survivor 5.
-- Three hand-made reset faults pass the reset runs in RTL simulation: the
-  lane write pointer cleared at once instead of after four lane cycles, the
-  core read side not held during a lane reset, and the core never seeing a
-  lane reset (which only the status check of `resets` catches).
+- Of the three hand-made lane reset faults in `tests/faults/`, only the
+  core that never sees a lane reset is caught by a functional check. The
+  bench run `truncate+reset_lane` fails on it because gr_ready stays low
+  past the release of a lane reset with four grants queued, and because
+  COUNT_TRUNC and the free groups have not changed while the lane is still
+  in reset. The sign-off's faults check plants it. The other two pass every
+  run, and no pin of the block differs from the unmodified RTL in any of
+  the twelve runs (a comparison that was not committed). A write pointer
+  cleared at once reaches the core one or two cycles after the lane reset
+  state, so the read side is already held. A read side that is not held
+  reads up to 15 stale FIFO words, but the last of them arrives by core
+  cycle 24 of the 28 in which the burst sync sees the reset, and the first
+  word after the release has burst-valid 0. Neither fault therefore
+  reaches an output in zero-delay simulation while a lane reset lasts its
+  specified 16 cycles.
 
 ## Release
 
