@@ -1,5 +1,5 @@
 diff --git a/design.json b/design.json
-index ee63f74..b03fb18 100644
+index 6608f36..710ff8c 100644
 --- a/design.json
 +++ b/design.json
 @@ -100,7 +100,7 @@
@@ -205,10 +205,10 @@ index 3c4915d..753c87e 100644
          default: begin
          end
 diff --git a/tb/brx_tb.sv b/tb/brx_tb.sv
-index 2cbc372..7f0f0b3 100644
+index f291127..5f3b2f0 100644
 --- a/tb/brx_tb.sv
 +++ b/tb/brx_tb.sv
-@@ -3318,6 +3318,276 @@ module brx_tb;
+@@ -3588,6 +3588,276 @@ module brx_tb;
      final_checks();
    endtask
  
@@ -485,10 +485,10 @@ index 2cbc372..7f0f0b3 100644
    // Main
  
    function automatic longint seed_for(string name);
-@@ -3418,6 +3688,7 @@ module brx_tb;
-         "reset_phase": test_reset_phase();
+@@ -3689,6 +3959,7 @@ module brx_tb;
          "reset_all": test_reset_all();
          "reset_parity": test_reset_parity();
+         "reset_lane": test_reset_lane();
 +        "status_bits": test_status_bits();
          default: fail($sformatf("unknown test %s", test_name));
        endcase
