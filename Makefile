@@ -588,7 +588,7 @@ check-eco1-cones-bad: eco/cone_diff.py eco/eco1.sinks $(ECO1_DIR)/json/base.json
 	@echo "the cone comparison stops on an unexpected change, as it must"
 
 # Copy the cones, place and route them
-$(ECO1_DIR)/eco1_global.odb: eco/eco1.tcl $(ECO1_DIR)/cones.tcl $(ECO1_START) $(FLOW_COMMON) $(CONSTRAINTS)
+$(ECO1_DIR)/eco1_global.odb: eco/eco1.tcl eco/eco1_reroute.txt $(ECO1_DIR)/cones.tcl $(ECO1_START) $(FLOW_COMMON) $(CONSTRAINTS)
 	$(call run_stage_in,$(ECO1_DIR)/logs,eco1_place,ECO_START=$(ECO1_START) ECO_CONES=$(ECO1_DIR)/cones.tcl ECO_DIR=$(ECO1_DIR) \
 	  BUILD_DIR=$(ECO1_DIR) $(OPENROAD) eco/eco1.tcl)
 

@@ -308,6 +308,25 @@ foreach scene {slow fast} {
 sta::redirect_file_end
 puts [exec cat $report]
 
+# Reroute the nets of pins that the detailed router could not reach
+# The router may rip up an untouched net beside the new wires, and it then
+# stops (DRT-1231) if that net's pin has no access point among the wires
+# that stay. Such nets lose their wires and are routed again with the rest.
+set handle [open eco/eco1_reroute.txt]
+foreach line [split [read $handle] \n] {
+  if {[string trim $line] eq "" || [string match "#*" $line]} {
+    continue
+  }
+  lassign $line name pin
+  if {![dict exists $by_name $name] || [[dict get $by_name $name] findITerm $pin] eq "NULL"} {
+    error "eco1: eco/eco1_reroute.txt names $name/$pin, which the start database lacks"
+  }
+  set net [[[dict get $by_name $name] findITerm $pin] getNet]
+  dict set touched_nets [$net getName] $net
+  puts "eco1: rerouting [$net getName] of $name/$pin"
+}
+close $handle
+
 # Route the changed nets globally
 # Only nets that gained or lost a pin lose their wires. Detailed routing
 # runs in a session of its own, without the timing views.
