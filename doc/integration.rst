@@ -274,6 +274,24 @@ report gives, for each bit of each lane, the pin-to-D delay minus the
 pin-to-clock delay of its capture flop, and each lane's clock spread. Use it
 to check the PMA's window at the block's pins.
 
+Burst state bits (release 1.1)
+------------------------------
+
+Release 1.1 is release 1.0 with ECO 1, which adds STATUS bits 23:20. Bit
+20+p reads 1 while port p delineates a burst, from the accepted delimiter
+until the burst is complete or truncated, or its lane or the core is reset.
+Firmware can poll it to see which ports are inside a burst without reading
+the counters. Bit 20+p is never 1 while bit 8+p (the port's lane in reset)
+is 1 in the same read. The edges of each bit, counted from the pins, and
+what a read at the edge of a change returns, are given in the
+specification (Burst state) and in ``interface.rst`` (Requests that meet).
+
+In release 1.0 these bits read 0. The ID register reads 0x42525801 in both
+releases, so a 0 in bits 23:20 does not tell the two apart. The bits are
+gates on two flip-flops that release 1.0 already has, so the ports, the
+pins, the scan chains, the clock tree and every timing budget above are
+the same in both releases.
+
 Status and measured figures
 ---------------------------
 
