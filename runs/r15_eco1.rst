@@ -1,0 +1,83 @@
+r15 ECO 1: burst state in STATUS on the routed database
+=======================================================
+
+ECO 1 adds STATUS bits 23:20 (specification, Burst state) as a change
+after routing. ``eco/eco1.patch`` changes the RTL, the model and the
+bench, and ``make eco1`` copies the changed cones into the base's final
+database (``eco/README.rst``). It was first judged on a copy of r14's
+final database, which showed the router's memory and guides at work, and
+then run on r15's.
+
+Trial on r14's final database
+-----------------------------
+
+The patched copy synthesized in 361 s (2.9 GB). The cone comparison paired
+20,887 registers by name and 646 by logic (14 arrays that the two netlists
+name differently, among them all of port 1's ``slice_count``), found no
+pin with different patterns, and proved 70 of 74 pins whose cone inputs
+differ unchanged with z3. The other four are the read-data flops of bits
+23:20::
+
+  cone_diff: 0 pins differ in simulation, 74 more to prove
+  cone_diff: z3 proved 70 pins unchanged and found 4 changed
+  cone_diff: z3 proved 57 nets equal to start nets, refused 0
+  cone_diff: the changed pins are the 4 that eco/eco1.sinks names
+  cone_diff: 4 changed sinks, 22 cone cells to add, 25 nets taken over
+
+Random patterns alone cannot see the change, because bits 23:20 differ
+only when the read address is STATUS's and a port is in SYNC, one pattern
+in about 65,000. The ECO script then placed the cells and routed the
+changed nets globally in 289 s (4.8 GB)::
+
+  eco1: removed 717947 fillers
+  eco1: added 22 cells and 22 nets
+  eco1: removed 10 dead gates
+  total displacement         11.6 u
+  max displacement            1.4 u
+  eco1: rerouting 75 nets
+
+On placement parasitics the worst path through the new cells had +103.8 ps
+of setup slack at SS and +29.2 ps of hold at FF.
+
+Detailed routing of that database was stopped twice:
+
+========================================= ============ ============ ======================
+Attempt                                   At 10% (GB)  At 20% (GB)  What the router did
+========================================= ============ ============ ======================
+the base's guides on every net            25.6         41.0         assigned and routed
+                                                                    all 1.6 million guides
+guides only on the 75 rerouted nets       24.6         stopped      assigned 1,771 guides,
+                                                                    kept every other wire
+========================================= ============ ============ ======================
+
+The first reroutes the whole die, which is not an ECO, so the script now
+drops the guides of every net that keeps its wires. Both climbed as the
+full routing had, because every window still holds all the shapes in it,
+the routed wires and r14's dense rail vias included, and both would have
+passed the machine's 47 GB. On r14's grid the ECO cannot be routed without
+swap. That is the cause that r15 removes.
+
+Run on r15's final database
+---------------------------
+
+r15 rebuilt the base with the rail vias spaced out (``r15_route_memory.rst``),
+and its netlist is r14's, so the cone comparison gave the same 22 cells, 25
+nets taken over and 10 gates removed. The placement stage took 262 s
+(5.5 GB) and dropped the guides of 167,368 nets, so that the router
+assigned only the 1,771 guides of the 75 rerouted nets::
+
+  [INFO DRT-0157] Number of guides:     1771
+  [INFO DRT-0184] Done with 781 vertical wires in 11 frboxes and 615 horizontal wires in 7 frboxes.
+
+Attempt 1 stopped at the end of the first pass, at 37.3 GB (GNU time), on a
+pin that the ECO did not touch::
+
+      Completing 80% with 599 violations.
+      elapsed time = 00:11:39, memory = 36633.02 (MB).
+  [ERROR DRT-1231] Pin g_port\[1\].u_search.slice_count\[0\]\[10\]$_DFF_P_/SE does not have access point
+
+The first pass ripped up nets beside the new wires to clear its markers,
+among them port 1's scan enable net, whose pin had no access point left
+among the wires that stay. As ``signoff help closing`` advises for
+DRT-1231, the nets of such pins now lose their wires and are routed again
+with the others. ``eco/eco1_reroute.txt`` lists them.

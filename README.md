@@ -18,16 +18,24 @@ regions lie along the west edge.
 
 ## Status
 
-The block is **signed off**. Run r14 (`runs/r14_clock_feeds.rst`) is
-`make signoff RECORD=1 NUM_THREADS=8` on the flow that buffers the long
-feeds inside the clock trees. It restarted from r13's placed database,
-whose stages had unchanged inputs, and gave SIGNOFF PASS with all 28
-applicable checks passed, among them DRC, LVS, equivalence, gate-level
-simulation, mutants, crossings, slack, clocks, electrical and IR drop. All
-seven own checks of that time passed on its final views, and the eighth,
-the clock report at TT, was added later and passes on them too. The
-figures below come from that run, with the flow of commit e8b3f63. Release 1.0 is the earlier run r13 (see Release). Figures that
-rest on the SRAM macros' typical-only views are estimates.
+Release 1.0 (run r13) is **signed off**, and so is run r14, which changed
+only the clock tree. Release 1.1, which adds ECO 1's burst state bits to
+STATUS, is **not yet signed off**.
+
+- Run r15 (`runs/r15_route_memory.rst`) rebuilt the base from an empty
+  build folder with the rails' V1 vias spaced out. Detailed routing then
+  peaks at 38.3 GB instead of 47.8 GB on 8 threads, 79% of the machine's
+  48,330 MB, and every timing figure equals r14's. All eight own checks
+  pass on its final views. Its sign-off run had not finished when this
+  was written.
+- ECO 1 (`runs/r15_eco1.rst`, `eco/README.rst`) copies the 22 cells of the
+  changed read-data cones into r15's final database, removes 10 dead
+  gates, moves no cell and reroutes 76 nets. Its sign-off
+  (`signoff/brx_eco1.toml`) has not been run.
+
+The figures below are r14's, with the flow of commit e8b3f63, and hold for
+r15 and for release 1.0's r13 within a few picoseconds. Figures that rest
+on the SRAM macros' typical-only views are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -83,12 +91,18 @@ it.
   placement with their regions enforced diverged.
 - The routed repair closes setup and slew only by swapping cells to SLVT,
   which needs no routing. A repair that moves or adds cells needs detailed
-  routing, whose incremental passes each walk the whole die (about 19
-  minutes beside 47 GB of memory on 8 threads). It did not converge in r11
-  on one moved clock buffer (119 spacing markers after two passes, then
-  DRT-1231 on an untouched scan pin), nor in r13 on three slew buffers (153
-  markers at 80% of the first pass, then DRT-1231 on an untouched scan
-  pin).
+  routing, whose incremental passes each walk the whole die. It did not
+  converge in r11 on one moved clock buffer (119 spacing markers after two
+  passes, then DRT-1231 on an untouched scan pin), nor in r13 on three slew
+  buffers (153 markers at 80% of the first pass, then DRT-1231 on an
+  untouched scan pin). ECO 1 met the same stop on r15 and now reroutes the
+  nets of such pins (`eco/eco1_reroute.txt`).
+- Detailed routing keeps every routing window of a batch with its
+  design-rule data until the batch ends, so its memory follows the shapes
+  per window, not the thread count. With the rails' vias spaced out it
+  peaks at 38.3 GB for the whole design (r15) and at 37.3 GB for ECO 1's
+  incremental route, which holds every routed wire. That leaves about 22%
+  of a 48 GB machine, and nothing else may run beside it.
 - The sign-off's clock slew item does not judge clock gate pins. The clock
   report judges them against the same limit in a TT session of its own
   (`clock_typical` in `make own-checks`). On r14's final design the
@@ -147,6 +161,12 @@ Run r14 came after the release. It changed only the clock tree stage and
 gave SIGNOFF PASS with `--record`, but no release run has been made on
 its views yet, so it is not a release.
 
+Release 1.1 is to be release 1.0 with ECO 1, built by `make signoff
+RECORD=1` from a clean checkout and then released with `--release` on
+both configurations. It has not been made. Run r15 rebuilt the base from
+an empty build folder, and ECO 1 was built on it, but neither
+configuration had a complete sign-off run when this was written.
+
 ## Building
 
 You need the ASAP7 platform of OpenROAD-flow-scripts (`$FLOW_HOME`), OpenROAD,
@@ -159,10 +179,11 @@ command, which is the project's sign-off tool.
 | `make ci` | sign-off of the RTL and bench (lock, design, bench, coverage, mutants), the flow through global placement, the floorplan and scan check, and `signoff --early` on the placed database |
 | `make synth floorplan pdn scan place` | the flow stage by stage, checkpoints in `build/brx/` |
 | `make cts global route eco finish` | clock tree, global routing with repair on its parasitics, detailed routing, the repair of the routed design, fill, extraction and GDS |
-| `make views` | hand-off views: GDS, Liberty at each corner, abstract LEF, netlist, SPEF, both modes' SDC and the lane capture report at SS and FF in `build/brx/views/` |
-| `make signoff` | the whole flow and the views, then `signoff run signoff/brx.toml` and `make own-checks` (`RECORD=1` adds `--record`, `RELEASE=1` adds `--release`) |
+| `make eco1` | ECO 1 on the base's final database in `build/eco1/`: the patched copy of the sources (`make eco1-src`), its synthesis, the changed cones, their placement and routing, fill and GDS (`eco/README.rst`) |
+| `make views` | hand-off views of ECO 1's final design, which release 1.1 hands over: GDS, Liberty at each corner, abstract LEF, netlist, SPEF, both modes' SDC and the lane capture report at SS and FF in `build/eco1/views/` (`make base-views` writes the base's in `build/brx/views/`) |
+| `make signoff` | the base flow, ECO 1 and their views, then `signoff run` on `signoff/brx.toml` and on `signoff/brx_eco1.toml`, each followed by `make own-checks` on its final views (`RECORD=1` adds `--record`, `RELEASE=1` adds `--release`) |
 | `make own-checks` | the project's own checks on the final views: lane capture report and clock report at SS and FF, clock gate slew at TT, cell report (SLVT share, outline, utilization), four-state reset simulation, scan shift simulation |
-| `make check-floorplan-bad check-clock-bad check-lane-bad check-cells-bad check-xcheck-bad check-scan-bad check-views-bad` | each own check run once on a bad input, which it must fail |
+| `make check-floorplan-bad check-clock-bad check-lane-bad check-cells-bad check-xcheck-bad check-scan-bad check-views-bad check-eco1-cones-bad` | each own check run once on a bad input, which it must fail |
 
 `build/` may be a link to a scratch folder. Every stage reads the previous
 stage's checkpoint, so you can restart from the stage whose inputs changed.
@@ -180,5 +201,6 @@ stage's checkpoint, so you can restart from the stage whose inputs changed.
 | `flow/` | Yosys and OpenROAD scripts, one per stage |
 | `scripts/` | the project's own checks: floorplan and scan, lane capture, clocks, four-state reset, scan shift |
 | `tests/` | benches of those checks and cell models for netlist simulation |
-| `signoff/` | sign-off configuration and the locked limits (a `pending` list holds any open item) |
+| `eco/` | ECO 1: the patch to the sources, the cone comparison and the ECO scripts on the routed database |
+| `signoff/` | sign-off configurations of the base and of ECO 1, and the locked limits (a `pending` list holds any open item) |
 | `runs/` | run table and run records |
