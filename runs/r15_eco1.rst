@@ -81,3 +81,44 @@ among them port 1's scan enable net, whose pin had no access point left
 among the wires that stay. As ``signoff help closing`` advises for
 DRT-1231, the nets of such pins now lose their wires and are routed again
 with the others. ``eco/eco1_reroute.txt`` lists them.
+
+Attempt 2 rerouted 76 nets, port 1's scan enable net among them, and got
+past the first pass. It then stopped converging::
+
+  [INFO DRT-0199]   Number of violations = 827.
+  [INFO DRT-0267] cpu time = 01:56:03, elapsed time = 00:15:43, memory = 35075.89 (MB), peak = 37072.15 (MB)
+  [INFO DRT-0199]   Number of violations = 191.
+  [INFO DRT-0199]   Number of violations = 164.
+  [INFO DRT-0199]   Number of violations = 156.
+  [INFO DRT-0199]   Number of violations = 145.
+  [INFO DRT-0199]   Number of violations = 144.
+  Viol/Layer          M1     M2     M3
+  EOL                  0      2      0
+  Metal Spacing       46     69      1
+  Short                0     17      0
+  eolKeepOut           0      6      3
+
+The count stood at 144 from the sixth to the thirteenth pass, and the run
+was stopped there, because the base's sign-off run and CI beside it had
+filled 19 of the machine's 24 GB of swap. The 46 M1 spacing markers were
+there after the first pass and no pass changed them. Signals do not route
+on M1, so they lie between fixed shapes, the pins of cells, and point at
+the placement of the new cells rather than at the wires. The new cells sit
+in the orientation of their rows and passed ``check_placement``. The
+router writes its marker report only at its end, so the markers' places
+were not read, and that is the next step.
+
+=================== ====================== ======================
+Figure              Attempt 1              Attempt 2
+=================== ====================== ======================
+nets rerouted       75                     76
+guides assigned     1,771                  1,915
+first pass          stopped (DRT-1231)     827 markers, 15.7 min
+markers at the end  n/a                    144 after 13 passes
+peak memory         37.3 GB                37.2 GB (with swap in
+                                           use beside it)
+=================== ====================== ======================
+
+ECO 1 is therefore not routed clean, and its sign-off has not been run.
+The cells added (22), the gates removed (10) and the absence of moved cells
+are the ECO script's own figures, not the sign-off's.
