@@ -122,3 +122,10 @@ peak memory         37.3 GB                37.2 GB (with swap in
 ECO 1 is therefore not routed clean, and its sign-off has not been run.
 The cells added (22), the gates removed (10) and the absence of moved cells
 are the ECO script's own figures, not the sign-off's.
+
+Attempt 3 takes the cause above to the script: every signal net whose
+guides come within 1 um of a new cell loses its wires and is routed again
+in its base guides, so that the router can move it. On r15 that is 1,266
+nets, 1,342 rerouted in all, and the placement stage took 311 s (6.3 GB).
+Its first pass reached 2,299 markers at 70%, at 35.3 GB. It had not
+finished when this record was written.

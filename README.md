@@ -30,8 +30,10 @@ STATUS, is **not yet signed off**.
   was written.
 - ECO 1 (`runs/r15_eco1.rst`, `eco/README.rst`) copies the 22 cells of the
   changed read-data cones into r15's final database, removes 10 dead
-  gates, moves no cell and reroutes 76 nets. Its sign-off
-  (`signoff/brx_eco1.toml`) has not been run.
+  gates and moves no cell. Its detailed route has not yet come out clean:
+  two attempts stopped, and the third, which reroutes 1,342 nets, had not
+  finished when this was written. Its sign-off (`signoff/brx_eco1.toml`)
+  has not been run.
 
 The figures below are r14's, with the flow of commit e8b3f63, and hold for
 r15 and for release 1.0's r13 within a few picoseconds. Figures that rest
@@ -132,6 +134,16 @@ it.
   length in each cycle of the 10G and 25G parity sections while the four
   ports' rows wait in their queues. It catches a count that the reset
   never clears, but not survivor 5.
+- ECO 1's incremental route has not yet come out clean, so its sign-off
+  has not been run and release 1.1 is open (`signoff/pending`,
+  `runs/r15_eco1.rst`). The first attempt stopped on DRT-1231 at an
+  untouched scan enable pin, and the second was left with 144 markers
+  beside the new cells, whose neighbours had no guides and could not give
+  way. The third reroutes every net within 1 um of a new cell as well.
+- The ID register reads the same in releases 1.0 and 1.1, so firmware
+  cannot tell from it whether STATUS bits 23:20 exist.
+- ECO 1's patched RTL has had its bench runs (all twelve pass) but no
+  mutant or coverage run of its own.
 - Of the three hand-made lane reset faults in `tests/faults/`, only the
   core that never sees a lane reset is caught by a functional check. The
   bench run `truncate+reset_lane` fails on it because gr_ready stays low
