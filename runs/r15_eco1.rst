@@ -108,24 +108,40 @@ in the orientation of their rows and passed ``check_placement``. The
 router writes its marker report only at its end, so the markers' places
 were not read, and that is the next step.
 
-=================== ====================== ======================
-Figure              Attempt 1              Attempt 2
-=================== ====================== ======================
-nets rerouted       75                     76
-guides assigned     1,771                  1,915
-first pass          stopped (DRT-1231)     827 markers, 15.7 min
-markers at the end  n/a                    144 after 13 passes
-peak memory         37.3 GB                37.2 GB (with swap in
-                                           use beside it)
-=================== ====================== ======================
-
-ECO 1 is therefore not routed clean, and its sign-off has not been run.
-The cells added (22), the gates removed (10) and the absence of moved cells
-are the ECO script's own figures, not the sign-off's.
+The cells added (22), the gates removed (10) and the absence of moved
+cells are the ECO script's own figures, not the sign-off's.
 
 Attempt 3 takes the cause above to the script: every signal net whose
 guides come within 1 um of a new cell loses its wires and is routed again
 in its base guides, so that the router can move it. On r15 that is 1,266
 nets, 1,342 rerouted in all, and the placement stage took 311 s (6.3 GB).
-Its first pass reached 2,299 markers at 70%, at 35.3 GB. It had not
-finished when this record was written.
+Its router went::
+
+  [INFO DRT-0199]   Number of violations = 4058.
+  [INFO DRT-0267] cpu time = 02:02:46, elapsed time = 00:16:57, memory = 34034.54 (MB), peak = 36734.73 (MB)
+  [INFO DRT-0199]   Number of violations = 284.
+  [INFO DRT-0199]   Number of violations = 188.
+  [INFO DRT-0199]   Number of violations = 114.
+  Viol/Layer          M1     M2
+  Metal Spacing       46     68
+
+and stood at 114 from the fourth pass on, at a peak of 37.0 GB. The
+neighbours' rerouting cleared the shorts and the M2 end-of-line markers of
+attempt 2, but the same 46 M1 spacing markers are in all three attempts
+from the first pass. They lie between fixed shapes, the pins of cells, so
+they come from the placement of the new cells, and so probably do most of
+the 68 M2 spacing markers. Their places had not been read when this
+record was written, because the router writes its report only when it
+ends.
+
+=================== ================== ================== ==================
+Figure              Attempt 1          Attempt 2          Attempt 3
+=================== ================== ================== ==================
+nets rerouted       75                 76                 1,342
+first pass          DRT-1231           827 markers        4,058 markers
+markers at the end  n/a                144 (13 passes)    114 (from pass 4)
+peak memory         37.3 GB            37.2 GB            37.0 GB
+=================== ================== ================== ==================
+
+ECO 1 therefore stays open in ``signoff/pending`` with its best figure,
+114 markers, and the cause as far as it was read.

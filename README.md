@@ -26,14 +26,18 @@ STATUS, is **not yet signed off**.
   build folder with the rails' V1 vias spaced out. Detailed routing then
   peaks at 38.3 GB instead of 47.8 GB on 8 threads, 79% of the machine's
   48,330 MB, and every timing figure equals r14's. All eight own checks
-  pass on its final views. Its sign-off run had not finished when this
-  was written.
+  pass on its final views. Its sign-off run (`signoff run
+  signoff/brx.toml -j 3 --record`) had passed every check that had
+  finished when this was written, slack, routing, DRC, LVS, IR drop,
+  equivalence and mutants among them, and IR drop is unchanged at 1.42%
+  on VDD and 1.51% on VSS.
 - ECO 1 (`runs/r15_eco1.rst`, `eco/README.rst`) copies the 22 cells of the
   changed read-data cones into r15's final database, removes 10 dead
-  gates and moves no cell. Its detailed route has not yet come out clean:
-  two attempts stopped, and the third, which reroutes 1,342 nets, had not
-  finished when this was written. Its sign-off (`signoff/brx_eco1.toml`)
-  has not been run.
+  gates and moves no cell. Its detailed route did not come out clean in
+  three attempts. The best, which reroutes 1,342 nets, leaves 114 markers,
+  and 46 of them are M1 spacing markers between fixed shapes that all three
+  attempts share, so the placement of the new cells is the suspect. Its
+  sign-off (`signoff/brx_eco1.toml`) has not been run.
 
 The figures below are r14's, with the flow of commit e8b3f63, and hold for
 r15 and for release 1.0's r13 within a few picoseconds. Figures that rest
@@ -137,9 +141,10 @@ it.
 - ECO 1's incremental route has not yet come out clean, so its sign-off
   has not been run and release 1.1 is open (`signoff/pending`,
   `runs/r15_eco1.rst`). The first attempt stopped on DRT-1231 at an
-  untouched scan enable pin, and the second was left with 144 markers
-  beside the new cells, whose neighbours had no guides and could not give
-  way. The third reroutes every net within 1 um of a new cell as well.
+  untouched scan enable pin, and the second was left with 144 markers.
+  The third, which reroutes every net within 1 um of a new cell as well,
+  was left with 114. The 46 M1 spacing markers that all three share lie
+  between fixed shapes, and their places have not been read yet.
 - The ID register reads the same in releases 1.0 and 1.1, so firmware
   cannot tell from it whether STATUS bits 23:20 exist.
 - ECO 1's patched RTL has had its bench runs (all twelve pass) but no
