@@ -48,6 +48,7 @@ r14   sign-off, PASS        +3.3      0            +3.3      0        0        2
 r15   global route          -2.2      -3.5         +6.9      0        n/a      n/a          r15_route_memory.rst
 r15   detailed route        -14.4     -32.3        +3.3      0        0        n/a          r15_route_memory.rst
 r15   repair, swaps only    +3.3      0            +3.3      0        0        23,517       r15_route_memory.rst
+r15   sign-off, PASS        +3.3      0            +3.3      0        0        23,517       r15_route_memory.rst
 r15e1 ECO route, DRT-1231   n/a       n/a          n/a       n/a      599      n/a          r15_eco1.rst
 r15e2 ECO route, stopped    n/a       n/a          n/a       n/a      144      n/a          r15_eco1.rst
 r15e3 ECO route, 114 left   n/a       n/a          n/a       n/a      114      n/a          r15_eco1.rst

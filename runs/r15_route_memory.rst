@@ -135,3 +135,11 @@ Stage           r14 (s)    r15 (s)    r15 peak (MB)
 
 r14 restarted from r13's placed database, so its first five rows are
 r13's. The routed repair, which changed no wire, peaked at 7.5 GB.
+
+``signoff run signoff/brx.toml -j 3 --record`` on r15's final views gave::
+
+  PASS  faults       1 of 1 items passed, 469 s
+  SIGNOFF PASS brx: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+
+IR drop stayed at 1.42% on VDD and 1.51% on VSS with the spaced rail vias.
+All eight own checks passed on the same views.

@@ -15,4 +15,4 @@ brx,power_mw,124.329
 brx,setup_slack_ns,0.00326
 brx,synth_cells,153801
 brx,timed_endpoints,88706
-brx,wire_length_um,1.10559e+06
+brx,wire_length_um,1.1056e+06

@@ -18,19 +18,18 @@ regions lie along the west edge.
 
 ## Status
 
-Release 1.0 (run r13) is **signed off**, and so is run r14, which changed
-only the clock tree. Release 1.1, which adds ECO 1's burst state bits to
+Release 1.0 (run r13) is **signed off**, and so are run r14, which changed
+only the clock tree, and run r15, its rebuild with the rails' vias spaced
+out. Release 1.1, which adds ECO 1's burst state bits to
 STATUS, is **not yet signed off**.
 
 - Run r15 (`runs/r15_route_memory.rst`) rebuilt the base from an empty
   build folder with the rails' V1 vias spaced out. Detailed routing then
   peaks at 38.3 GB instead of 47.8 GB on 8 threads, 79% of the machine's
   48,330 MB, and every timing figure equals r14's. All eight own checks
-  pass on its final views. Its sign-off run (`signoff run
-  signoff/brx.toml -j 3 --record`) had passed every check that had
-  finished when this was written, slack, routing, DRC, LVS, IR drop,
-  equivalence and mutants among them, and IR drop is unchanged at 1.42%
-  on VDD and 1.51% on VSS.
+  pass on its final views, and `signoff run signoff/brx.toml --record`
+  on them gave SIGNOFF PASS with 29 checks passed, the new `faults` check
+  among them. IR drop is unchanged at 1.42% on VDD and 1.51% on VSS.
 - ECO 1 (`runs/r15_eco1.rst`, `eco/README.rst`) copies the 22 cells of the
   changed read-data cones into r15's final database, removes 10 dead
   gates and moves no cell. Its detailed route did not come out clean in
@@ -181,8 +180,9 @@ its views yet, so it is not a release.
 Release 1.1 is to be release 1.0 with ECO 1, built by `make signoff
 RECORD=1` from a clean checkout and then released with `--release` on
 both configurations. It has not been made. Run r15 rebuilt the base from
-an empty build folder, and ECO 1 was built on it, but neither
-configuration had a complete sign-off run when this was written.
+an empty build folder and gave SIGNOFF PASS on the base configuration.
+ECO 1 was built on it, but its route is not clean, so its configuration
+has not been signed off.
 
 ## Building
 
