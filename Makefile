@@ -602,9 +602,10 @@ $(ECO1_DIR)/eco1_global.odb: eco/eco1.tcl eco/eco1_reroute.txt $(ECO1_DIR)/cones
 
 # Route the changed nets in a scratch copy with every other wire held, copy
 # their new wires into the ECO database and check them with the router's
-# own checker against the start database, in up to ECO1_ROUNDS rounds.
+# own checker against the start database, in up to ECO1_ROUNDS rounds; each
+# round shows the router the held nets that the check before it named.
 # ECO1_FIRST_ROUND restarts at a later round (eco/eco1_route.sh).
-ECO1_ROUNDS ?= 4
+ECO1_ROUNDS ?= 8
 ECO1_FIRST_ROUND ?= 1
 $(ECO1_DIR)/7_eco.odb: eco/eco1_route.sh eco/eco1_hold.py eco/eco1_splice.py eco/eco1_check.py \
     $(ECO1_DIR)/eco1_global.odb $(ECO1_START) flow/settings.tcl

@@ -112,12 +112,14 @@ Step                         What it does
                              globally (``eco1.tcl``)
 ``eco1_hold_N``              routes the changed nets and their neighbours in
                              detail in a scratch copy with every other wire
-                             held (``eco1_hold.py``), round N
+                             held, the nets that the check named shown as
+                             fixed routes (``eco1_hold.py``), round N
 ``eco1_splice_N``            copies their new wires into the ECO database and
                              checks the antennas (``eco1_splice.py``)
 ``eco1_check_base_N``,       run the router's own checker over the box of the
 ``eco1_check_N``             rerouted wires on the start database and on the
-                             ECO database (``eco1_check.py``)
+                             ECO database, and check each new marker again in
+                             a box centred on it (``eco1_check.py``)
 ``eco1_finish``              fills the rows, writes the final views and streams
                              the GDS with the base's ``flow/8_finish.tcl``
 ============================ =================================================
@@ -160,27 +162,41 @@ and compares every copy with its source. ``make check-eco1-splice-bad``
 runs a copier that drops the patches (``tests/cases/``) and passes only if
 the splice stops on it.
 
-The router does not judge its corner spacing rule (``LEF58_CORNERSPACING``)
-between its wires and the special shapes of the scratch copy, so the held
-route alone left corner spacing markers between rerouted and held wires
-(r16, ``runs/r16_eco1_held.rst``). ``eco1_check.py`` therefore runs the
-router's checker (``drt::check_drc``) on the spliced database, where every
-net is regular again, in tiles of at most 50 um over the box of the
-rerouted wires, and on the start database without its fill over the same
-tiles, since the checker reports markers in the base layout too. A marker
-that the start database does not have fails the check, and its held signal
-nets are rerouted in the next round. So are the held signal nets of any
-marker that the held route itself cannot clear in 24 passes.
-``eco1_route.sh`` runs the rounds, up to ``ECO1_ROUNDS`` (4), and
-``ECO1_FIRST_ROUND`` restarts at a later round with the nets that the
-rounds before it named. The check failed on round 1's database, with the
-four ``M3.S.6`` markers that the sign-off deck found there among its 58, and
-on every later round. In r16 the rounds did not converge (58, 46 and 54 new
-markers), so ECO 1's route is still open.
+The router's checker does not judge its corner spacing rule
+(``LEF58_CORNERSPACING``) between a route and the shapes of a special net,
+but does judge it against a routed net whose wire is typed FIXED (r17,
+``runs/r17_eco1_shown.rst``). So the held route alone leaves corner spacing
+markers between rerouted and held wires, which the sign-off deck finds
+(``M3.S.6``, r16). ``eco1_check.py`` therefore runs the router's checker
+(``drt::check_drc``) on the spliced database, where every net is regular
+again, in tiles of at most 25 um over the box of the rerouted wires, and on
+the start database without its fill over the same tiles. The checker's
+markers depend on where its box lies: almost none of those that it reports
+in the base layout, which the deck passes, are found again in a box of 4 um
+centred on them (0 of a sample of 40 in r17). A marker that the start
+database does not have is therefore checked again in a box centred on it,
+and only a marker found again fails the check; the others are listed in
+``reports/eco1_drc_unconfirmed.rpt``.
 
-A held clock wire keeps its shapes but not its non-default rule in the
-scratch copy, so a rerouted wire may pass it at the layer's minimum spacing
-rather than the rule's double spacing. The deck's rules hold either way.
+The held nets of a confirmed marker are shown to the router in the next
+round (``reports/eco1_shown_nets.txt``): ``eco1_hold.py`` keeps their
+wires as routed nets, encoded again with the wire type FIXED, which the
+router's checker judges as routes and which the router leaves in place; the
+stage checks after the route that every shown wire is unchanged, code for
+code. Showing every net near the rerouted nets instead cost 30.8 GB in r17
+(27,505 nets), against 12.3 GB with every net special. A shown net that is
+still in a confirmed marker is rerouted in the next round, unless it is a
+clock net or has a non-default rule. A shown net on whose pin the router
+stops with DRT-1231 (a pin without access point) is held as special again.
+The held signal nets of any marker that the held route itself cannot clear
+in 24 passes are rerouted as well. ``eco1_route.sh`` runs the rounds, up to
+``ECO1_ROUNDS``, and ``ECO1_FIRST_ROUND`` restarts at a later round with the
+nets that the rounds before it named.
+
+A held clock wire that is not shown keeps its shapes but not its
+non-default rule in the scratch copy, so a rerouted wire may pass it at the
+layer's minimum spacing rather than the rule's double spacing. The deck's
+rules hold either way. A shown clock wire keeps its rule.
 
 The sign-off configuration ``signoff/brx_eco1.toml`` includes the same locked
 limits, points at the patched design and the resynthesized netlist, and holds

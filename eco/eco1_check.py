@@ -15,9 +15,10 @@
 #
 # The checker also reports markers in the base layout, which the sign-off
 # deck does not, so the eco run compares the two and fails on every marker
-# that the base does not have. The nets in such markers that the ECO did not
-# reroute are written to reports/eco1_extra_nets.txt, for the next round of
-# the held route.
+# that the base does not have. The held nets in such markers are written to
+# reports/eco1_shown_nets.txt, to be shown to the next round of the held
+# route as fixed routes, and the shown nets that are still in a marker to
+# reports/eco1_extra_nets.txt, to be rerouted.
 
 import os
 import re
@@ -73,9 +74,11 @@ tcl(f"set_routing_layers -signal {'-'.join(tcl('set signal_layers').split())} -c
 
 # Check the box in tiles
 # The checker's memory grows with the box: 41 GB for the 179 by 156 um box of
-# r16's first round. Tiles of at most tile_um on a side keep it lower. The
+# r16's first round, 10.9 GB in tiles of 50 um and 2.2 GB for boxes of 2 um
+# (r17). Tiles of at most tile_um on a side keep it low enough to run beside
+# the base's detailed routing (35 to 38 GB). The
 # base and the ECO database are checked in the same tiles.
-tile_um = 50
+tile_um = 25
 tile = tile_um * block.getDbUnitsPerMicron()
 report = os.path.join(reports, f"eco1_drc_{check}.rpt")
 if os.path.exists(report):
@@ -128,30 +131,129 @@ base = {(kind, layer, x0, y0, x1, y1) for kind, _, x0, y0, x1, y1, layer in read
 with open(os.path.join(reports, "eco1_routed_nets.txt")) as handle:
     routed = {line.strip() for line in handle if line.strip()}
 
-new = [m for m in markers if (m[0], m[6], m[2], m[3], m[4], m[5]) not in base]
-# The nets named by earlier rounds stay rerouted.
-extra = set()
-extra_file = os.path.join(reports, "eco1_extra_nets.txt")
-if os.path.isfile(extra_file):
-    with open(extra_file) as handle:
-        extra = {line.strip() for line in handle if line.strip()}
-added = len(extra)
+candidates = [m for m in markers if (m[0], m[6], m[2], m[3], m[4], m[5]) not in base]
+
+# Check each new marker again in a box centred on it
+# The checker's markers depend on where its box lies: in r17, every marker on
+# a single net that the tiles found, and a few others, were gone when the
+# checker ran on a box of 4 um centred on them, while the corner spacing
+# markers between a rerouted and a held wire, which the sign-off deck finds
+# (M3.S.6), stayed. A marker counts only if the centred box finds it again,
+# with the same type, layer and box; the others are listed as not confirmed.
+confirm_um = 2
+half = confirm_um * block.getDbUnitsPerMicron()
+new = []
+unconfirmed = []
+start = time.time()
+for marker in candidates:
+    cx = round((float(marker[2]) + float(marker[4])) / 2 * block.getDbUnitsPerMicron())
+    cy = round((float(marker[3]) + float(marker[5])) / 2 * block.getDbUnitsPerMicron())
+    part = f"{report}.confirm"
+    if os.path.exists(part):
+        os.remove(part)
+    tcl(f"drt::check_drc -box {{{cx - half} {cy - half} {cx + half} {cy + half}}} -output_file {part}")
+    if not os.path.isfile(part):
+        fail(f"the checker wrote no report for the box centred on the marker at {marker[2]} {marker[3]}")
+    again = {(kind, layer, x0, y0, x1, y1) for kind, _, x0, y0, x1, y1, layer in read_markers(part)}
+    os.remove(part)
+    if (marker[0], marker[6], marker[2], marker[3], marker[4], marker[5]) in again:
+        new.append(marker)
+    else:
+        unconfirmed.append(marker)
+with open(os.path.join(reports, "eco1_drc_unconfirmed.rpt"), "w") as handle:
+    for kind, sources, x0, y0, x1, y1, layer in unconfirmed:
+        handle.write(f"{kind} on {layer} at ({x0}, {y0}) - ({x1}, {y1}): {sources}\n")
+print(f"eco1_check: {len(candidates)} markers that the base does not have, {len(new)} found again in a box of {2 * confirm_um} um centred on them in {time.time() - start:.0f} s (reports/eco1_drc_unconfirmed.rpt lists the other {len(unconfirmed)})", flush=True)
+
+
+def read_names(name):
+    path = os.path.join(reports, name)
+    if not os.path.isfile(path):
+        return set()
+    with open(path) as handle:
+        return {line.strip() for line in handle if line.strip()}
+
+
+def write_names(name, names):
+    with open(os.path.join(reports, name), "w") as handle:
+        handle.write("".join(n + "\n" for n in sorted(names)))
+
+
+# A held net of a new marker is shown to the router in the next round, as a
+# fixed route that its checker judges. A net that was shown in this round
+# and is still in a new marker is rerouted in the next round, unless it is a
+# clock net or has a non-default rule: those stay shown, and the next round
+# reroutes the marker's other net, among many. The nets named by earlier
+# rounds stay named.
+shown = read_names("eco1_shown_nets.txt")
+special = read_names("eco1_special_nets.txt")
+extra = read_names("eco1_extra_nets.txt")
+shown_before = set(shown)
+added_shown = set()
+added_extra = set()
 with open(os.path.join(reports, "eco1_drc_new.rpt"), "w") as handle:
     for kind, sources, x0, y0, x1, y1, layer in new:
         handle.write(f"{kind} on {layer} at ({x0}, {y0}) - ({x1}, {y1}): {sources}\n")
         for source in sources.split():
-            if source.startswith("net:") and source[4:] not in routed:
-                net = block.findNet(source[4:])
-                if net is None:
-                    fail(f"the checker names net {source[4:]}, which the database lacks")
-                # A clock net or a net with a non-default rule stays held. The
-                # next round reroutes the other net of the marker, among many.
+            if not source.startswith("net:") or source[4:] in routed:
+                continue
+            name = source[4:]
+            net = block.findNet(name)
+            if net is None:
+                fail(f"the checker names net {name}, which the database lacks")
+            if name in shown_before and name not in special:
                 if net.getSigType() != "SIGNAL" or net.getNonDefaultRule() is not None:
-                    print(f"eco1_check: {source[4:]} stays held, a clock net or a net with a non-default rule")
+                    print(f"eco1_check: {name} stays shown, a clock net or a net with a non-default rule")
                     continue
-                extra.add(source[4:])
-with open(extra_file, "w") as handle:
-    handle.write("".join(name + "\n" for name in sorted(extra)))
+                added_extra.add(name)
+            elif name not in shown:
+                added_shown.add(name)
+# The router's fix of a marker moves its rerouted wire a little, often onto
+# another held wire that it cannot judge, so the held nets with a shape
+# within show_margin_um of a confirmed marker are shown as well. A net with
+# more than show_pin_limit pins is shown only if a marker names it, since a
+# large shown net makes every routing window that it crosses heavier.
+show_margin_um = 0.5
+show_pin_limit = 32
+bucket = 2 * block.getDbUnitsPerMicron()
+margin = round(show_margin_um * block.getDbUnitsPerMicron())
+buckets = {}
+for _, _, x0, y0, x1, y1, _ in new:
+    box = (round(float(x0) * 1000) - margin, round(float(y0) * 1000) - margin,
+           round(float(x1) * 1000) + margin, round(float(y1) * 1000) + margin)
+    for bx in range(box[0] // bucket, box[2] // bucket + 1):
+        for by in range(box[1] // bucket, box[3] // bucket + 1):
+            buckets.setdefault((bx, by), []).append(box)
+near = set()
+if buckets:
+    if block.getDbUnitsPerMicron() != 1000:
+        fail("the marker boxes are read at 1000 database units per micron")
+    path = odb.dbWirePath()
+    item = odb.dbWirePathShape()
+    for net in block.getNets():
+        name = net.getName()
+        if name in routed or name in shown or name in added_shown or name in special or net.isSpecial() \
+                or net.getWire() is None or len(net.getITerms()) > show_pin_limit:
+            continue
+        paths = odb.dbWirePathItr()
+        paths.begin(net.getWire())
+        hit = False
+        while not hit and paths.getNextPath(path):
+            while not hit and paths.getNextShape(item):
+                shape = item.shape
+                x0, y0, x1, y1 = shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax()
+                for bx in range(x0 // bucket, x1 // bucket + 1):
+                    for by in range(y0 // bucket, y1 // bucket + 1):
+                        for box in buckets.get((bx, by), ()):
+                            if x0 <= box[2] and x1 >= box[0] and y0 <= box[3] and y1 >= box[1]:
+                                hit = True
+        if hit:
+            near.add(name)
+added_near = near - added_extra
+shown = (shown | added_shown | added_near) - added_extra
+extra |= added_extra
+write_names("eco1_shown_nets.txt", shown)
+write_names("eco1_extra_nets.txt", extra)
 if new:
-    fail(f"{len(new)} markers that the base does not have, with {len(extra) - added} more held nets to reroute (reports/eco1_drc_new.rpt)")
+    fail(f"{len(new)} markers that the base does not have, found again, with {len(added_shown)} more held nets to show from the markers, {len(added_near)} within {show_margin_um} um of them, and {len(added_extra)} shown nets to reroute (reports/eco1_drc_new.rpt)")
 print(f"eco1_check: PASS, no marker beyond the base's {len(base)} in the box", flush=True)

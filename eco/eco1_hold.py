@@ -5,19 +5,28 @@
 # On the routed database the detailed router rips up and reroutes any net in
 # a routing window, guides or not, so every pass of an ECO route on it was a
 # whole-die reroute (r15 attempts 1 to 3). This session is a scratch copy read
-# from the DEF of eco1_global.odb. Every net that the ECO does not reroute is
-# made a special net, with its wires, vias and patches as special shapes, so
-# the router sees them as fixed shapes and routes only the rerouted nets, in
-# their guides. eco/eco1_splice.py then copies the new wires into the real
-# database. The scratch database is never handed on.
+# from the DEF of eco1_global.odb. The rerouted nets lose their wires and get
+# the guides of eco1_global.odb. Every other net is made a special net, with
+# its wires, vias and patches as special shapes, so that the router's windows
+# hold it as cheap fixed shapes, except the nets that an earlier round's
+# check named (eco1_shown_nets.txt). The router's checker does not judge
+# corner spacing (LEF58_CORNERSPACING) between a route and a special net's
+# shapes (runs/r17_eco1_shown.rst), so those nets keep their wires as routed
+# nets, re-encoded with the wire type FIXED: the router judges them as routes
+# but leaves them where they are, which the script checks after the route.
+# eco/eco1_splice.py then copies the new wires into the real database. The
+# scratch database is never handed on.
 #
-# The rerouted nets are the nets that gained or lost a pin (eco1_nets.txt)
-# and every signal net with a wire, via or patch on M1 to M3 within
+# The rerouted nets are the nets that gained or lost a pin (eco1_nets.txt),
+# every signal net with a wire, via or patch on M1 to M3 within
 # hold_margin_um of a new cell, since such a shape can block a new pin's
-# access or sit too close to it. Clock nets and nets with a non-default rule
-# are always held.
+# access or sit too close to it, and the nets that an earlier round named
+# for rerouting (eco1_extra_nets.txt). Clock nets and nets with a non-default
+# rule are never rerouted. A shown net whose pin the router finds without an
+# access point (DRT-1231) is held as special again (eco1_special_nets.txt).
 
 import os
+import re
 import sys
 import time
 
@@ -169,12 +178,11 @@ def near_new_cell(shapes):
     return False
 
 
-# Choose the neighbours and hold every other net
+# Choose the neighbours
 start = time.time()
-held = 0
-held_shapes = 0
 neighbours = []
 clock_near = []
+kept = {}
 for net in block.getNets():
     name = net.getName()
     wire = net.getWire()
@@ -189,23 +197,12 @@ for net in block.getNets():
         continue
     if near:
         clock_near.append(name)
-    swire = odb.dbSWire.create(net, "ROUTED")
-    for shape in shapes:
-        if shape[0] == "via":
-            odb.dbSBox.create(swire, shape[1], shape[2], shape[3], "NONE")
-        else:
-            odb.dbSBox.create(swire, shape[1], shape[2], shape[3], shape[4], shape[5], "NONE")
-    held_shapes += len(shapes)
-    odb.dbWire.destroy(wire)
-    net.setSpecial()
-    held += 1
-print(f"eco1_hold: held {held} nets with {held_shapes} shapes in {time.time() - start:.0f} s", flush=True)
+    kept[name] = shapes
 print(f"eco1_hold: rerouting {len(changed)} changed nets, {len(neighbours)} neighbours within {hold_margin_um} um and {len(extra)} named by the check", flush=True)
 for name in clock_near:
-    print(f"eco1_hold: {name} passes a new cell but is held (clock or non-default rule)")
+    print(f"eco1_hold: {name} passes a new cell but is not rerouted (clock or non-default rule)")
 
 # Take the rerouted nets' guides from the ECO database
-start = time.time()
 source_db = odb.dbDatabase.create()
 odb.read_db(source_db, os.path.join(eco_dir, "eco1_global.odb"))
 source_block = source_db.getChip().getBlock()
@@ -223,7 +220,143 @@ for name, net in reroute.items():
         copy.setIsConnectedToTerm(guide.isConnectedToTerm())
         guides += 1
 odb.dbDatabase.destroy(source_db)
-print(f"eco1_hold: copied {guides} guides in {time.time() - start:.0f} s", flush=True)
+print(f"eco1_hold: copied {guides} guides", flush=True)
+
+# Nets that an earlier round's check named, shown to the router as fixed
+# routes, and shown nets that it found a pin without access point on
+def read_names(name):
+    path = os.path.join(eco_dir, "reports", name)
+    if not os.path.isfile(path):
+        return set()
+    with open(path) as handle:
+        return {line.strip() for line in handle if line.strip()}
+
+
+special_file = os.path.join(eco_dir, "reports/eco1_special_nets.txt")
+special_names = read_names("eco1_special_nets.txt")
+shown_names = read_names("eco1_shown_nets.txt") - special_names
+for name in shown_names:
+    if block.findNet(name) is None:
+        fail(f"shown net {name} is not in the DEF")
+    if name in reroute:
+        fail(f"{name} is both shown and rerouted")
+
+
+D = odb.dbWireDecoder
+
+
+def encode_fixed(net):
+    """Encode the net's wire again with every path typed FIXED, code by code."""
+    source = net.getWire()
+    codes = []
+    decoder = D()
+    decoder.begin(source)
+    while True:
+        code = decoder.next()
+        if code == D.END_DECODE:
+            break
+        if code in (D.PATH, D.JUNCTION):
+            start_at = decoder.getLayer() if code == D.PATH else decoder.getJunctionValue()
+            rule = None
+            if decoder.peek() == D.RULE:
+                decoder.next()
+                rule = decoder.getRule()
+            codes.append(("path" if code == D.PATH else "junction", start_at, rule))
+        elif code == D.POINT:
+            codes.append(("point", decoder.getJunctionId()) + tuple(decoder.getPoint()[:2]))
+        elif code == D.POINT_EXT:
+            codes.append(("point_ext", decoder.getJunctionId()) + tuple(decoder.getPoint_ext()[:3]))
+        elif code == D.TECH_VIA:
+            codes.append(("tech_via", decoder.getJunctionId(), decoder.getTechVia()))
+        elif code == D.VIA:
+            codes.append(("via", decoder.getJunctionId(), decoder.getVia()))
+        elif code == D.RECT:
+            index = decoder.getJunctionId()
+            codes.append(("rect",) + tuple(source.getData(index + k) for k in range(4)))
+        elif code == D.ITERM:
+            codes.append(("iterm", decoder.getITerm()))
+        elif code == D.BTERM:
+            codes.append(("bterm", decoder.getBTerm()))
+        else:
+            fail(f"{net.getName()} has wire code {code}, which the hold cannot encode again")
+    length = source.length()
+    odb.dbWire.destroy(source)
+    wire = odb.dbWire.create(net)
+    encoder = odb.dbWireEncoder()
+    encoder.begin(wire)
+    junctions = {}
+    for item in codes:
+        kind = item[0]
+        if kind in ("path", "junction"):
+            start_at = item[1] if kind == "path" else junctions[item[1]]
+            if item[2] is None:
+                encoder.newPath(start_at, "FIXED")
+            else:
+                encoder.newPath(start_at, "FIXED", item[2])
+        elif kind == "point":
+            junctions[item[1]] = encoder.addPoint(item[2], item[3])
+        elif kind == "point_ext":
+            junctions[item[1]] = encoder.addPoint(item[2], item[3], item[4], 0)
+        elif kind == "tech_via":
+            junctions[item[1]] = encoder.addTechVia(item[2])
+        elif kind == "via":
+            junctions[item[1]] = encoder.addVia(item[2])
+        elif kind == "rect":
+            encoder.addRect(*item[1:5])
+        elif kind == "iterm":
+            encoder.addITerm(item[1])
+        else:
+            encoder.addBTerm(item[1])
+    encoder.end()
+    if wire.length() != length:
+        fail(f"{net.getName()} has {wire.length()} codes typed FIXED, {length} before")
+    return wire
+
+
+def shape_keys(shapes):
+    keys = []
+    for shape in shapes:
+        if shape[0] == "via":
+            keys.append(("via", shape[1].getName()) + tuple(shape[2:4]) + tuple(shape[4]))
+        else:
+            keys.append(("rect", shape[1].getName()) + tuple(shape[2:6]))
+    return sorted(keys)
+
+
+def wire_codes(wire):
+    return [(wire.getOpcode(index), wire.getData(index)) for index in range(wire.length())]
+
+
+# Hold every other net
+fixed_codes = {}
+start = time.time()
+held = 0
+held_shapes = 0
+fixed = []
+for name, shapes in kept.items():
+    net = block.findNet(name)
+    wire = net.getWire()
+    if name in shown_names:
+        wire = encode_fixed(net)
+        if shape_keys(wire_shapes(wire)) != shape_keys(shapes):
+            fail(f"{name} has other shapes once typed FIXED")
+        fixed.append(name)
+        fixed_codes[name] = wire_codes(wire)
+        continue
+    swire = odb.dbSWire.create(net, "ROUTED")
+    for shape in shapes:
+        if shape[0] == "via":
+            odb.dbSBox.create(swire, shape[1], shape[2], shape[3], "NONE")
+        else:
+            odb.dbSBox.create(swire, shape[1], shape[2], shape[3], shape[4], shape[5], "NONE")
+    held_shapes += len(shapes)
+    odb.dbWire.destroy(wire)
+    net.setSpecial()
+    held += 1
+kept = None
+if len(fixed) != len(shown_names):
+    fail(f"{len(shown_names) - len(fixed)} shown nets have no wire")
+print(f"eco1_hold: showed {len(fixed)} nets as fixed routes and held {held} nets with {held_shapes} shapes in {time.time() - start:.0f} s", flush=True)
 
 with open(os.path.join(eco_dir, "reports/eco1_routed_nets.txt"), "w") as handle:
     handle.write("".join(name + "\n" for name in sorted(reroute)))
@@ -239,8 +372,32 @@ report = os.path.join(eco_dir, "reports/eco1_route_drc.rpt")
 for old in os.listdir(os.path.join(eco_dir, "reports")):
     if old.startswith("eco1_route_drc.rpt"):
         os.remove(os.path.join(eco_dir, "reports", old))
-tcl(f"detailed_route -output_drc {report} -drc_report_iter_step 1 -droute_end_iter {end_iter} -verbose 1")
+result = tcl(f"if {{[catch {{detailed_route -output_drc {report} -drc_report_iter_step 1 -droute_end_iter {end_iter} -verbose 1}} message]}} {{ set message }} else {{ set message routed }}")
+if result != "routed":
+    # A pin without access point (DRT-1231) on a shown net: hold that net as
+    # special in the next round, as the router cannot use its fixed route.
+    access = re.search(r"Pin (\S+) does not have access point", result)
+    if access is None:
+        fail(f"detailed routing stopped: {result}")
+    pin = access.group(1).replace("\\", "")
+    inst_name, _, term_name = pin.rpartition("/")
+    inst = block.findInst(inst_name)
+    iterm = inst.findITerm(term_name) if inst is not None else None
+    if iterm is None or iterm.getNet() is None:
+        fail(f"detailed routing stopped on pin {pin}, which the DEF does not connect: {result}")
+    name = iterm.getNet().getName()
+    if name not in shown_names:
+        fail(f"detailed routing stopped on pin {pin} of {name}, which is not a shown net")
+    with open(special_file, "w") as handle:
+        handle.write("".join(n + "\n" for n in sorted(special_names | {name})))
+    fail(f"detailed routing stopped on pin {pin} without access point, with 1 more nets held as special ({name})")
 markers = int(tcl("drt::detailed_route_num_drvs"))
+# The router must leave the fixed routes as they were.
+for name, codes in fixed_codes.items():
+    wire = block.findNet(name).getWire()
+    if wire is None or wire_codes(wire) != codes:
+        fail(f"detailed routing changed the fixed route of {name}")
+print(f"eco1_hold: the {len(fixed_codes)} fixed routes are unchanged", flush=True)
 design.writeDb(os.path.join(eco_dir, "eco1_held.odb"))
 if markers > 0:
     if not os.path.isfile(report):
@@ -258,5 +415,8 @@ if markers > 0:
     merged = set(extra) | blocking
     with open(extra_file, "w") as handle:
         handle.write("".join(name + "\n" for name in sorted(merged)))
+    # A shown net that the next round reroutes is no longer shown.
+    with open(os.path.join(eco_dir, "reports/eco1_shown_nets.txt"), "w") as handle:
+        handle.write("".join(name + "\n" for name in sorted(read_names("eco1_shown_nets.txt") - blocking)))
     fail(f"detailed routing left {markers} violations, with {len(merged) - len(extra)} more held nets to reroute (see {report})")
 print("eco1_hold: routed clean", flush=True)

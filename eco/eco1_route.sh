@@ -8,12 +8,14 @@
 # (eco1_splice.py), and runs the router's own check on the start database and
 # on the spliced one over the box of the rerouted wires (eco1_check.py). The
 # route is done when the check finds no marker that the start database does
-# not have. Otherwise the held nets of the new markers are rerouted as well
-# in the next round, and so are the held nets of any marker that the held
-# route itself leaves. The script fails after ROUNDS rounds. Every step logs
+# not have. Otherwise the held nets of the new markers are shown to the
+# router as fixed routes in the next round, the shown nets that are still in
+# a new marker are rerouted, and so are the held nets of any marker that the
+# held route itself leaves. The script fails after ROUNDS rounds. Every step logs
 # its wall time and peak memory in ECO_DIR/logs, like the flow's stages.
 # FIRST_ROUND restarts at a later round with the nets that the rounds before
-# it named (reports/eco1_extra_nets.txt); the rounds are deterministic at a
+# it named (reports/eco1_shown_nets.txt, eco1_extra_nets.txt and
+# eco1_special_nets.txt); the rounds are deterministic at a
 # fixed thread count, so a restart gives what a whole run gives.
 set -u
 eco_dir=$1
@@ -23,8 +25,9 @@ round=${4:-1}
 logs=$eco_dir/logs
 mkdir -p "$logs" "$eco_dir/reports"
 if test "$round" -eq 1; then
-  rm -f "$eco_dir/reports/eco1_extra_nets.txt"
-elif ! test -f "$eco_dir/reports/eco1_extra_nets.txt"; then
+  rm -f "$eco_dir/reports/eco1_extra_nets.txt" "$eco_dir/reports/eco1_shown_nets.txt" \
+    "$eco_dir/reports/eco1_special_nets.txt" "$eco_dir/reports/eco1_box_base.txt"
+elif ! test -f "$eco_dir/reports/eco1_shown_nets.txt"; then
   echo "eco1_route: FAIL, a restart at round $round needs the nets of the rounds before it"
   exit 1
 fi
@@ -48,7 +51,7 @@ step() {
 
 while :; do
   if ! step eco1_hold_$round ECO_DIR="$eco_dir" BUILD_DIR="$eco_dir" openroad -python -exit eco/eco1_hold.py; then
-    if ! grep -q 'eco1_hold: FAIL, detailed routing left [0-9]* violations, with' "$logs/eco1_hold_$round.log" \
+    if ! grep -q 'eco1_hold: FAIL, detailed routing .*, with [0-9]* more' "$logs/eco1_hold_$round.log" \
         || test "$round" -ge "$rounds"; then
       echo "eco1_route: FAIL in the held route of round $round"
       exit 1
@@ -57,8 +60,16 @@ while :; do
     continue
   fi
   step eco1_splice_$round ECO_DIR="$eco_dir" BUILD_DIR="$eco_dir" openroad -python -exit eco/eco1_splice.py || exit 1
-  step eco1_check_base_$round ECO_DIR="$eco_dir" ECO_START="$eco_start" ECO_CHECK=base BUILD_DIR="$eco_dir" \
-    openroad -python -exit eco/eco1_check.py || exit 1
+  # The start database is checked again only when the box has changed.
+  if ! test -f "$eco_dir/reports/eco1_drc_base.rpt" \
+      || ! cmp -s "$eco_dir/reports/eco1_box.txt" "$eco_dir/reports/eco1_box_base.txt"; then
+    rm -f "$eco_dir/reports/eco1_box_base.txt"
+    step eco1_check_base_$round ECO_DIR="$eco_dir" ECO_START="$eco_start" ECO_CHECK=base BUILD_DIR="$eco_dir" \
+      openroad -python -exit eco/eco1_check.py || exit 1
+    cp "$eco_dir/reports/eco1_box.txt" "$eco_dir/reports/eco1_box_base.txt"
+  else
+    echo "== eco1_check_base_$round: the box is unchanged, the start database's markers stand"
+  fi
   if step eco1_check_$round ECO_DIR="$eco_dir" ECO_CHECK=eco BUILD_DIR="$eco_dir" openroad -python -exit eco/eco1_check.py; then
     echo "eco1_route: PASS, the route of round $round adds no marker"
     trap - EXIT

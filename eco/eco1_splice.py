@@ -142,9 +142,20 @@ for name in routed:
     copied += 1
 print(f"eco1_splice: copied the wires of {copied} nets", flush=True)
 
-# Write the box that holds every rerouted wire, 1 um wider, for eco1_check.py
-xs = []
-ys = []
+# Write the box of the rerouted nets' guides, 1 um wider, for eco1_check.py
+# The box follows the guides rather than the new wires, so that it stays the
+# same from round to round while the rerouted nets do, and the check of the
+# start database is not repeated. Every rerouted wire must lie inside it.
+margin = block.getDbUnitsPerMicron()
+box = None
+for name in routed:
+    for guide in block.findNet(name).getGuides():
+        rect = guide.getBox()
+        edges = (rect.xMin(), rect.yMin(), rect.xMax(), rect.yMax())
+        box = edges if box is None else (min(box[0], edges[0]), min(box[1], edges[1]), max(box[2], edges[2]), max(box[3], edges[3]))
+if box is None:
+    fail("the rerouted nets have no guides in eco1_global.odb")
+box = (box[0] - margin, box[1] - margin, box[2] + margin, box[3] + margin)
 for name in routed:
     decoder = D()
     decoder.begin(block.findNet(name).getWire())
@@ -153,12 +164,11 @@ for name in routed:
         if code == D.END_DECODE:
             break
         if code in (D.POINT, D.POINT_EXT):
-            point = decoder.getPoint() if code == D.POINT else decoder.getPoint_ext()
-            xs.append(point[0])
-            ys.append(point[1])
-margin = block.getDbUnitsPerMicron()
+            x, y = (decoder.getPoint() if code == D.POINT else decoder.getPoint_ext())[:2]
+            if not (box[0] <= x <= box[2] and box[1] <= y <= box[3]):
+                fail(f"a wire point of {name} at {x} {y} lies outside the box of the guides {box}")
 with open(os.path.join(eco_dir, "reports/eco1_box.txt"), "w") as handle:
-    handle.write(f"{min(xs) - margin} {min(ys) - margin} {max(xs) + margin} {max(ys) + margin}\n")
+    handle.write(" ".join(str(value) for value in box) + "\n")
 
 # Check the antennas on the spliced wires
 # The kit's technology LEF carries no antenna rules. A violation here would

@@ -207,3 +207,19 @@ cells.
 .. image:: r16_eco1_area.png
 
 .. image:: r16_eco1_zoom.png
+
+Later reading (r17)
+-------------------
+
+Two readings above were wrong, and ``r17_eco1_shown.rst`` shows it. Round
+3's two ``M3.S.6`` markers did not lie between two rerouted nets: they were
+classified with round 4's list of rerouted nets, which had replaced round
+3's in the reports folder. In round 3's database the wires of ``_106082_``
+and ``_019006_`` are those of ``eco1_global.odb``, code for code, so both
+were held, and both markers lie between a rerouted and a held net. The
+table's split of round 3's 46 markers (32 between two rerouted nets) was
+made with the same list and is wrong for the same reason. And the
+cause was found: the router's checker does not judge corner spacing between
+a route and a special net's shapes. Made special alone in the spliced
+database, the held net of a marker hides it; typed FIXED instead, it keeps
+it.
