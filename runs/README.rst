@@ -56,6 +56,12 @@ r16x  ECO held, 1,342 nets  n/a       n/a          n/a       n/a      0        n
 r16.1 ECO held, round 1     n/a       n/a          n/a       n/a      0 / 58   n/a          r16_eco1_held.rst
 r16.3 ECO held, round 3     n/a       n/a          n/a       n/a      0 / 46   n/a          r16_eco1_held.rst
 r16.4 ECO held, stopped     n/a       n/a          n/a       n/a      0 / 54   n/a          r16_eco1_held.rst
+r17.1 ECO shown, round 1    n/a       n/a          n/a       n/a      0 / 58   n/a          r17_eco1_shown.rst
+r17.2 ECO shown, round 2    n/a       n/a          n/a       n/a      0 / 21   n/a          r17_eco1_shown.rst
+r17.3 ECO shown, round 3    n/a       n/a          n/a       n/a      0 / 7    n/a          r17_eco1_shown.rst
+r17.4 ECO shown, round 4    n/a       n/a          n/a       n/a      0 / 4    n/a          r17_eco1_shown.rst
+r17.5 ECO shown, round 5    n/a       n/a          n/a       n/a      0 / 3    n/a          r17_eco1_shown.rst
+r18   clean rebuild, PASS   +3.3      0            +3.3      0        0        23,517       r18_clean_rebuild.rst
 ===== ===================== ========= ============ ========= ======== ======== ============ ========================
 
 WNS and TNS are those of core_clk, the worst clock, at SS. Hold is the worst
@@ -67,7 +73,8 @@ figures use the global routes of the routing stage, whose TNS was read in a
 separate session with the same settings. From r06 on, figures are on
 extracted parasitics and DRC is the violation count of the router. For the
 r16 ECO rounds it is the held route's count, then the markers of the
-router's checker that the base does not have. The hold
+router's checker that the base does not have; for r17 those that a box
+centred on them finds again. The hold
 figure of r07 is the worst of the sign-off over both modes (shift, FF).
 
 The sign-off figures of each recorded run are in ``signoff.csv``, which

@@ -67,17 +67,59 @@ selection by distance alone keeps the held route near r16's memory.
 Rounds: the check names the nets to show
 ----------------------------------------
 
-The committed flow shows only the held nets that the check names. Round 1
-holds every other net as special, exactly as r16's round 1. From then on,
-each held net of a marker that the base does not have is shown in the next
+The committed flow shows only the held nets near the check's markers.
+Round 1 holds every other net as special, exactly as r16's round 1. From
+then on, each held net of a confirmed marker (below), and every held net
+of at most 32 pins with a shape within 0.5 um of one, is shown in the next
 round as a routed net typed FIXED (``reports/eco1_shown_nets.txt``), so
 that the router sees that conflict and moves its own wire. A shown net
-still in a new marker is rerouted in the next round, and a shown net on
-whose pin the router stops with DRT-1231 is held as special again. After
-the route, the held route checks that every shown net's wire is unchanged,
-code for code. The check's tiles were cut from 50 to 25 um, which lowered
-its peak from 10.9 to 5.0 GB and let it run beside the base's detailed
-routing; it then finds 934 markers in the base's box instead of 1,038, so
-the counts of the two tile sizes are not comparable.
+still in a confirmed marker is rerouted in the next round, unless it is a
+clock net, and a shown net on whose pin the router stops with DRT-1231 is
+held as special again. After the route, the held route checks that every
+shown net's wire is unchanged, code for code.
 
-(results follow)
+Two changes to the check came with it:
+
+- Its tiles were cut from 50 to 25 um, which lowered its peak from 10.9 to
+  5.0 GB and let it run beside the base's detailed routing (r18). It then
+  finds 934 markers in the base's box instead of 1,038, so the counts of
+  the two tile sizes are not comparable.
+- The checker's markers depend on where its box lies. A sample of 40 of
+  the base's markers, drawn at random (seed 1), was checked again in boxes
+  of 4 um centred on each: none of the 40 was found again. Of round 2's 46
+  new markers in a first trial of the rounds (57 nets shown, no nets near
+  the markers), 30 were found again: all corner spacing markers between a
+  rerouted and a held wire but two, while every marker on a single net
+  (Lef58EolKeepOut, end-of-line spacing, metal spacing, 16 in all) was
+  gone. The check therefore confirms each new marker in a box of 4 um
+  centred on it and fails only on the confirmed ones, and lists the
+  others in ``reports/eco1_drc_unconfirmed.rpt``. The box of the check is
+  now the box of the rerouted nets' guides, 1 um wider, which stays the
+  same from round to round, so the start database is checked once.
+
+Rounds
+------
+
+``eco/eco1_route.sh`` on a copy of the ECO database, ``ECO1_ROUNDS`` 8,
+pinned to cores 8 to 14 while r18's sign-off ran on cores 0 to 7:
+
+===== ========= ======= =============================== ============ ==========================
+Round Shown     Named   Held route markers per pass     Held route   Check: new markers,
+      nets      for                                     (s, GB)      found again
+                reroute
+===== ========= ======= =============================== ============ ==========================
+1     0         0       783, 105, 122, 4, 2 ... 4, 0    705, 12.9    58, 58 (all corner
+                        (14 passes)                                  spacing, rerouted
+                                                                     against held)
+2     1,088     0       1247, 107, 71, 4, 4, 0          1,097, 19.7  44, 21
+3     1,378     1       1261, 111, 70, 1, 1, 0          1,103, 19.8  18, 7
+4     1,437     1       1355, 99, 73, 5, 5, 0           1,125, 20.2  19, 4
+===== ========= ======= =============================== ============ ==========================
+
+Each splice took 23 to 25 s (1.2 GB); the base's check 369 s (5.0 GB),
+once; each ECO check 362 to 379 s in 56 tiles and 52 to 186 s to confirm
+its markers. Every held route ended with no marker of the router's own,
+and after every one the shown wires were unchanged. Round 4 still left a
+corner spacing marker against ``_130224_``, which had been shown in that
+round, so a shown wire is not always kept clear either; the next round
+reroutes that net.

@@ -30,17 +30,21 @@ STATUS, is **not yet signed off**.
   pass on its final views, and `signoff run signoff/brx.toml --record`
   on them gave SIGNOFF PASS with 29 checks passed, the new `faults` check
   among them. IR drop is unchanged at 1.42% on VDD and 1.51% on VSS.
-- ECO 1 (`runs/r15_eco1.rst`, `runs/r16_eco1_held.rst`, `eco/README.rst`)
-  copies the 22 cells of the changed read-data cones into r15's final
-  database, removes 10 dead gates and moves no cell. Its route is not
-  clean yet. Run r16 routes the changed nets and their neighbours in a
-  scratch copy with every other wire held as fixed shapes (12 GB, 11 to 12
-  minutes, no DRT-1231), and the router reported three of its four rounds
-  clean. But the router leaves corner spacing markers that the deck judges
-  (`M3.S.6`): the router's own checker, compared with the base, finds 58,
-  46 and 54 new markers in those rounds, and the deck found 4 in round 1's
-  windows and 2 in round 3's. Its sign-off (`signoff/brx_eco1.toml`) has
-  not been run.
+- Run r18 (`runs/r18_clean_rebuild.rst`) rebuilt the base from a clean
+  clone of commit 059110f with an empty build folder: detailed routing in
+  4,275 s at a peak of 37.9 GB, the routed repair in 424 s at 7.5 GB, and
+  a final netlist byte for byte r15's. `make signoff-base RECORD=1` on it
+  gave SIGNOFF PASS with 29 checks passed, and all eight own checks pass.
+- ECO 1 (`runs/r15_eco1.rst`, `runs/r16_eco1_held.rst`,
+  `runs/r17_eco1_shown.rst`, `eco/README.rst`) copies the 22 cells of the
+  changed read-data cones into r15's final database, removes 10 dead
+  gates and moves no cell. Its route is not clean yet. The router's
+  checker does not judge corner spacing against the special shapes in
+  which the held route keeps every other wire (r17 found this), so r17
+  shows the held nets near the checker's markers to the router as fixed
+  routes, round by round. The markers that the base does not have and
+  that a box centred on them finds again went 58, 21, 7, 4, 3 in rounds
+  1 to 5. Its sign-off (`signoff/brx_eco1.toml`) has not been run.
 
 The figures below are r14's, with the flow of commit e8b3f63, and hold for
 r15 and for release 1.0's r13 within a few picoseconds. Figures that rest
@@ -110,9 +114,12 @@ it.
 - Detailed routing keeps every routing window of a batch with its
   design-rule data until the batch ends, so its memory follows the shapes
   per window, not the thread count. With the rails' vias spaced out it
-  peaks at 38.3 GB for the whole design (r15). That leaves about 21% of a
-  48 GB machine, and nothing else may run beside it. ECO 1's held route
-  peaks at 12.1 to 12.8 GB and its checks at 10.0 to 10.4 GB (r16).
+  peaks at 38.3 GB for the whole design (r15) and 37.9 GB in the clean
+  rebuild r18 (`runs/r18_clean_rebuild.rst`). That leaves about 21% of a
+  48 GB machine. r18 read no swap in use at six readings, but kept no
+  continuous record of it. ECO 1's held route peaks at 12.9 GB with every
+  other net special and at 19.7 GB with about 1,400 nets shown as fixed
+  routes, and its checks at 5.0 GB (r17).
 - The sign-off's clock slew item does not judge clock gate pins. The clock
   report judges them against the same limit in a TT session of its own
   (`clock_typical` in `make own-checks`). On r14's final design the
@@ -143,21 +150,27 @@ it.
   ports' rows wait in their queues. It catches a count that the reset
   never clears, but not survivor 5.
 - ECO 1's route is not clean, so its sign-off has not been run and
-  release 1.1 is open (`signoff/pending`, `runs/r16_eco1_held.rst`). In
-  the held route the router judges no corner spacing (`LEF58_CORNERSPACING`)
-  against the held wires, and it also leaves such markers between its own
-  rerouted wires, which its full route of the base does not. The cause of
-  the second was not found. Rerouting the nets that its checker names did
-  not converge in four rounds (58, 46 and 54 new markers in the three that
-  the router ended clean).
-- In the held route a clock wire keeps its shapes but not its non-default
-  rule, so a rerouted wire may pass it at the layer's minimum spacing
-  rather than the rule's double spacing. No rerouted clock net was needed.
+  release 1.1 is open (`signoff/pending`, `runs/r17_eco1_shown.rst`). The
+  held route does not see corner spacing against held wires, since the
+  router's checker does not judge it against special shapes. The rounds
+  show the nets near each confirmed marker, and the count fell to 3 in
+  round 5, but a shown wire is not always kept clear either (round 4), so
+  the rounds may not reach zero.
+- The held route's check that every shown wire is unchanged after the
+  route, its stop on DRT-1231 at a shown net's pin, and the splice's check
+  that every rerouted wire lies inside the box of the guides have not been
+  seen to fail.
+- In the held route a clock wire that is not shown keeps its shapes but
+  not its non-default rule, so a rerouted wire may pass it at the layer's
+  minimum spacing rather than the rule's double spacing. A shown clock wire
+  keeps its rule. No rerouted clock net was needed.
 - The sign-off's drc check reads a fifth of the die's windows (116 of
-  580). ECO 1's own check covers the whole box of its rerouted wires, but
-  with the router's rules, which report over a thousand markers in the
-  base layout that the deck passes, so it judges only the markers that the
-  base does not have.
+  580). ECO 1's own check covers the whole box of its rerouted nets'
+  guides, but with the router's rules, which report several hundred
+  markers in the base layout that the deck passes. It judges only the
+  markers that the base does not have and that a box of 4 um centred on
+  them finds again; none of a sample of 40 of the base's markers was found
+  again so. A real marker that the centred box misses would pass it.
 - The ID register reads the same in releases 1.0 and 1.1, so firmware
   cannot tell from it whether STATUS bits 23:20 exist.
 - ECO 1's patched RTL has had its bench runs (all twelve pass) but no
@@ -193,11 +206,12 @@ its views yet, so it is not a release.
 
 Release 1.1 is to be release 1.0 with ECO 1, built by `make signoff
 RECORD=1` from a clean checkout and then released with `--release` on
-both configurations. It has not been made. Run r15 rebuilt the base from
-an empty build folder and gave SIGNOFF PASS on the base configuration.
-ECO 1 was built on it, but its route is not clean (r16), so its
-configuration has not been signed off, and `make eco1`, `make views` and
-`make signoff` stop at ECO 1's route after four rounds.
+both configurations. It has not been made. Run r18 rebuilt the base from
+a clean clone with an empty build folder and gave SIGNOFF PASS on the base
+configuration with `--record`. ECO 1 was built on r15's identical base,
+but its route is not clean (r17), so its configuration has not been signed
+off, and `make eco1`, `make views` and `make signoff` stop at ECO 1's
+route after eight rounds (about 25 minutes each).
 
 ## Building
 
