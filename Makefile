@@ -613,9 +613,11 @@ $(ECO1_DIR)/7_eco.odb: eco/eco1_route.sh eco/eco1_hold.py eco/eco1_splice.py eco
 
 # Prove that the splice stops on a copy that differs from the held route's
 # wire: a copier that drops the patches runs on the real databases in a
-# folder of its own
+# folder of its own. Then prove that it stops on a rerouted wire outside the
+# box of the guides, with a box 20 um narrower on every side.
 .PHONY: check-eco1-splice-bad
-check-eco1-splice-bad: eco/eco1_splice.py tests/cases/eco1_splice_no_patches.patch $(ECO1_DIR)/7_eco.odb
+check-eco1-splice-bad: eco/eco1_splice.py tests/cases/eco1_splice_no_patches.patch \
+    tests/cases/eco1_splice_small_box.patch $(ECO1_DIR)/7_eco.odb
 	rm -rf $(ECO1_DIR)/bad_splice
 	mkdir -p $(ECO1_DIR)/bad_splice/reports
 	ln -s $(abspath $(ECO1_DIR))/eco1_global.odb $(abspath $(ECO1_DIR))/eco1_held.odb $(ECO1_DIR)/bad_splice/
@@ -627,7 +629,14 @@ check-eco1-splice-bad: eco/eco1_splice.py tests/cases/eco1_splice_no_patches.pat
 	  echo "the splice passed a copy without the patches"; exit 1; fi
 	grep '^eco1_splice: FAIL, the copy of .* has [0-9]* codes' $(ECO1_DIR)/bad_splice/splice.log
 	test ! -e $(ECO1_DIR)/bad_splice/7_eco.odb
-	@echo "the splice stops on a copy that differs from its source, as it must"
+	cp eco/eco1_splice.py $(ECO1_DIR)/bad_splice/
+	patch --batch --fuzz=0 $(ECO1_DIR)/bad_splice/eco1_splice.py tests/cases/eco1_splice_small_box.patch
+	if ECO_DIR=$(ECO1_DIR)/bad_splice openroad -python -exit $(ECO1_DIR)/bad_splice/eco1_splice.py \
+	    > $(ECO1_DIR)/bad_splice/splice_box.log 2>&1; then \
+	  echo "the splice passed a wire outside the box"; exit 1; fi
+	grep '^eco1_splice: FAIL, a wire point of .* lies outside the box of the guides' $(ECO1_DIR)/bad_splice/splice_box.log
+	test ! -e $(ECO1_DIR)/bad_splice/7_eco.odb
+	@echo "the splice stops on a copy that differs from its source and on a wire outside its box, as it must"
 
 # Fill, write and stream the changed design with the base's finishing stage
 $(ECO1_DIR)/final.gds: flow/8_finish.tcl flow/stream_gds.py $(ECO1_DIR)/7_eco.odb $(FLOW_COMMON) $(CONSTRAINTS)

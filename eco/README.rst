@@ -159,8 +159,9 @@ with a non-default rule are always held. The stage stops unless the router
 ends with no marker, and ``eco1_splice.py`` then gives each rerouted net of
 the ECO database the wire that it got in the scratch copy, code by code,
 and compares every copy with its source. ``make check-eco1-splice-bad``
-runs a copier that drops the patches (``tests/cases/``) and passes only if
-the splice stops on it.
+runs a copier that drops the patches and a box of the guides 20 um
+narrower on every side (``tests/cases/``), and passes only if the splice
+stops on both.
 
 The router's checker does not judge its corner spacing rule
 (``LEF58_CORNERSPACING``) between a route and the shapes of a special net,

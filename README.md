@@ -157,9 +157,9 @@ it.
   round 5, but a shown wire is not always kept clear either (round 4), so
   the rounds may not reach zero.
 - The held route's check that every shown wire is unchanged after the
-  route, its stop on DRT-1231 at a shown net's pin, and the splice's check
-  that every rerouted wire lies inside the box of the guides have not been
-  seen to fail.
+  route and its stop on DRT-1231 at a shown net's pin have not been seen to
+  fail. The splice's check that every rerouted wire lies inside the box of
+  the guides fails on a box 20 um narrower (`make check-eco1-splice-bad`).
 - In the held route a clock wire that is not shown keeps its shapes but
   not its non-default rule, so a rerouted wire may pass it at the layer's
   minimum spacing rather than the rule's double spacing. A shown clock wire
