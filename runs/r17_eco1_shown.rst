@@ -114,10 +114,12 @@ Round Shown     Named   Held route markers per pass     Held route   Check: new 
 2     1,088     0       1247, 107, 71, 4, 4, 0          1,097, 19.7  44, 21
 3     1,378     1       1261, 111, 70, 1, 1, 0          1,103, 19.8  18, 7
 4     1,437     1       1355, 99, 73, 5, 5, 0           1,125, 20.2  19, 4
+5     1,479     2       1361, 118, 72, 3, 3, 0          1,164, 19.9  17, 3
+6     1,502     2       1352, 100, 64, 2, 2, 0          1,171, 19.6  14, 1
 ===== ========= ======= =============================== ============ ==========================
 
 Each splice took 23 to 25 s (1.2 GB); the base's check 369 s (5.0 GB),
-once; each ECO check 362 to 379 s in 56 tiles and 52 to 186 s to confirm
+once; each ECO check 362 to 394 s in 56 tiles and 42 to 186 s to confirm
 its markers. Every held route ended with no marker of the router's own,
 and after every one the shown wires were unchanged. Round 4 still left a
 corner spacing marker against ``_130224_``, which had been shown in that

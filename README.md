@@ -43,8 +43,8 @@ STATUS, is **not yet signed off**.
   which the held route keeps every other wire (r17 found this), so r17
   shows the held nets near the checker's markers to the router as fixed
   routes, round by round. The markers that the base does not have and
-  that a box centred on them finds again went 58, 21, 7, 4, 3 in rounds
-  1 to 5. Its sign-off (`signoff/brx_eco1.toml`) has not been run.
+  that a box centred on them finds again went 58, 21, 7, 4, 3, 1 in
+  rounds 1 to 6. Its sign-off (`signoff/brx_eco1.toml`) has not been run.
 
 The figures below are r14's, with the flow of commit e8b3f63, and hold for
 r15 and for release 1.0's r13 within a few picoseconds. Figures that rest
@@ -153,8 +153,8 @@ it.
   release 1.1 is open (`signoff/pending`, `runs/r17_eco1_shown.rst`). The
   held route does not see corner spacing against held wires, since the
   router's checker does not judge it against special shapes. The rounds
-  show the nets near each confirmed marker, and the count fell to 3 in
-  round 5, but a shown wire is not always kept clear either (round 4), so
+  show the nets near each confirmed marker, and the count fell to 1 in
+  round 6, but a shown wire is not always kept clear either (round 4), so
   the rounds may not reach zero.
 - The held route's check that every shown wire is unchanged after the
   route and its stop on DRT-1231 at a shown net's pin have not been seen to
