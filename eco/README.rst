@@ -192,7 +192,9 @@ stops with DRT-1231 (a pin without access point) is held as special again.
 The held signal nets of any marker that the held route itself cannot clear
 in 24 passes are rerouted as well. ``eco1_route.sh`` runs the rounds, up to
 ``ECO1_ROUNDS``, and ``ECO1_FIRST_ROUND`` restarts at a later round with the
-nets that the rounds before it named.
+nets that the rounds before it named. In r17 the confirmed markers went 58, 21,
+7, 4, 3, 1 and 0 in rounds 1 to 7, each round taking about 25 minutes
+(``runs/r17_eco1_shown.rst``).
 
 A held clock wire that is not shown keeps its shapes but not its
 non-default rule in the scratch copy, so a rerouted wire may pass it at the

@@ -116,12 +116,33 @@ Round Shown     Named   Held route markers per pass     Held route   Check: new 
 4     1,437     1       1355, 99, 73, 5, 5, 0           1,125, 20.2  19, 4
 5     1,479     2       1361, 118, 72, 3, 3, 0          1,164, 19.9  17, 3
 6     1,502     2       1352, 100, 64, 2, 2, 0          1,171, 19.6  14, 1
+7     1,506     2       1359, 108, 72, 1, 1, 0          1,138, 20.1  12, 0
 ===== ========= ======= =============================== ============ ==========================
 
 Each splice took 23 to 25 s (1.2 GB); the base's check 369 s (5.0 GB),
-once; each ECO check 362 to 394 s in 56 tiles and 42 to 186 s to confirm
+once; each ECO check 362 to 394 s in 56 tiles and 36 to 186 s to confirm
 its markers. Every held route ended with no marker of the router's own,
 and after every one the shown wires were unchanged. Round 4 still left a
 corner spacing marker against ``_130224_``, which had been shown in that
 round, so a shown wire is not always kept clear either; the next round
 reroutes that net.
+
+Round 7 passed the check::
+
+  eco1_check: 12 markers that the base does not have, 0 found again in a box of 4 um centred on them in 36 s (reports/eco1_drc_unconfirmed.rpt lists the other 12)
+  eco1_check: PASS, no marker beyond the base's 925 in the box
+  eco1_route: PASS, the route of round 7 adds no marker
+
+Its 12 unconfirmed markers are 10 on single nets (end-of-line and spacing
+on ``_142634_`` and ``_061348_``) and two corner spacing markers, on M2
+between ``_018964_`` and ``_126997_`` and on M4 between ``_000212_`` and
+``_142156_``, which the centred boxes did not find. Whether the deck finds
+them is for the sign-off's drc check to say.
+
+The route of round 7 rerouted 250 nets: the 75 that gained or lost a pin,
+the 173 neighbours within 0.1 um of a new cell and 2 shown nets that the
+checks named (``_127177_``, ``_130224_``), with 1,506 held nets shown as
+fixed routes. Its held route took 1,138 s at 20.1 GB: pin access 6 min 24 s,
+then six passes (1359, 108, 72, 1, 1, 0 markers) in 11 min 25 s. The seven
+rounds took 3 hours 11 minutes from the start of round 1 to the end of
+round 7's check, beside r18's sign-off.

@@ -38,13 +38,15 @@ STATUS, is **not yet signed off**.
 - ECO 1 (`runs/r15_eco1.rst`, `runs/r16_eco1_held.rst`,
   `runs/r17_eco1_shown.rst`, `eco/README.rst`) copies the 22 cells of the
   changed read-data cones into r15's final database, removes 10 dead
-  gates and moves no cell. Its route is not clean yet. The router's
-  checker does not judge corner spacing against the special shapes in
-  which the held route keeps every other wire (r17 found this), so r17
-  shows the held nets near the checker's markers to the router as fixed
-  routes, round by round. The markers that the base does not have and
-  that a box centred on them finds again went 58, 21, 7, 4, 3, 1 in
-  rounds 1 to 6. Its sign-off (`signoff/brx_eco1.toml`) has not been run.
+  gates and moves no cell. The router's checker does not judge corner
+  spacing against the special shapes in which the held route keeps every
+  other wire (r17 found this), so r17 shows the held nets near the
+  checker's markers to the router as fixed routes, round by round. The
+  markers that the base does not have and that a box centred on them finds
+  again went 58, 21, 7, 4, 3, 1 and 0 in rounds 1 to 7, so the ECO's own
+  route check passes on round 7 (250 nets rerouted, 1,506 shown). Its
+  sign-off (`signoff/brx_eco1.toml`) is the judge of that route and has
+  not finished.
 
 The figures below are r14's, with the flow of commit e8b3f63, and hold for
 r15 and for release 1.0's r13 within a few picoseconds. Figures that rest
@@ -149,13 +151,13 @@ it.
   length in each cycle of the 10G and 25G parity sections while the four
   ports' rows wait in their queues. It catches a count that the reset
   never clears, but not survivor 5.
-- ECO 1's route is not clean, so its sign-off has not been run and
-  release 1.1 is open (`signoff/pending`, `runs/r17_eco1_shown.rst`). The
-  held route does not see corner spacing against held wires, since the
-  router's checker does not judge it against special shapes. The rounds
-  show the nets near each confirmed marker, and the count fell to 1 in
-  round 6, but a shown wire is not always kept clear either (round 4), so
-  the rounds may not reach zero.
+- ECO 1's route passes its own check only in round 7 of up to eight, and
+  the check judges only markers that a box of 4 um centred on them finds
+  again. Round 7 left 12 markers that the centred boxes did not find, two
+  of them corner spacing markers between two nets. The held route does not
+  see corner spacing against held wires that are not shown, and a shown
+  wire is not always kept clear either (round 4), so another change of the
+  design may need more rounds or not reach zero.
 - The held route's check that every shown wire is unchanged after the
   route and its stop on DRT-1231 at a shown net's pin have not been seen to
   fail. The splice's check that every rerouted wire lies inside the box of
@@ -209,9 +211,9 @@ RECORD=1` from a clean checkout and then released with `--release` on
 both configurations. It has not been made. Run r18 rebuilt the base from
 a clean clone with an empty build folder and gave SIGNOFF PASS on the base
 configuration with `--record`. ECO 1 was built on r15's identical base,
-but its route is not clean (r17), so its configuration has not been signed
-off, and `make eco1`, `make views` and `make signoff` stop at ECO 1's
-route after eight rounds (about 25 minutes each).
+and its route passed its own check in round 7 of r17 (about 25 minutes a
+round, 3 hours 11 minutes in all); its configuration has not been signed
+off yet, and no clean checkout has built both.
 
 ## Building
 
