@@ -146,3 +146,17 @@ fixed routes. Its held route took 1,138 s at 20.1 GB: pin access 6 min 24 s,
 then six passes (1359, 108, 72, 1, 1, 0 markers) in 11 min 25 s. The seven
 rounds took 3 hours 11 minutes from the start of round 1 to the end of
 round 7's check, beside r18's sign-off.
+
+Pictures
+--------
+
+Round 7's finished database (``make picture-eco1
+ECO1_PICTURE=runs/r17_eco1``), with the new cells highlighted (green) and,
+in the zoom, the wires of the 250 rerouted nets (yellow), M1 and cell
+outlines only. The area spans 33 to 154 um by 105 to 194 um; the zoom is
+the 12 um window around (86.5, 150.0) um, which holds 8 of the 22 new
+cells.
+
+.. image:: r17_eco1_area.png
+
+.. image:: r17_eco1_zoom.png
