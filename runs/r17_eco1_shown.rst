@@ -147,6 +147,38 @@ then six passes (1359, 108, 72, 1, 1, 0 markers) in 11 min 25 s. The seven
 rounds took 3 hours 11 minutes from the start of round 1 to the end of
 round 7's check, beside r18's sign-off.
 
+Timing of round 7's layout
+--------------------------
+
+The finishing stage (419 s, 5.6 GB) filled the rows, extracted and
+streamed round 7's database, and the views took 115 s (slow) and about
+90 s (fast). The flow's final report (``reports/8_final_timing.rpt``: the
+flow's SDC, which is the functional mode with scan left free, on each
+corner's extracted SPEF) against r15's base, in ps. It is the flow's own
+report, not the sign-off's; the shift mode's worst setup path
+(``path`` group) is +516.1 at SS and +692.3 at FF in both.
+
+========= ============ ============ ============ ============
+Clock     Setup SS     Setup FF     Hold SS      Hold FF
+          base / ECO   base / ECO   base / ECO   base / ECO
+========= ============ ============ ============ ============
+core_clk  +3.3 / +3.2  +205.6 /     +21.3 /      +3.3 / +3.3
+                       +205.6       +21.2
+cfg_clk   +30.4 /      +398.0 /     +40.0 /      +14.5 /
+          +29.5        +402.1       +40.0        +14.5
+rx_clk0   +119.2 /     +136.8 /     +37.7 /      +12.4 /
+          +119.2       +136.8       +37.7        +12.4
+rx_clk1   +124.9 /     +139.4 /     +36.6 /      +10.4 /
+          +124.9       +139.4       +36.6        +10.4
+rx_clk2   +118.4 /     +136.9 /     +36.6 /      +10.5 /
+          +118.4       +136.9       +36.6        +10.5
+rx_clk3   +121.2 /     +137.8 /     +36.4 /      +8.1 / +8.1
+          +121.2       +137.8       +36.4
+========= ============ ============ ============ ============
+
+cfg_clk's worst setup path ends at ``s_axi_rdata[4]`` in both, with 0.9 ps
+less slack in the ECO; the path was not read further.
+
 Pictures
 --------
 
