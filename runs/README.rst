@@ -63,6 +63,7 @@ r17.4 ECO shown, round 4    n/a       n/a          n/a       n/a      0 / 4    n
 r17.5 ECO shown, round 5    n/a       n/a          n/a       n/a      0 / 3    n/a          r17_eco1_shown.rst
 r17.6 ECO shown, round 6    n/a       n/a          n/a       n/a      0 / 1    n/a          r17_eco1_shown.rst
 r17.7 ECO shown, round 7    n/a       n/a          n/a       n/a      0 / 0    n/a          r17_eco1_shown.rst
+r17   ECO sign-off, PASS    +3.2      0            +3.3      0        0        n/a          r17_eco1_shown.rst
 r18   clean rebuild, PASS   +3.3      0            +3.3      0        0        23,517       r18_clean_rebuild.rst
 ===== ===================== ========= ============ ========= ======== ======== ============ ========================
 

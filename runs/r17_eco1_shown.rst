@@ -179,6 +179,33 @@ rx_clk3   +121.2 /     +137.8 /     +36.4 /      +8.1 / +8.1
 cfg_clk's worst setup path ends at ``s_axi_rdata[4]`` in both, with 0.9 ps
 less slack in the ECO; the path was not read further.
 
+Sign-off
+--------
+
+``make signoff-eco1 RECORD=1 SIGNOFF_JOBS=8`` on round 7's final views, with
+no pending row, in 70 minutes::
+
+  PASS  frozen       7 of 7 items passed, 372 s
+  PASS  drc          3 of 3 items passed, 1610 s
+          note: the deck ran on 116 of the die's 580 windows; --seed draws others
+  PASS  slack        36 of 36 items passed, 2146 s
+  PASS  routing      6 of 6 items passed, 4184 s
+  PASS  goals        8 of 8 items passed, 0 s
+  SIGNOFF PASS brx_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+``frozen`` found no change to ports, pins, pin order, outline, placement
+or the clock tree against r15's final database, and the goals read 22
+cells added (at most 44) and 0 start cells moved (at most 0), with the
+bench figures of the base (103,125 Mb/s, mark latency 10.712 cycles,
+spread 0.961, codeword latency 19.661). Worst slack of each mode and
+corner (ns), ECO against r18's base: func setup +0.003225 / +0.00326 at SS
+and +0.13678 / +0.13678 at FF, hold +0.021236 / +0.021263 at SS and
++0.003278 / +0.003282 at FF; shift setup +0.51611 / +0.5161 at SS and
++0.69233 / +0.69232 at FF, hold as in func. ``--record`` wrote the ECO's
+17 figures to ``runs/signoff.csv``. All eight own checks then passed on
+the ECO's final views (``own checks: PASS, all 8``); the clock report's TT
+session reads the eight clock gate pins at 14.8 to 29.1 ps, as in the base.
+
 Pictures
 --------
 

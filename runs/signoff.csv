@@ -16,3 +16,20 @@ brx,setup_slack_ns,0.00326
 brx,synth_cells,153801
 brx,timed_endpoints,88706
 brx,wire_length_um,1.1056e+06
+brx_eco1,bench_codeword_latency_cycles,18.663
+brx_eco1,bench_line_mbps,103125
+brx_eco1,bench_mark_latency_cycles,10.488
+brx_eco1,bench_mark_spread_cycles,0.566
+brx_eco1,cell_area_um2,23517.7
+brx_eco1,core_area_um2,53128.3
+brx_eco1,die_area_um2,55595.3
+brx_eco1,excepted_endpoints,816
+brx_eco1,exceptions,12
+brx_eco1,hold_slack_ns,0.003278
+brx_eco1,max_delays_ns,4.21817
+brx_eco1,period_ns,0.888889
+brx_eco1,power_mw,124.332
+brx_eco1,setup_slack_ns,0.003225
+brx_eco1,synth_cells,154441
+brx_eco1,timed_endpoints,88706
+brx_eco1,wire_length_um,1.10662e+06

@@ -19,9 +19,11 @@ regions lie along the west edge.
 ## Status
 
 Release 1.0 (run r13) is **signed off**, and so are run r14, which changed
-only the clock tree, and run r15, its rebuild with the rails' vias spaced
-out. Release 1.1, which adds ECO 1's burst state bits to
-STATUS, is **not yet signed off**.
+only the clock tree, run r15, its rebuild with the rails' vias spaced out,
+and run r18, r15's rebuild from a clean clone. ECO 1, which adds the burst
+state bits to STATUS, is **signed off** on r15's final database (run r17).
+Release 1.1, the two built together from a clean checkout and released,
+has **not been made**.
 
 - Run r15 (`runs/r15_route_memory.rst`) rebuilt the base from an empty
   build folder with the rails' V1 vias spaced out. Detailed routing then
@@ -43,10 +45,12 @@ STATUS, is **not yet signed off**.
   other wire (r17 found this), so r17 shows the held nets near the
   checker's markers to the router as fixed routes, round by round. The
   markers that the base does not have and that a box centred on them finds
-  again went 58, 21, 7, 4, 3, 1 and 0 in rounds 1 to 7, so the ECO's own
-  route check passes on round 7 (250 nets rerouted, 1,506 shown). Its
-  sign-off (`signoff/brx_eco1.toml`) is the judge of that route and has
-  not finished.
+  again went 58, 21, 7, 4, 3, 1 and 0 in rounds 1 to 7 (250 nets rerouted,
+  1,506 shown). `signoff run signoff/brx_eco1.toml --record` on round 7's
+  final views gave SIGNOFF PASS with 29 checks passed, `frozen` among them
+  (no change to ports, pins, pin order, outline, placement or the clock
+  tree), 22 cells added against a goal of at most 44 and no start cell
+  moved, and all eight own checks pass on its final views.
 
 The figures below are r14's, with the flow of commit e8b3f63, and hold for
 r15 and for release 1.0's r13 within a few picoseconds. Figures that rest
@@ -151,13 +155,14 @@ it.
   length in each cycle of the 10G and 25G parity sections while the four
   ports' rows wait in their queues. It catches a count that the reset
   never clears, but not survivor 5.
-- ECO 1's route passes its own check only in round 7 of up to eight, and
+- ECO 1's route passed its own check only in round 7 of up to eight, and
   the check judges only markers that a box of 4 um centred on them finds
   again. Round 7 left 12 markers that the centred boxes did not find, two
-  of them corner spacing markers between two nets. The held route does not
-  see corner spacing against held wires that are not shown, and a shown
-  wire is not always kept clear either (round 4), so another change of the
-  design may need more rounds or not reach zero.
+  of them corner spacing markers between two nets, and the sign-off's deck
+  read 116 of the die's 580 windows. The held route does not see corner
+  spacing against held wires that are not shown, and a shown wire is not
+  always kept clear either (round 4), so another change of the design may
+  need more rounds or not reach zero.
 - The held route's check that every shown wire is unchanged after the
   route and its stop on DRT-1231 at a shown net's pin have not been seen to
   fail. The splice's check that every rerouted wire lies inside the box of
@@ -211,9 +216,11 @@ RECORD=1` from a clean checkout and then released with `--release` on
 both configurations. It has not been made. Run r18 rebuilt the base from
 a clean clone with an empty build folder and gave SIGNOFF PASS on the base
 configuration with `--record`. ECO 1 was built on r15's identical base,
-and its route passed its own check in round 7 of r17 (about 25 minutes a
-round, 3 hours 11 minutes in all); its configuration has not been signed
-off yet, and no clean checkout has built both.
+its route passed its own check in round 7 of r17 (about 25 minutes a
+round, 3 hours 11 minutes in all), and its configuration gave SIGNOFF PASS
+with `--record`. No clean checkout has yet built both in one `make
+signoff`, and neither `--release` run has been made, so 1.1 is not a
+release.
 
 ## Building
 
