@@ -206,6 +206,14 @@ and +0.13678 / +0.13678 at FF, hold +0.021236 / +0.021263 at SS and
 the ECO's final views (``own checks: PASS, all 8``); the clock report's TT
 session reads the eight clock gate pins at 14.8 to 29.1 ps, as in the base.
 
+The deck reads 116 of the die's 580 windows in each draw, so its drc
+check was run once more alone on the same views with another draw
+(``signoff run signoff/brx_eco1.toml --only drc --seed 2``, its own
+``--out``)::
+
+  PASS  drc          3 of 3 items passed, 536 s
+          note: the deck ran on 116 of the die's 580 windows; --seed draws others
+
 Pictures
 --------
 
