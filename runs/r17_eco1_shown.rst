@@ -207,11 +207,12 @@ the ECO's final views (``own checks: PASS, all 8``); the clock report's TT
 session reads the eight clock gate pins at 14.8 to 29.1 ps, as in the base.
 
 The deck reads 116 of the die's 580 windows in each draw, so its drc
-check was run once more alone on the same views with another draw
-(``signoff run signoff/brx_eco1.toml --only drc --seed 2``, its own
-``--out``)::
+check was run twice more alone on the same views with other draws
+(``signoff run signoff/brx_eco1.toml --only drc --seed 2``, then
+``--seed 3``, each with its own ``--out``)::
 
-  PASS  drc          3 of 3 items passed, 536 s
+  PASS  drc          3 of 3 items passed, 536 s    (seed 2)
+  PASS  drc          3 of 3 items passed, 556 s    (seed 3)
           note: the deck ran on 116 of the die's 580 windows; --seed draws others
 
 Pictures

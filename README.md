@@ -159,8 +159,8 @@ it.
   the check judges only markers that a box of 4 um centred on them finds
   again. Round 7 left 12 markers that the centred boxes did not find, two
   of them corner spacing markers between two nets, and the sign-off's deck
-  read 116 of the die's 580 windows in each of its two draws on it (the
-  sign-off's and `--seed 2`), which may overlap. The held route does not see corner
+  read 116 of the die's 580 windows in each of its three draws on it (the
+  sign-off's, `--seed 2` and `--seed 3`), which may overlap. The held route does not see corner
   spacing against held wires that are not shown, and a shown wire is not
   always kept clear either (round 4), so another change of the design may
   need more rounds or not reach zero.
