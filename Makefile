@@ -213,12 +213,23 @@ esac; \
 exit $$failed
 endef
 
-# Sign off the base and then ECO 1, each with its own checks
+# Sign off the base and ECO 1, each with its own checks. Once the base is
+# built, its sign-off (SIGNOFF_BASE_JOBS cores, its output in
+# reports/signoff-base.out) runs beside ECO 1's build and sign-off, which
+# need the base's final database only; neither writes the other's files.
+# Both exit statuses count.
 .PHONY: signoff-base
-signoff: $(BUILD_DIR)/final.gds base-views $(ECO1_DIR)/final.gds eco1-views
+SIGNOFF_BASE_JOBS ?= 4
+signoff: $(BUILD_DIR)/final.gds base-views
+	@mkdir -p $(BUILD_DIR)/reports
+	@echo "== signoff-base beside ECO 1, its output in $(BUILD_DIR)/reports/signoff-base.out"
 	@failed=0; \
-	$(MAKE) --no-print-directory signoff-base || failed=1; \
-	$(MAKE) --no-print-directory signoff-eco1 || failed=1; \
+	$(MAKE) --no-print-directory signoff-base SIGNOFF_JOBS=$(SIGNOFF_BASE_JOBS) \
+	  > $(BUILD_DIR)/reports/signoff-base.out 2>&1 & base=$$!; \
+	{ $(MAKE) --no-print-directory $(ECO1_DIR)/final.gds eco1-views \
+	  && $(MAKE) --no-print-directory signoff-eco1; } || failed=1; \
+	wait $$base || failed=1; \
+	echo "== signoff-base output"; cat $(BUILD_DIR)/reports/signoff-base.out; \
 	exit $$failed
 
 signoff-base: $(BUILD_DIR)/final.gds base-views
@@ -605,11 +616,15 @@ $(ECO1_DIR)/eco1_global.odb: eco/eco1.tcl eco/eco1_reroute.txt $(ECO1_DIR)/cones
 # own checker against the start database, in up to ECO1_ROUNDS rounds; each
 # round shows the router the held nets that the check before it named.
 # ECO1_FIRST_ROUND restarts at a later round (eco/eco1_route.sh).
+# Round 1 starts with the lists of ECO1_HINTS, the nets that rounds 1 to 6
+# of run r17 named on the same base, so that the route repeats r17's round 7
+# in one round. ECO1_HINTS= starts from nothing, as r17 did.
 ECO1_ROUNDS ?= 8
 ECO1_FIRST_ROUND ?= 1
+ECO1_HINTS ?= eco/eco1_hints
 $(ECO1_DIR)/7_eco.odb: eco/eco1_route.sh eco/eco1_hold.py eco/eco1_splice.py eco/eco1_check.py \
-    $(ECO1_DIR)/eco1_global.odb $(ECO1_START) flow/settings.tcl
-	sh eco/eco1_route.sh $(ECO1_DIR) $(ECO1_START) $(ECO1_ROUNDS) $(ECO1_FIRST_ROUND)
+    $(wildcard $(ECO1_HINTS)/*.txt) $(ECO1_DIR)/eco1_global.odb $(ECO1_START) flow/settings.tcl
+	sh eco/eco1_route.sh $(ECO1_DIR) $(ECO1_START) $(ECO1_ROUNDS) $(ECO1_FIRST_ROUND) $(ECO1_HINTS)
 
 # Prove that the splice stops on a copy that differs from the held route's
 # wire: a copier that drops the patches runs on the real databases in a

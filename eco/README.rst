@@ -196,6 +196,17 @@ nets that the rounds before it named. In r17 the confirmed markers went 58, 21,
 7, 4, 3, 1 and 0 in rounds 1 to 7, each round taking about 25 minutes
 (``runs/r17_eco1_shown.rst``).
 
+``make eco1`` starts round 1 with the lists in ``eco1_hints/``
+(``ECO1_HINTS``): the 1,506 shown nets and the 2 nets to reroute that rounds
+1 to 6 of r17 named for round 7, on the same base. They are generated files,
+copied from r17's ``reports/`` by hand with a header naming their source.
+Since the rounds repeat exactly at a fixed thread count on the same base,
+round 1 with the hints is r17's round 7, and the route takes one round in
+place of seven. The hints only seed the lists: the check and further rounds
+run as before, and a hint that names a net which the database lacks stops
+the held route. ``make eco1 ECO1_HINTS=`` starts from empty lists, as r17
+did.
+
 A held clock wire that is not shown keeps its shapes but not its
 non-default rule in the scratch copy, so a rerouted wire may pass it at the
 layer's minimum spacing rather than the rule's double spacing. The deck's

@@ -1,7 +1,7 @@
 #!/bin/sh
 # Snowbrush-BRX ECO 1: detailed routing in rounds
 #
-# Usage: eco/eco1_route.sh ECO_DIR ECO_START ROUNDS [FIRST_ROUND]
+# Usage: eco/eco1_route.sh ECO_DIR ECO_START ROUNDS [FIRST_ROUND [HINTS]]
 #
 # Each round routes the rerouted nets with every other wire held
 # (eco1_hold.py), copies their wires into the ECO database
@@ -17,16 +17,33 @@
 # it named (reports/eco1_shown_nets.txt, eco1_extra_nets.txt and
 # eco1_special_nets.txt); the rounds are deterministic at a
 # fixed thread count, so a restart gives what a whole run gives.
+# HINTS, a folder, starts round 1 with the lists that it holds
+# (eco1_shown_nets.txt, eco1_extra_nets.txt, eco1_special_nets.txt; lines
+# starting with # are comments) in place of empty ones. A hint names nets
+# of the start database only; hold and check stop on a name that it lacks.
 set -u
 eco_dir=$1
 eco_start=$2
 rounds=$3
 round=${4:-1}
+hints=${5:-}
 logs=$eco_dir/logs
 mkdir -p "$logs" "$eco_dir/reports"
 if test "$round" -eq 1; then
   rm -f "$eco_dir/reports/eco1_extra_nets.txt" "$eco_dir/reports/eco1_shown_nets.txt" \
     "$eco_dir/reports/eco1_special_nets.txt" "$eco_dir/reports/eco1_box_base.txt"
+  if test -n "$hints"; then
+    if ! test -f "$hints/eco1_shown_nets.txt"; then
+      echo "eco1_route: FAIL, the hints folder $hints has no eco1_shown_nets.txt"
+      exit 1
+    fi
+    for list in eco1_shown_nets.txt eco1_extra_nets.txt eco1_special_nets.txt; do
+      if test -f "$hints/$list"; then
+        grep -v '^#' "$hints/$list" > "$eco_dir/reports/$list" || true
+        echo "eco1_route: round 1 starts with $(grep -c . "$eco_dir/reports/$list") nets of $hints/$list"
+      fi
+    done
+  fi
 elif ! test -f "$eco_dir/reports/eco1_shown_nets.txt"; then
   echo "eco1_route: FAIL, a restart at round $round needs the nets of the rounds before it"
   exit 1

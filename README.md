@@ -235,10 +235,10 @@ command, which is the project's sign-off tool.
 | `make ci` | sign-off of the RTL and bench (lock, design, bench, coverage, mutants), the flow through global placement, the floorplan and scan check, and `signoff --early` on the placed database |
 | `make synth floorplan pdn scan place` | the flow stage by stage, checkpoints in `build/brx/` |
 | `make cts global route eco finish` | clock tree, global routing with repair on its parasitics, detailed routing, the repair of the routed design, fill, extraction and GDS |
-| `make eco1` | ECO 1 on the base's final database in `build/eco1/`: the patched copy of the sources (`make eco1-src`), its synthesis, the changed cones, their placement, the held route in rounds with the router's check, fill and GDS (`eco/README.rst`; `ECO1_FIRST_ROUND=N` restarts at round N) |
+| `make eco1` | ECO 1 on the base's final database in `build/eco1/`: the patched copy of the sources (`make eco1-src`), its synthesis, the changed cones, their placement, the held route in rounds with the router's check, fill and GDS (`eco/README.rst`; round 1 starts with the nets that r17's rounds named, in `eco/eco1_hints/`, and `ECO1_HINTS=` starts from none; `ECO1_FIRST_ROUND=N` restarts at round N) |
 | `make picture-eco1` | pictures of ECO 1's changed area in `runs/` |
 | `make views` | hand-off views of ECO 1's final design, which release 1.1 hands over: GDS, Liberty at each corner, abstract LEF, netlist, SPEF, both modes' SDC and the lane capture report at SS and FF in `build/eco1/views/` (`make base-views` writes the base's in `build/brx/views/`) |
-| `make signoff` | the base flow, ECO 1 and their views, then `signoff run` on `signoff/brx.toml` and on `signoff/brx_eco1.toml`, each followed by `make own-checks` on its final views (`RECORD=1` adds `--record`, `RELEASE=1` adds `--release`) |
+| `make signoff` | the base flow, ECO 1 and their views, then `signoff run` on `signoff/brx.toml` and on `signoff/brx_eco1.toml`, each followed by `make own-checks` on its final views (`RECORD=1` adds `--record`, `RELEASE=1` adds `--release`); the base's sign-off runs beside ECO 1's build and sign-off on `SIGNOFF_BASE_JOBS` (4) cores, and ECO 1's on `SIGNOFF_JOBS` (8) |
 | `make own-checks` | the project's own checks on the final views: lane capture report and clock report at SS and FF, clock gate slew at TT, cell report (SLVT share, outline, utilization), four-state reset simulation, scan shift simulation |
 | `make check-floorplan-bad check-clock-bad check-lane-bad check-cells-bad check-xcheck-bad check-scan-bad check-views-bad check-eco1-cones-bad check-eco1-splice-bad` | each own check run once on a bad input, which it must fail |
 
