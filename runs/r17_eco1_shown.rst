@@ -206,6 +206,17 @@ and +0.13678 / +0.13678 at FF, hold +0.021236 / +0.021263 at SS and
 the ECO's final views (``own checks: PASS, all 8``); the clock report's TT
 session reads the eight clock gate pins at 14.8 to 29.1 ps, as in the base.
 
+The same run's coverage and mutant checks ran on the patched copy of the
+RTL: 98.938% of lines (1,304 of 1,318) and 98.043% of branches (451 of 460)
+covered, the uncovered ones in the delimiter search's constant function
+and the packer's flush branches, none in a line that the patch changed;
+26 of 30 mutants caught (17 of 20 in the control draw). The survivors are
+the base's, and mutant 13 (``g_port[2].u_search.u_stage_gate``'s test enable
+stuck at 1), which the base's run proved equivalent by ``pdr`` in 17.8 s and
+whose proof in this run ended without a verdict under its CPU limit
+(``mutants/proofs/spread13.log``). No mutant of the draw lies on a patched line
+(``mutants/mutants.csv`` of the run).
+
 The deck reads 116 of the die's 580 windows in each draw, so its drc
 check was run twice more alone on the same views with other draws
 (``signoff run signoff/brx_eco1.toml --only drc --seed 2``, then

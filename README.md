@@ -181,8 +181,16 @@ it.
   again so. A real marker that the centred box misses would pass it.
 - The ID register reads the same in releases 1.0 and 1.1, so firmware
   cannot tell from it whether STATUS bits 23:20 exist.
-- ECO 1's patched RTL has had its bench runs (all twelve pass) but no
-  mutant or coverage run of its own.
+- ECO 1's patched RTL had the sign-off's coverage and mutant checks in
+  ECO 1's sign-off (r17): 98.9% of lines and 98.0% of branches covered,
+  none of the uncovered ones in the patched lines, and 26 of 30 mutants
+  caught. The one survivor more than the base's is mutant 13, a delimiter
+  search clock gate's test enable stuck at 1, which the base's run proved
+  equivalent and whose proof ended without a verdict under its CPU limit
+  in ECO 1's run. None of the draw's 30 mutants lies on a line that the
+  patch changed, so the new STATUS bits are covered by the `status_bits` run
+  and its two bad inputs in `tests/cases/` (`eco/README.rst`), not by a
+  mutant.
 - Of the three hand-made lane reset faults in `tests/faults/`, only the
   core that never sees a lane reset is caught by a functional check. The
   bench run `truncate+reset_lane` fails on it because gr_ready stays low
