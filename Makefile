@@ -653,6 +653,39 @@ check-eco1-splice-bad: eco/eco1_splice.py tests/cases/eco1_splice_no_patches.pat
 	test ! -e $(ECO1_DIR)/bad_splice/7_eco.odb
 	@echo "the splice stops on a copy that differs from its source and on a wire outside its box, as it must"
 
+# Prove that the held route stops when a shown net's fixed route is not as
+# it was, and that it holds a shown net as special and stops when the router
+# stops with DRT-1231 on that net's pin. Both bad copies skip the route
+# itself and run on round 1's inputs, with the hints as the shown nets.
+.PHONY: check-eco1-hold-bad
+check-eco1-hold-bad: eco/eco1_hold.py tests/cases/eco1_hold_fixed_route_taken.patch \
+    tests/cases/eco1_hold_no_access.patch $(ECO1_DIR)/eco1_global.odb
+	rm -rf $(ECO1_DIR)/bad_hold
+	mkdir -p $(ECO1_DIR)/bad_hold/reports
+	ln -s $(abspath $(ECO1_DIR))/eco1_global.odb $(abspath $(ECO1_DIR))/eco1_global.def $(ECO1_DIR)/bad_hold/
+	cp $(ECO1_DIR)/reports/eco1_nets.txt $(ECO1_DIR)/bad_hold/reports/
+	grep -v '^#' $(ECO1_HINTS)/eco1_shown_nets.txt > $(ECO1_DIR)/bad_hold/reports/eco1_shown_nets.txt
+	cp eco/eco1_hold.py $(ECO1_DIR)/bad_hold/
+	patch --batch --fuzz=0 $(ECO1_DIR)/bad_hold/eco1_hold.py tests/cases/eco1_hold_fixed_route_taken.patch
+	if ECO_DIR=$(ECO1_DIR)/bad_hold openroad -python -exit $(ECO1_DIR)/bad_hold/eco1_hold.py \
+	    > $(ECO1_DIR)/bad_hold/taken.log 2>&1; then \
+	  echo "the held route passed a fixed route that was taken away"; exit 1; fi
+	grep '^eco1_hold: FAIL, detailed routing changed the fixed route of ' $(ECO1_DIR)/bad_hold/taken.log
+	test ! -e $(ECO1_DIR)/bad_hold/eco1_held.odb
+	cp eco/eco1_hold.py $(ECO1_DIR)/bad_hold/
+	patch --batch --fuzz=0 $(ECO1_DIR)/bad_hold/eco1_hold.py tests/cases/eco1_hold_no_access.patch
+	if ECO_DIR=$(ECO1_DIR)/bad_hold openroad -python -exit $(ECO1_DIR)/bad_hold/eco1_hold.py \
+	    > $(ECO1_DIR)/bad_hold/access.log 2>&1; then \
+	  echo "the held route passed a stop on a pin without access point"; exit 1; fi
+	grep '^eco1_hold: FAIL, detailed routing stopped on pin .* without access point, with 1 more nets held as special' \
+	  $(ECO1_DIR)/bad_hold/access.log
+	net=$$(sed -n 's/^eco1_hold: FAIL, .* held as special (\(.*\))$$/\1/p' $(ECO1_DIR)/bad_hold/access.log); \
+	  test -n "$$net" && grep -qxF "$$net" $(ECO1_DIR)/bad_hold/reports/eco1_special_nets.txt
+	@echo "== eco/eco1_route.sh takes this stop for one that a next round can clear"
+	grep -q 'eco1_hold: FAIL, detailed routing .*, with [0-9]* more' $(ECO1_DIR)/bad_hold/access.log
+	test ! -e $(ECO1_DIR)/bad_hold/eco1_held.odb
+	@echo "the held route stops on a changed fixed route and holds a net without access point as special, as it must"
+
 # Fill, write and stream the changed design with the base's finishing stage
 $(ECO1_DIR)/final.gds: flow/8_finish.tcl flow/stream_gds.py $(ECO1_DIR)/7_eco.odb $(FLOW_COMMON) $(CONSTRAINTS)
 	$(call run_stage_in,$(ECO1_DIR)/logs,eco1_finish,BUILD_DIR=$(ECO1_DIR) $(OPENROAD) flow/8_finish.tcl)

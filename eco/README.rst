@@ -189,6 +189,12 @@ code. Showing every net near the rerouted nets instead cost 30.8 GB in r17
 still in a confirmed marker is rerouted in the next round, unless it is a
 clock net or has a non-default rule. A shown net on whose pin the router
 stops with DRT-1231 (a pin without access point) is held as special again.
+``make check-eco1-hold-bad`` runs two bad copies of ``eco1_hold.py`` that
+skip the route (``tests/cases/eco1_hold_*.patch``): one takes a shown net's
+fixed route away, the other stops as the router does with DRT-1231 on a
+shown net's pin. It passes only if the first stops on the changed fixed
+route and the second holds that net as special and stops in the words that
+``eco1_route.sh`` takes for a stop that a next round can clear.
 The held signal nets of any marker that the held route itself cannot clear
 in 24 passes are rerouted as well. ``eco1_route.sh`` runs the rounds, up to
 ``ECO1_ROUNDS``, and ``ECO1_FIRST_ROUND`` restarts at a later round with the

@@ -379,9 +379,11 @@ if result != "routed":
     access = re.search(r"Pin (\S+) does not have access point", result)
     if access is None:
         fail(f"detailed routing stopped: {result}")
-    pin = access.group(1).replace("\\", "")
+    # The router writes the instance's name as the database holds it, with
+    # the DEF's escapes (g_port\[1\]...); an unescaped name is taken too.
+    pin = access.group(1)
     inst_name, _, term_name = pin.rpartition("/")
-    inst = block.findInst(inst_name)
+    inst = block.findInst(inst_name) or block.findInst(inst_name.replace("\\", ""))
     iterm = inst.findITerm(term_name) if inst is not None else None
     if iterm is None or iterm.getNet() is None:
         fail(f"detailed routing stopped on pin {pin}, which the DEF does not connect: {result}")

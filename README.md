@@ -165,9 +165,14 @@ it.
   always kept clear either (round 4), so another change of the design may
   need more rounds or not reach zero.
 - The held route's check that every shown wire is unchanged after the
-  route and its stop on DRT-1231 at a shown net's pin have not been seen to
-  fail. The splice's check that every rerouted wire lies inside the box of
-  the guides fails on a box 20 um narrower (`make check-eco1-splice-bad`).
+  route, and its stop on DRT-1231 at a shown net's pin, fail on two bad
+  copies of the script that skip the route (`make check-eco1-hold-bad`).
+  The second found that the first form of the stop stripped the DEF's
+  escapes from the instance name that the router writes, and so could not
+  find the instance; it now takes the name as written. No DRT-1231 came up
+  in ECO 1's rounds, so neither form was met in a real route. The splice's
+  check that every rerouted wire lies inside the box of the guides fails on
+  a box 20 um narrower (`make check-eco1-splice-bad`).
 - In the held route a clock wire that is not shown keeps its shapes but
   not its non-default rule, so a rerouted wire may pass it at the layer's
   minimum spacing rather than the rule's double spacing. A shown clock wire
