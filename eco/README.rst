@@ -210,7 +210,9 @@ Since the rounds repeat exactly at a fixed thread count on the same base,
 round 1 with the hints is r17's round 7, and the route takes one round in
 place of seven. The hints only seed the lists: the check and further rounds
 run as before, and a hint that names a net which the database lacks stops
-the held route. ``make eco1 ECO1_HINTS=`` starts from empty lists, as r17
+the held route. A hinted shown net that the round reroutes, because the
+base puts it within 0.1 um of a new cell, is rerouted and not shown (r19,
+whose base differs from r15's by the placement's mirroring of one cell). ``make eco1 ECO1_HINTS=`` starts from empty lists, as r17
 did.
 
 A held clock wire that is not shown keeps its shapes but not its

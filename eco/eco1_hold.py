@@ -238,8 +238,13 @@ shown_names = read_names("eco1_shown_nets.txt") - special_names
 for name in shown_names:
     if block.findNet(name) is None:
         fail(f"shown net {name} is not in the DEF")
-    if name in reroute:
-        fail(f"{name} is both shown and rerouted")
+# The rounds never list a rerouted net as shown, but the hints of an earlier
+# run on another base can, when this base puts the net near a new cell: it
+# is then rerouted, and not shown.
+rerouted_shown = sorted(shown_names & set(reroute))
+if rerouted_shown:
+    print(f"eco1_hold: {len(rerouted_shown)} listed shown nets are rerouted in this round, not shown: {' '.join(rerouted_shown)}", flush=True)
+    shown_names -= set(rerouted_shown)
 
 
 D = odb.dbWireDecoder
