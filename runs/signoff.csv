@@ -8,14 +8,14 @@ brx,core_area_um2,53128.3
 brx,die_area_um2,55595.3
 brx,excepted_endpoints,816
 brx,exceptions,12
-brx,hold_slack_ns,0.003282
+brx,hold_slack_ns,0.003779
 brx,max_delays_ns,4.21817
 brx,period_ns,0.888889
-brx,power_mw,124.329
-brx,setup_slack_ns,0.00326
+brx,power_mw,124.339
+brx,setup_slack_ns,0.003443
 brx,synth_cells,153801
 brx,timed_endpoints,88706
-brx,wire_length_um,1.1056e+06
+brx,wire_length_um,1.10556e+06
 brx_eco1,bench_codeword_latency_cycles,18.663
 brx_eco1,bench_line_mbps,103125
 brx_eco1,bench_mark_latency_cycles,10.488
