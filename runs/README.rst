@@ -65,6 +65,11 @@ r17.6 ECO shown, round 6    n/a       n/a          n/a       n/a      0 / 1    n
 r17.7 ECO shown, round 7    n/a       n/a          n/a       n/a      0 / 0    n/a          r17_eco1_shown.rst
 r17   ECO sign-off, PASS    +3.2      0            +3.3      0        0        n/a          r17_eco1_shown.rst
 r18   clean rebuild, PASS   +3.3      0            +3.3      0        0        23,517       r18_clean_rebuild.rst
+r19   clean base, PASS      +3.4      0            +3.8      0        0        23,517       r19_release11.rst
+r19.1 ECO hinted, round 1   n/a       n/a          n/a       n/a      0 / 41   n/a          r19_release11.rst
+r19.2 ECO hinted, round 2   n/a       n/a          n/a       n/a      0 / 14   n/a          r19_release11.rst
+r19.3 ECO hinted, round 3   n/a       n/a          n/a       n/a      0 / 6    n/a          r19_release11.rst
+r19.4 ECO hinted, round 4   n/a       n/a          n/a       n/a      0 / 0    n/a          r19_release11.rst
 ===== ===================== ========= ============ ========= ======== ======== ============ ========================
 
 WNS and TNS are those of core_clk, the worst clock, at SS. Hold is the worst

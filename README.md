@@ -20,11 +20,26 @@ regions lie along the west edge.
 
 Release 1.0 (run r13) is **signed off**, and so are run r14, which changed
 only the clock tree, run r15, its rebuild with the rails' vias spaced out,
-and run r18, r15's rebuild from a clean clone. ECO 1, which adds the burst
-state bits to STATUS, is **signed off** on r15's final database (run r17).
-Release 1.1, the two built together from a clean checkout and released,
+run r18, r15's rebuild from a clean clone, and ECO 1 on r15's final
+database (run r17). Run r19 is `make signoff RECORD=1` from a clean
+checkout on 48 GB with no swap: its base gave **SIGNOFF PASS**, and its
+ECO 1 is still routing in rounds (`runs/r19_release11.rst`). Release 1.1
 has **not been made**.
 
+- Run r19 (`runs/r19_release11.rst`) built the base from a clean clone of
+  commit f6257b5 with the machine's swap switched off and removed.
+  Detailed routing took 4,278 s and peaked at 38.0 GB, 78.7% of the
+  machine's 48,330 MB; the routed repair took 434 s at 7.6 GB; memory in
+  use never read above 38.9 GB in samples every 5 s. The base does not
+  repeat r18 exactly: the detailed placement's mirroring step flipped one
+  cell more in the clock tree stage, and the layout differs from there by
+  tenths of a picosecond. `signoff run signoff/brx.toml --record` gave
+  SIGNOFF PASS with 29 checks passed (setup +3.4 ps at SS, hold +3.8 ps
+  at FF), and all eight own checks pass. ECO 1's held route stopped in
+  its first round on a hinted shown net that r19's base puts near a new
+  cell (fixed in commit fa65e4e, which changes only `eco/eco1_hold.py` and
+  its notes), and `make signoff-eco1 RECORD=1` then continued in the same
+  checkout.
 - Run r15 (`runs/r15_route_memory.rst`) rebuilt the base from an empty
   build folder with the rails' V1 vias spaced out. Detailed routing then
   peaks at 38.3 GB instead of 47.8 GB on 8 threads, 79% of the machine's
@@ -164,6 +179,14 @@ it.
   spacing against held wires that are not shown, and a shown wire is not
   always kept clear either (round 4), so another change of the design may
   need more rounds or not reach zero.
+- The flow does not repeat exactly at a fixed thread count: the detailed
+  placement's mirroring step flips one cell more or fewer from run to run
+  (r15, r18, r19), so a clean build can give a layout a few wires and
+  tenths of a picosecond from the recorded one. With margins of 3.4 ps a
+  rebuild can in principle land below zero; none has yet. ECO 1's hints
+  (`eco/eco1_hints/`) were made on r15's base, and on r19's base round 1
+  with them still left 41 confirmed markers, against 0 on r15's, so they
+  save rounds only in part when the base moves.
 - The held route's check that every shown wire is unchanged after the
   route, and its stop on DRT-1231 at a shown net's pin, fail on two bad
   copies of the script that skip the route (`make check-eco1-hold-bad`).
