@@ -166,4 +166,3 @@ Memory in use read at most 41,969 MB in this part, with the held route
 (21.5 GB) beside the base's release run; detailed routing and the routed
 repair of the base ran alone.
 
-PLACEHOLDER
