@@ -166,3 +166,33 @@ Memory in use read at most 41,969 MB in this part, with the held route
 (21.5 GB) beside the base's release run; detailed routing and the routed
 repair of the base ran alone.
 
+Timing of ECO 1's layout
+------------------------
+
+The finishing stage took 431 s (5.6 GB) and the views 98 s (slow) and 83 s
+(fast). The flow's final report (``reports/8_final_timing.rpt``, the flow's
+SDC on each corner's extracted SPEF), r19's base against r19's ECO, in ps:
+
+========= ============ ============ ============ ============
+Clock     Setup SS     Setup FF     Hold SS      Hold FF
+          base / ECO   base / ECO   base / ECO   base / ECO
+========= ============ ============ ============ ============
+core_clk  +3.4 / +3.3  +201.6 /     +21.4 /      +3.8 / +3.8
+                       +201.6       +21.4
+cfg_clk   +27.2 /      +394.5 /     +40.0 /      +13.8 /
+          +28.6        +399.4       +39.7        +13.7
+rx_clk0   +119.3 /     +136.8 /     +37.7 /      +12.4 /
+          +119.3       +136.8       +37.7        +12.4
+rx_clk1   +124.7 /     +139.4 /     +38.3 /      +12.3 /
+          +124.7       +139.4       +38.3        +12.3
+rx_clk2   +118.5 /     +136.9 /     +37.2 /      +11.3 /
+          +118.5       +136.9       +37.2        +11.3
+rx_clk3   +121.3 /     +137.8 /     +36.1 /      +7.9 / +7.9
+          +121.3       +137.8       +36.1
+========= ============ ============ ============ ============
+
+The shift mode's worst setup path (``path`` group) is +514.8 at SS and
++691.8 at FF in both. ``runs/r19_eco1_area.png`` shows the area that holds
+the new cells, highlighted, with the wires of the 244 rerouted nets, and
+``runs/r19_eco1_zoom.png`` a 12 um square around eight of them
+(``eco/eco1_picture.tcl``).
