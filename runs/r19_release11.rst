@@ -109,6 +109,26 @@ length 1.10556e+06 um (1.1056e+06). The clock report reads core_clk at
 core_clk's, and the eight clock gate pins at 14.7 to 29.2 ps of slew at
 TT against 60 ps.
 
+Base release run
+----------------
+
+``runs/signoff.csv`` with r19's base figures was committed (f481f9c) and
+the clone brought to that commit. ``make signoff-base RELEASE=1
+SIGNOFF_JOBS=4`` then ran ``signoff run signoff/brx.toml --release`` on the
+same final views, with nothing on the pending list, in about 86 minutes,
+beside ECO 1's rounds and sign-off::
+
+  PASS  lock         2 of 2 items passed, 0 s
+  PASS  drc          3 of 3 items passed, 2528 s
+  PASS  slack        36 of 36 items passed, 3213 s
+  PASS  routing      6 of 6 items passed, 4820 s
+  PASS  faults       1 of 1 items passed, 338 s
+  PASS  record       19 of 19 items passed, 0 s
+  SIGNOFF PASS brx: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+Every figure matched the record, and all eight own checks passed again
+(``own checks: PASS, all 8``).
+
 ECO 1
 -----
 

@@ -22,9 +22,10 @@ Release 1.0 (run r13) is **signed off**, and so are run r14, which changed
 only the clock tree, run r15, its rebuild with the rails' vias spaced out,
 run r18, r15's rebuild from a clean clone, and ECO 1 on r15's final
 database (run r17). Run r19 is `make signoff RECORD=1` from a clean
-checkout on 48 GB with no swap: its base gave **SIGNOFF PASS**, and its
-ECO 1 is still routing in rounds (`runs/r19_release11.rst`). Release 1.1
-has **not been made**.
+checkout on 48 GB with no swap: its base gave **SIGNOFF PASS** and then
+passed `--release`, and its ECO 1 passed its route's check in round 4
+(`runs/r19_release11.rst`). Release 1.1 has **not been made**: ECO 1's
+configuration has not yet passed `--release` on r19.
 
 - Run r19 (`runs/r19_release11.rst`) built the base from a clean clone of
   commit f6257b5 with the machine's swap switched off and removed.
@@ -250,14 +251,15 @@ its views yet, so it is not a release.
 
 Release 1.1 is to be release 1.0 with ECO 1, built by `make signoff
 RECORD=1` from a clean checkout and then released with `--release` on
-both configurations. It has not been made. Run r18 rebuilt the base from
-a clean clone with an empty build folder and gave SIGNOFF PASS on the base
-configuration with `--record`. ECO 1 was built on r15's identical base,
-its route passed its own check in round 7 of r17 (about 25 minutes a
-round, 3 hours 11 minutes in all), and its configuration gave SIGNOFF PASS
-with `--record`. No clean checkout has yet built both in one `make
-signoff`, and neither `--release` run has been made, so 1.1 is not a
-release.
+both configurations. Run r19 is that build. Its base gave SIGNOFF PASS
+with `--record`, and then `signoff run signoff/brx.toml --release` on the
+same final views, with the record of commit f481f9c and nothing on the
+pending list, gave SIGNOFF PASS with 30 checks passed (`record`: 19 of
+19 items), and all eight own checks passed. The base of release 1.1 is
+therefore released; it was built by the flow of commit f6257b5. ECO 1's
+route in r19 passed its own check in round 4, and its `--record` sign-off
+was still running when this was written. Until ECO 1's configuration has
+also passed `--release`, 1.1 is not a release.
 
 ## Building
 
