@@ -25,11 +25,11 @@ brx_eco1,core_area_um2,53128.3
 brx_eco1,die_area_um2,55595.3
 brx_eco1,excepted_endpoints,816
 brx_eco1,exceptions,12
-brx_eco1,hold_slack_ns,0.003278
+brx_eco1,hold_slack_ns,0.003776
 brx_eco1,max_delays_ns,4.21817
 brx_eco1,period_ns,0.888889
-brx_eco1,power_mw,124.332
-brx_eco1,setup_slack_ns,0.003225
+brx_eco1,power_mw,124.341
+brx_eco1,setup_slack_ns,0.003348
 brx_eco1,synth_cells,154441
 brx_eco1,timed_endpoints,88706
-brx_eco1,wire_length_um,1.10662e+06
+brx_eco1,wire_length_um,1.1066e+06
