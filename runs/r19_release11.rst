@@ -216,3 +216,42 @@ The shift mode's worst setup path (``path`` group) is +514.8 at SS and
 the new cells, highlighted, with the wires of the 244 rerouted nets, and
 ``runs/r19_eco1_zoom.png`` a 12 um square around eight of them
 (``eco/eco1_picture.tcl``).
+
+ECO 1 sign-off
+--------------
+
+``make signoff-eco1 RECORD=1 SIGNOFF_JOBS=8`` on round 4's final views,
+with no pending row, beside the base's release run, in 68 minutes
+(its checks to 4,056 s)::
+
+  PASS  frozen       7 of 7 items passed, 499 s
+  PASS  coverage     3 of 3 items passed, 504 s
+  PASS  drc          3 of 3 items passed, 1243 s
+  PASS  mutants      2 of 2 items passed, 1503 s
+  PASS  slack        36 of 36 items passed, 2134 s
+  PASS  routing      6 of 6 items passed, 4056 s
+  PASS  goals        8 of 8 items passed, 0 s
+  SIGNOFF PASS brx_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+  own checks: PASS, all 8
+
+``frozen`` found no change to ports, pins, pin order, outline, placement or
+the clock tree against r19's base, and no excepted name that matches no
+change. The goals read 22 cells added (at most 44) and 0 start cells moved,
+with the bench figures of the base: 103,125 Mb/s, mark latency 10.712
+cycles, spread 0.961 cycles, codeword latency 19.661 cycles. Worst slack of
+each mode and corner (ns), ECO against r19's base: func setup +0.003348 /
++0.003443 at SS and +0.1368 / +0.1368 at FF, hold +0.021364 / +0.021389 at
+SS and +0.003776 / +0.003779 at FF; shift setup +0.5148 / +0.51481 at SS
+and +0.69176 / +0.69176 at FF, hold as in func. Coverage of the patched
+RTL was 98.938% of lines and 98.043% of branches, as in r17, and 27 of 30
+mutants were caught with 3 proved equivalent: mutant 13, whose proof ended
+without a verdict in r17's ECO sign-off, was proved equivalent here. The
+record changed four of ECO 1's figures in ``runs/signoff.csv`` (be0e47f):
+setup slack 0.003348 ns, hold slack 0.003776 ns, power 124.341 mW and wire
+length 1.1066e+06 um. The clock report's TT session reads the eight clock
+gate pins at 14.7 to 29.2 ps against 60 ps, as in the base.
+
+Memory in use read at most 43,928 MB while the two sign-offs ran side by
+side (4.4 GB available at the lowest). A watchdog (a shell loop, not
+committed) was set to stop ECO 1's sign-off if available memory fell below
+2,000 MB; it did not have to.

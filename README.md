@@ -216,7 +216,8 @@ it.
   caught. The one survivor more than the base's is mutant 13, a delimiter
   search clock gate's test enable stuck at 1, which the base's run proved
   equivalent and whose proof ended without a verdict under its CPU limit
-  in ECO 1's run. None of the draw's 30 mutants lies on a line that the
+  in r17's ECO sign-off; in r19's it was proved equivalent (27 of 30
+  caught). None of the draw's 30 mutants lies on a line that the
   patch changed, so the new STATUS bits are covered by the `status_bits` run
   and its two bad inputs in `tests/cases/` (`eco/README.rst`), not by a
   mutant.
@@ -257,9 +258,12 @@ same final views, with the record of commit f481f9c and nothing on the
 pending list, gave SIGNOFF PASS with 30 checks passed (`record`: 19 of
 19 items), and all eight own checks passed. The base of release 1.1 is
 therefore released; it was built by the flow of commit f6257b5. ECO 1's
-route in r19 passed its own check in round 4, and its `--record` sign-off
-was still running when this was written. Until ECO 1's configuration has
-also passed `--release`, 1.1 is not a release.
+route in r19 passed its own check in round 4, and `signoff run
+signoff/brx_eco1.toml --record` on its final views gave SIGNOFF PASS with
+29 checks passed, `frozen` among them, 22 cells added and none moved, and
+all eight own checks passed (record in commit be0e47f). Until ECO 1's
+configuration has also passed `--release` on those views, 1.1 is not a
+release.
 
 ## Building
 
