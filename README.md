@@ -171,12 +171,14 @@ it.
   length in each cycle of the 10G and 25G parity sections while the four
   ports' rows wait in their queues. It catches a count that the reset
   never clears, but not survivor 5.
-- ECO 1's route passed its own check only in round 7 of up to eight, and
-  the check judges only markers that a box of 4 um centred on them finds
-  again. Round 7 left 12 markers that the centred boxes did not find, two
-  of them corner spacing markers between two nets, and the sign-off's deck
-  read 116 of the die's 580 windows in each of its three draws on it (the
-  sign-off's, `--seed 2` and `--seed 3`), which may overlap. The held route does not see corner
+- ECO 1's route passed its own check only in round 7 of up to eight on
+  r15's base (r17) and in round 4 on r19's with r17's hints, and the check
+  judges only markers that a box of 4 um centred on them finds again.
+  r17's round 7 left 12 markers that the centred boxes did not find, two
+  of them corner spacing markers between two nets, and r19's round 4 left
+  7. The sign-off's deck read 116 of the die's 580 windows in each of its
+  three draws on r17's layout (the sign-off's, `--seed 2` and `--seed 3`),
+  which may overlap, and in one draw on r19's. The held route does not see corner
   spacing against held wires that are not shown, and a shown wire is not
   always kept clear either (round 4), so another change of the design may
   need more rounds or not reach zero.
