@@ -255,3 +255,25 @@ Memory in use read at most 43,928 MB while the two sign-offs ran side by
 side (4.4 GB available at the lowest). A watchdog (a shell loop, not
 committed) was set to stop ECO 1's sign-off if available memory fell below
 2,000 MB; it did not have to.
+
+ECO 1 release run
+-----------------
+
+With ECO 1's record committed (be0e47f), ``make signoff-eco1 RELEASE=1
+SIGNOFF_JOBS=12`` ran ``signoff run signoff/brx_eco1.toml --release`` on
+round 4's final views, alone on the machine, with nothing on the pending
+list::
+
+  PASS  lock         1 of 1 items passed, 0 s
+  PASS  frozen       7 of 7 items passed, 399 s
+  PASS  slack        36 of 36 items passed, 1916 s
+  PASS  drc          3 of 3 items passed, 2029 s
+  PASS  routing      6 of 6 items passed, 3894 s
+  PASS  goals        8 of 8 items passed, 0 s
+  PASS  record       19 of 19 items passed, 0 s
+  SIGNOFF PASS brx_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+
+Every figure matched the record. The own checks that follow the release run in make had not ended when this was written; they passed on the same views after the record run. With the base's release run above, this
+makes release 1.1: the base built by the flow of commit f6257b5, ECO 1 by
+that of commit fa65e4e, and both configurations released at commit be0e47f.

@@ -18,14 +18,12 @@ regions lie along the west edge.
 
 ## Status
 
-Release 1.0 (run r13) is **signed off**, and so are run r14, which changed
-only the clock tree, run r15, its rebuild with the rails' vias spaced out,
-run r18, r15's rebuild from a clean clone, and ECO 1 on r15's final
-database (run r17). Run r19 is `make signoff RECORD=1` from a clean
-checkout on 48 GB with no swap: its base gave **SIGNOFF PASS** and then
-passed `--release`, and its ECO 1 passed its route's check in round 4
-(`runs/r19_release11.rst`). Release 1.1 has **not been made**: ECO 1's
-configuration has not yet passed `--release` on r19.
+Release 1.1 (run r19) is **released**: the base and ECO 1, built by one
+`make signoff RECORD=1` from a clean checkout on 48 GB with no swap, each
+passed `signoff run --release` with nothing on the pending list
+(`runs/r19_release11.rst`). It hands over ECO 1's final design, which adds
+the burst state bits 23:20 to STATUS. Release 1.0 (run r13) is signed off
+too, and so are runs r14, r15, r18 and ECO 1 on r15's base (run r17).
 
 - Run r19 (`runs/r19_release11.rst`) built the base from a clean clone of
   commit f6257b5 with the machine's swap switched off and removed.
@@ -252,20 +250,30 @@ Run r14 came after the release. It changed only the clock tree stage and
 gave SIGNOFF PASS with `--record`, but no release run has been made on
 its views yet, so it is not a release.
 
-Release 1.1 is to be release 1.0 with ECO 1, built by `make signoff
-RECORD=1` from a clean checkout and then released with `--release` on
-both configurations. Run r19 is that build. Its base gave SIGNOFF PASS
-with `--record`, and then `signoff run signoff/brx.toml --release` on the
-same final views, with the record of commit f481f9c and nothing on the
-pending list, gave SIGNOFF PASS with 30 checks passed (`record`: 19 of
-19 items), and all eight own checks passed. The base of release 1.1 is
-therefore released; it was built by the flow of commit f6257b5. ECO 1's
-route in r19 passed its own check in round 4, and `signoff run
-signoff/brx_eco1.toml --record` on its final views gave SIGNOFF PASS with
+Release 1.1 is run r19: release 1.0 with ECO 1, built by `make signoff
+RECORD=1` from a clean clone of commit f6257b5 with an empty build folder.
+Its base gave SIGNOFF PASS with `--record`, and `signoff run
+signoff/brx.toml --release` on the same final views, with the record of
+commit f481f9c, gave SIGNOFF PASS with 30 checks passed (`record`: 19 of
+19 items). ECO 1's held route stopped in round 1 on a hint that r19's base
+reroutes; commit fa65e4e, which changes only `eco/eco1_hold.py` and its
+notes, fixed it, and `make signoff-eco1 RECORD=1` continued in the same
+checkout and build folder without rebuilding the base. Its route passed
+its own check in round 4, its `--record` sign-off gave SIGNOFF PASS with
 29 checks passed, `frozen` among them, 22 cells added and none moved, and
-all eight own checks passed (record in commit be0e47f). Until ECO 1's
-configuration has also passed `--release` on those views, 1.1 is not a
-release.
+`signoff run signoff/brx_eco1.toml --release` on its final views, with the
+record of commit be0e47f, gave SIGNOFF PASS. All eight own checks passed
+after the record runs and the base's release run. The release is tagged `v1.1` on the commit that records it.
+
+| Figure (r19) | Base | ECO 1 |
+|---|---|---|
+| Setup, func, SS / FF (sign-off `slack`) | +3.443 / +136.8 ps | +3.348 / +136.8 ps |
+| Hold, func, SS / FF | +21.389 / +3.779 ps | +21.364 / +3.776 ps |
+| Setup, shift, SS / FF | +514.81 / +691.76 ps | +514.8 / +691.76 ps |
+| Detailed routing | 4,278 s, 38.0 GB peak | held route 1,072 s, 21.5 GB (round 4 of 4) |
+| Routed repair | 434 s, 7.6 GB, 140 cells swapped | none; 22 cells added, 0 moved, 244 nets rerouted |
+| Clock gate slew, TT | 14.7 to 29.2 ps (limit 60) | 14.7 to 29.2 ps |
+| Power (sign-off record) | 124.339 mW | 124.341 mW |
 
 ## Building
 
