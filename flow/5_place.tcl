@@ -316,9 +316,10 @@ estimate_parasitics -placement
 repair_design
 
 # Legalize
+# No cell is mirrored here, since the legalization after the setup repair
+# turns every cell back to its row's orientation.
 set_placement_padding -global -left 0 -right 0
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 
 # Repair setup where placement left it short

@@ -554,8 +554,11 @@ repair_timing -setup -skip_last_gasp
 repair_timing -hold -hold_margin $hold_margin_ps
 
 # Legalize
+# optimize_mirroring is left out. The first legalization of the global
+# route stage turns every cell back to its row's orientation, so its gain
+# reached no routed design, and the cells it chose depend on the addresses
+# of the nets in memory: two builds of one commit differed by one cell.
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 global_connect
 estimate_parasitics -placement
