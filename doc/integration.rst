@@ -287,7 +287,8 @@ what a read at the edge of a change returns, are given in the
 specification (Burst state) and in ``interface.rst`` (Requests that meet).
 
 In release 1.0 these bits read 0. The ID register reads 0x42525801 in both
-releases, so a 0 in bits 23:20 does not tell the two apart. The bits are
+releases, so a 0 in bits 23:20 does not tell the two apart. Release 1.2 has
+the bits in its RTL and reads 0x42525802 (``interface.rst``, Register map). The bits are
 gates on two flip-flops that release 1.0 already has, so the ports, the
 pins, the scan chains, the clock tree and every timing budget above are
 the same in both releases.

@@ -163,7 +163,7 @@ unlisted address returns 0, and writing one does nothing. Writes honour
 ======= ============= ==== ============ ==================================================
 Address Name          Type Reset        Fields
 ======= ============= ==== ============ ==================================================
-0x000   ID            RO   0x42525801   block identifier and version
+0x000   ID            RO   0x42525802   bits 31:8: 0x425258, bits 7:0: release (see below)
 0x004   PORT_ENABLE   RW   0x0000000F   bit p: port p searches for bursts
 0x008   THRESHOLD     RW   0x00000000   bits 3:0: 10G threshold, bits 11:8: 25G threshold
 0x010   PATTERN10_0   RW   0xD45A9C3B   10G delimiter bits 31:0 (bit 0 first on the line)
@@ -189,6 +189,18 @@ Address Name          Type Reset        Fields
 
 Counters are 16 bits wide in bits 15:0, wrap, and are cleared by the core
 reset. Reserved bits read as 0.
+
+The low byte of ID gives the release, so that firmware can tell whether
+STATUS bits 23:20 are present. Release 1.1 kept release 1.0's value, so a
+block that reads 0x42525801 may have the bits or not.
+
+======= ========== ===================
+Release ID         STATUS bits 23:20
+======= ========== ===================
+1.0     0x42525801 read 0
+1.1     0x42525801 ports in a burst
+1.2     0x42525802 ports in a burst
+======= ========== ===================
 
 Requests that meet
 ------------------

@@ -27,7 +27,7 @@ package brx_model_pkg;
   localparam logic [11:0] REG_PATTERN25_2 = 12'h028;
   localparam logic [11:0] REG_STATUS = 12'h030;
   localparam logic [11:0] REG_COUNT_BASE = 12'h100;
-  localparam logic [31:0] ID_VALUE = 32'h4252_5801;
+  localparam logic [31:0] ID_VALUE = 32'h4252_5802;
   localparam logic [65:0] PATTERN10_RESET = {2'b10, 32'h6E0F_2B71, 32'hD45A_9C3B};
   localparam logic [65:0] PATTERN25_RESET = {2'b01, 32'h1F94_C72A, 32'h8B3E_61D5};
 
@@ -58,6 +58,21 @@ package brx_model_pkg;
     CW_DELIVERED,
     CW_SKIPPED
   } cw_state_t;
+
+  // What takes a burst sync out of SYNC
+  typedef enum int {
+    END_OPEN,
+    END_COMPLETE,
+    END_TRUNCATED,
+    END_LANE_RESET
+  } burst_end_t;
+
+  // Value that a read may return
+  typedef enum int {
+    READ_LOW,
+    READ_HIGH,
+    READ_EITHER
+  } read_value_t;
 
   // Random source
   longint unsigned random_state = 64'h9E37_79B9_7F4A_7C15;
@@ -303,6 +318,8 @@ package brx_model_pkg;
     realtime capture[];
     int captured_words;
     longint mark_edge = -1;
+    realtime reset_time = -1.0;
+    realtime release_time = -1.0;
 
     function new(int port, bit codec, int length, logic [65:0] pattern, int threshold);
       this.port = port;
@@ -508,6 +525,83 @@ package brx_model_pkg;
 
     function int words();
       return (cut_word >= 0) ? cut_word : word.size();
+    endfunction
+
+    // Window (after, by] of the core_clk edge at which STATUS bit 20+p falls for this burst, and its cause.
+    // reset_time is the assertion of rx_rst_nN that cut the burst, if one did.
+    function burst_end_t state_end(real core, real lane, output realtime after, output realtime by);
+      burst_end_t cause;
+      realtime written;
+      int last;
+      cause = END_OPEN;
+      after = 1.0e15;
+      by = 1.0e15;
+      last = codeword[codeword.size() - 1].last_word;
+
+      // complete at C+6 of the word that holds the last parity row's last bit
+      if ((cut_word < 0 || cut_word > last) && captured_words > last) begin
+        written = capture[last] + lane;
+        after = written + 6.0 * core;
+        by = written + 7.0 * core;
+        cause = END_COMPLETE;
+      end
+
+      // truncated at C+5 of the first word with burst-valid 0, captured one lane cycle after the last one sent
+      if (cut_word > 0 && cut_word <= last && captured_words >= cut_word) begin
+        written = capture[cut_word - 1] + 2.0 * lane;
+        after = written + 5.0 * core;
+        by = written + 6.0 * core;
+        cause = END_TRUNCATED;
+      end
+
+      // lane reset, at the edge at which STATUS bit 8+p rises
+      if (reset_time >= 0.0 && reset_time + 2.0 * lane + 3.0 * core <= by) begin
+        if (reset_time + lane + 2.0 * core < after) begin
+          after = reset_time + lane + 2.0 * core;
+        end
+        by = reset_time + 2.0 * lane + 3.0 * core;
+        cause = END_LANE_RESET;
+      end
+      return cause;
+    endfunction
+
+    // STATUS bit 20+p in a read taken at the core_clk edge at time t. mark_time is the edge at which
+    // mk_valid[p] was sampled 1, or negative while the mark is still due.
+    function read_value_t state_bit(realtime t, realtime mark_time, real core, real lane);
+      realtime written;
+      realtime after;
+      realtime by;
+      realtime margin;
+      margin = 0.01 * core;
+      if (!found || captured_words <= delimiter_word) begin
+        return READ_LOW;
+      end
+
+      // The bit rises at the mark edge, three edges before mk_valid is sampled. A read taken at that edge
+      // returns the old value.
+      if (mark_time >= 0.0) begin
+        if (t < mark_time - 3.0 * core + margin) begin
+          return READ_LOW;
+        end
+      end else begin
+        written = capture[delimiter_word] + lane;
+        if (t < written + 5.0 * core + margin) begin
+          return READ_LOW;
+        end
+        if (t < written + 6.0 * core + margin) begin
+          return READ_EITHER;
+        end
+      end
+
+      // fall
+      void'(state_end(core, lane, after, by));
+      if (t < after + margin) begin
+        return READ_HIGH;
+      end
+      if (t > by + margin) begin
+        return READ_LOW;
+      end
+      return READ_EITHER;
     endfunction
   endclass
 

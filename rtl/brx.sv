@@ -92,6 +92,7 @@ module brx
   logic [LANE_BITS-1:0] word_data [PORTS];
   logic                 word_burst [PORTS];
   logic [PORTS-1:0]     lane_reset;
+  logic [PORTS-1:0]     in_burst;
 
   // grants
   logic                   grant_take;
@@ -370,7 +371,8 @@ module brx
       .abort         (abort[p]),
       .event_mark    (event_mark[p]),
       .event_miss    (event_miss[p]),
-      .event_trunc   (event_trunc[p])
+      .event_trunc   (event_trunc[p]),
+      .in_burst      (in_burst[p])
     );
 
     // Relay the mark east. The time is taken from lt_now one edge after the
@@ -564,6 +566,7 @@ module brx
     .counts          (counts),
     .free_count      (free_count),
     .lane_reset      (lane_reset),
+    .in_burst        (in_burst),
     .parity_depth_max(parity_depth_max)
   );
 

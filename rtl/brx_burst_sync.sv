@@ -35,7 +35,8 @@ module brx_burst_sync
   output logic                    abort,
   output logic                    event_mark,
   output logic                    event_miss,
-  output logic                    event_trunc
+  output logic                    event_trunc,
+  output logic                    in_burst
 );
 
   localparam int GEARBOX_BITS = 320;
@@ -97,6 +98,9 @@ module brx_burst_sync
   assign burst_final = emit && in_parity && row_last && cw_last;
   assign truncate = (state == SYNC) && word_end && !burst_final;
   assign append = (state == SYNC) && delay_valid && delay_burst && !burst_final;
+
+  // burst state for STATUS
+  assign in_burst = (state == SYNC) && !lane_reset;
 
   // Mask the lane word
   assign lane_word = (burst_codec == CODEC25)

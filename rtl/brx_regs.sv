@@ -32,6 +32,7 @@ module brx_regs
   input  logic [PORTS*64-1:0]         counts,
   input  logic [6:0]                  free_count,
   input  logic [PORTS-1:0]            lane_reset,
+  input  logic [PORTS-1:0]            in_burst,
   input  logic [3:0]                  parity_depth_max
 );
 
@@ -49,7 +50,7 @@ module brx_regs
   localparam logic [5:0] ADDR_COUNT_PAGE  = 6'h04;
 
   // reset values
-  localparam logic [31:0] BLOCK_ID = 32'h4252_5801;
+  localparam logic [31:0] BLOCK_ID = 32'h4252_5802;
   localparam logic [DELIMITER_BITS-1:0] PATTERN10_RESET = {2'b10, 32'h6E0F_2B71, 32'hD45A_9C3B};
   localparam logic [DELIMITER_BITS-1:0] PATTERN25_RESET = {2'b01, 32'h1F94_C72A, 32'h8B3E_61D5};
 
@@ -186,6 +187,7 @@ module brx_regs
           read_value[6:0] = free_count;
           read_value[11:8] = lane_reset;
           read_value[19:16] = parity_depth_max;
+          read_value[23:20] = in_burst;
         end
         default: begin
         end

@@ -3588,6 +3588,276 @@ module brx_tb;
     final_checks();
   endtask
 
+  // Burst state in STATUS
+
+  typedef struct {
+    longint load_edge;
+    logic [31:0] data;
+  } status_read_t;
+
+  typedef enum int {
+    STAGE_HUNT,
+    STAGE_PREAMBLE,
+    STAGE_DELIMITER,
+    STAGE_DELINEATION,
+    STAGE_END,
+    STAGE_TRUNCATION,
+    STAGE_LANE_RESET,
+    STAGE_IDLE
+  } stage_t;
+
+  localparam int STAGES = 7;
+  string stage_names [STAGES] = '{"hunt", "preamble", "delimiter", "delineation", "burst end", "truncation",
+                                   "lane reset"};
+  status_read_t status_log[$];
+  brx_burst status_bursts[$];
+
+  // Read STATUS back to back, one read every second cfg cycle, until stop
+  task automatic status_reads(ref bit stop);
+    bit done;
+    int idle;
+    status_log.delete();
+    cfg_wait();
+    s_axi_araddr = REG_STATUS;
+    s_axi_arvalid = 1'b1;
+    s_axi_rready = 1'b1;
+    done = 1'b0;
+    idle = 0;
+    while (!done) begin
+      cfg_wait();
+      if (!s_axi_rvalid) begin
+        idle++;
+        if (idle > 20) begin
+          fail("STATUS reads stalled");
+          done = 1'b1;
+        end
+        continue;
+      end
+      idle = 0;
+      status_log.push_back('{core_edges - 1, s_axi_rdata});
+
+      // drop ARVALID only behind a taken read
+      if (stop) begin
+        s_axi_arvalid = 1'b0;
+        done = 1'b1;
+      end
+    end
+    cfg_wait();
+    s_axi_arvalid = 1'b0;
+    s_axi_rready = 1'b0;
+    note($sformatf("%0d STATUS reads", status_log.size()));
+  endtask
+
+  // A lane reset, a complete burst, a truncated burst and a missed delimiter on port p in each round, the codec
+  // alternating from round to round
+  task automatic status_port(int p, int rounds);
+    brx_burst b;
+    realtime next;
+    bit codec;
+    int last;
+    for (int round = 0; round < rounds; round++) begin
+      codec = 1'((p + round) % 2);
+      note($sformatf("port %0d round %0d: %s bursts", p, round, codec ? "25G" : "10G"));
+
+      // reset the lane inside a codeword
+      b = make_burst(p, codec, full_length(codec, 1));
+      void'(plan_burst(b, cycles_from_now(random_range(60, 120))));
+      status_bursts.push_back(b);
+      lane_reset_mid_codeword(p);
+      b.reset_time = lane_release[p] - 16.0 * lane_period[p];
+      b.release_time = lane_release[p];
+
+      // complete, truncated and missed bursts after the release
+      next = cycles_from_now(random_range(60, 120));
+      b = make_burst(p, codec, random_range(1, codec ? 8 : 30));
+      next = plan_burst(b, next) + handoff_gap(b) + random_range(1, 8) * lane_period[p];
+      status_bursts.push_back(b);
+      b = make_burst(p, codec, random_range(1, codec ? 8 : 30));
+      last = b.codeword[b.codeword.size() - 1].last_word;
+      b.truncate_at_word(random_range(b.delimiter_word + 1, last));
+      next = plan_burst(b, next) + random_range(1, 8) * lane_period[p];
+      status_bursts.push_back(b);
+      b = make_burst(p, codec, random_range(1, 4), (codec ? threshold25 : threshold10) + 1);
+      void'(plan_burst(b, next));
+      status_bursts.push_back(b);
+
+      // let the missed grant's window close before the next round
+      while (lane_current[p] != null || lane_jobs[p].size() > 0 || core_edges < b.grant.stop_edge + 40) begin
+        core_wait();
+      end
+    end
+  endtask
+
+  // Stage of burst b at time t, if t lies between the taking of its grant and the end of its burst state
+  function automatic bit stage_of(brx_burst b, realtime t, output stage_t stage);
+    burst_end_t cause;
+    realtime after;
+    realtime by;
+    stage = STAGE_IDLE;
+    if (!b.grant.taken || t < time_of_edge(b.grant.taken_edge)) begin
+      return 1'b0;
+    end
+    if (!b.found) begin
+      stage = STAGE_HUNT;
+      return t <= time_of_edge(b.grant.stop_edge);
+    end
+    if (b.captured_words == 0 || t < b.capture[0]) begin
+      stage = STAGE_HUNT;
+      return 1'b1;
+    end
+    if (t < b.capture[b.delimiter_word]) begin
+      stage = STAGE_PREAMBLE;
+      return 1'b1;
+    end
+    if (b.mark_edge < 0) begin
+      return 1'b0;
+    end
+    if (t <= time_of_edge(b.mark_edge)) begin
+      stage = STAGE_DELIMITER;
+      return 1'b1;
+    end
+    cause = b.state_end(core_period, lane_period[b.port], after, by);
+    if (t < after - 2.0 * core_period) begin
+      stage = STAGE_DELINEATION;
+      return 1'b1;
+    end
+    case (cause)
+      END_COMPLETE: begin
+        stage = STAGE_END;
+        return t <= by + 6.0 * core_period;
+      end
+      END_TRUNCATED: begin
+        stage = STAGE_TRUNCATION;
+        return t <= by + 6.0 * core_period;
+      end
+      END_LANE_RESET: begin
+        stage = STAGE_LANE_RESET;
+        return t <= b.release_time + 10.0 * core_period;
+      end
+      default: begin
+        return 1'b0;
+      end
+    endcase
+  endfunction
+
+  // Judge every STATUS read against the model, and count the reads by stage
+  function automatic void judge_status_reads();
+    int count [PORTS][2][STAGES];
+    int same_edge;
+    int in_reset;
+    int judged;
+    realtime t;
+    realtime mark;
+    realtime after;
+    realtime by;
+    logic [31:0] data;
+    read_value_t want;
+    read_value_t value;
+    stage_t stage;
+    stage_t found_stage;
+    brx_burst owner;
+    brx_burst b;
+    string text;
+    same_edge = 0;
+    in_reset = 0;
+    judged = 0;
+    foreach (status_log[i]) begin
+      t = time_of_edge(status_log[i].load_edge);
+      data = status_log[i].data;
+      if (data[31:24] != 0 || data[15:12] != 0 || data[7] != 0) begin
+        fail($sformatf("STATUS %08h at edge %0d has reserved bits set", data, status_log[i].load_edge));
+      end
+      for (int p = 0; p < PORTS; p++) begin
+        want = READ_LOW;
+        owner = null;
+        found_stage = STAGE_IDLE;
+        foreach (status_bursts[j]) begin
+          b = status_bursts[j];
+          if (b.port != p) begin
+            continue;
+          end
+          mark = (b.mark_edge >= 0) ? time_of_edge(b.mark_edge) : -1.0;
+          value = b.state_bit(t, mark, core_period, lane_period[p]);
+          if (value == READ_HIGH || (value == READ_EITHER && want == READ_LOW)) begin
+            want = value;
+          end
+          if (owner == null && stage_of(b, t, stage)) begin
+            owner = b;
+            found_stage = stage;
+          end
+        end
+        if (data[8 + p] && data[20 + p]) begin
+          fail($sformatf("STATUS %08h at edge %0d shows port %0d in a burst and its lane in reset", data,
+                         status_log[i].load_edge, p));
+        end
+        in_reset += data[8 + p];
+        if (want != READ_EITHER) begin
+          judged++;
+        end
+        if (want != READ_EITHER && data[20 + p] != (want == READ_HIGH)) begin
+          text = "outside any burst";
+          if (owner != null) begin
+            void'(owner.state_end(core_period, lane_period[p], after, by));
+            text = $sformatf("%s of a %s burst, mark sampled at edge %0d, fall after %.2f and by %.2f cycles",
+                             stage_names[found_stage], owner.codec ? "25G" : "10G", owner.mark_edge,
+                             (after - t) / core_period, (by - t) / core_period);
+          end
+          fail($sformatf("STATUS bit %0d read %b at edge %0d, expected %b (%s)", 20 + p, data[20 + p],
+                         status_log[i].load_edge, want == READ_HIGH, text));
+        end
+        if (owner != null) begin
+          count[p][owner.codec][found_stage]++;
+          if (owner.mark_edge >= 0 && status_log[i].load_edge == owner.mark_edge - 3) begin
+            same_edge++;
+          end
+        end
+      end
+    end
+
+    // every stage read on every port with both codecs
+    for (int p = 0; p < PORTS; p++) begin
+      for (int c = 0; c < 2; c++) begin
+        text = "";
+        for (int s = 0; s < STAGES; s++) begin
+          text = {text, $sformatf(" %s %0d,", stage_names[s], count[p][c][s])};
+          if (count[p][c][s] == 0) begin
+            fail($sformatf("no STATUS read on port %0d during the %s of a %s burst", p, stage_names[s],
+                           c ? "25G" : "10G"));
+          end
+        end
+        note($sformatf("port %0d %s reads:%s", p, c ? "25G" : "10G", text.substr(0, text.len() - 2)));
+      end
+    end
+    if (same_edge == 0) begin
+      fail("no STATUS read was taken at the edge at which a burst state bit rose");
+    end
+    note($sformatf("%0d bits judged and %0d inside a timing window, %0d taken at a rise edge, %0d with a lane in reset",
+                   judged, status_log.size() * PORTS - judged, same_edge, in_reset));
+  endfunction
+
+  // Read STATUS on every port while bursts start, complete, are truncated and are cut by lane resets
+  task automatic test_status_bits();
+    bit stop;
+    status_bursts.delete();
+    note("STATUS read back to back through six rounds of bursts on every port");
+    stop = 1'b0;
+    fork
+      status_reads(stop);
+      begin
+        fork
+          status_port(0, 6);
+          status_port(1, 6);
+          status_port(2, 6);
+          status_port(3, 6);
+        join
+        settle();
+        stop = 1'b1;
+      end
+    join
+    judge_status_reads();
+    final_checks();
+  endtask
+
   // Main
 
   function automatic longint seed_for(string name);
@@ -3689,6 +3959,7 @@ module brx_tb;
         "reset_all": test_reset_all();
         "reset_parity": test_reset_parity();
         "reset_lane": test_reset_lane();
+        "status_bits": test_status_bits();
         default: fail($sformatf("unknown test %s", test_name));
       endcase
       if (tests.size() > 1) begin
