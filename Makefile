@@ -213,27 +213,17 @@ esac; \
 exit $$failed
 endef
 
-# Sign off the base and ECO 1, each with its own checks. Once the base is
-# built, its sign-off (SIGNOFF_BASE_JOBS cores, its output in
-# reports/signoff-base.out) runs beside ECO 1's build and sign-off, which
-# need the base's final database only; neither writes the other's files.
-# Both exit statuses count.
-.PHONY: signoff-base
-SIGNOFF_BASE_JOBS ?= 4
+# Sign off the design, then run the own checks on its final views
 signoff: $(BUILD_DIR)/final.gds base-views
-	@mkdir -p $(BUILD_DIR)/reports
-	@echo "== signoff-base beside ECO 1, its output in $(BUILD_DIR)/reports/signoff-base.out"
-	@failed=0; \
-	$(MAKE) --no-print-directory signoff-base SIGNOFF_JOBS=$(SIGNOFF_BASE_JOBS) \
-	  > $(BUILD_DIR)/reports/signoff-base.out 2>&1 & base=$$!; \
-	{ $(MAKE) --no-print-directory $(ECO1_DIR)/final.gds eco1-views \
-	  && $(MAKE) --no-print-directory signoff-eco1; } || failed=1; \
-	wait $$base || failed=1; \
-	echo "== signoff-base output"; cat $(BUILD_DIR)/reports/signoff-base.out; \
-	exit $$failed
-
-signoff-base: $(BUILD_DIR)/final.gds base-views
 	$(call signoff_run,signoff/brx.toml,$(SIGNOFF_OUT),$(BUILD_DIR))
+
+# Compare this build with another one of the same commit, stage by stage
+# through COMPARE_LAST, and print the first difference of each stage
+.PHONY: compare-builds
+COMPARE_LAST ?= 7_global
+compare-builds: scripts/compare_builds.sh scripts/db_snapshot.tcl
+	@test -n "$(OTHER)" || { echo "compare-builds: name the other build folder, OTHER=path"; exit 1; }
+	scripts/compare_builds.sh $(BUILD_DIR) $(OTHER) $(COMPARE_LAST)
 
 # Check the clock targets after the tree at both corners, and the clock
 # gate slew at TT
@@ -499,11 +489,9 @@ ci-early: $(CI_PLACED)
 	signoff run signoff/brx.toml --early $(CI_PLACED) -j $(CI_EARLY_JOBS) --out build/signoff/ci-early
 
 # hand-off views
-# Release 1.1 hands over the views of ECO 1's final design. The base's
-# views are built for its own sign-off.
 .PHONY: views base-views check-views-bad
 
-views: eco1-views
+views: base-views
 
 base-views: $(BUILD_DIR)/views/brx_slow.lib $(BUILD_DIR)/views/brx_fast.lib \
     $(BUILD_DIR)/views/brx_lane_slow.rpt $(BUILD_DIR)/views/brx_lane_fast.rpt
