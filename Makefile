@@ -3,8 +3,6 @@
 DESIGN      := brx
 BUILD_DIR   ?= build/$(DESIGN)
 LOG_DIR     := $(BUILD_DIR)/logs
-ECO1_DIR    := build/eco1
-ECO1_START  := $(BUILD_DIR)/final.odb
 NUM_THREADS ?= 8
 FLOW_HOME   ?= /opt/orfs/flow
 
@@ -150,7 +148,6 @@ FINAL_SPEF ?= $(BUILD_DIR)/final.spef
 FINAL_V    ?= $(BUILD_DIR)/final.v
 REPORT_DIR := $(BUILD_DIR)/reports
 SIGNOFF_OUT ?= build/signoff/brx
-ECO1_SIGNOFF_OUT ?= build/signoff/brx_eco1
 RECORD ?= 0
 RELEASE ?= 0
 SIGNOFF_JOBS ?= 8
@@ -446,14 +443,6 @@ picture-route: $(BUILD_DIR)/final.gds flow/report_route.tcl
 	$(OPENROAD) flow/report_route.tcl
 	convert $(BUILD_DIR)/reports/final.png -resize 800x -colors 64 $(ROUTE_PICTURE)
 
-# ECO 1's changed area, with the new cells highlighted
-.PHONY: picture-eco1
-ECO1_PICTURE ?= runs/r16_eco1
-picture-eco1: $(ECO1_DIR)/final.gds eco/eco1_picture.tcl
-	BUILD_DIR=$(ECO1_DIR) openroad -gui -no_init eco/eco1_picture.tcl
-	convert $(ECO1_DIR)/reports/eco1_area.png -resize 800x -colors 64 $(ECO1_PICTURE)_area.png
-	convert $(ECO1_DIR)/reports/eco1_zoom.png -resize 800x -colors 64 $(ECO1_PICTURE)_zoom.png
-
 # Continuous integration: the RTL and bench sign-off beside the flow
 # through global placement, the floorplan check with its bad inputs and the
 # early sign-off of the placed design.
@@ -523,180 +512,249 @@ check-views-bad: $(BUILD_DIR)/final.gds flow/9_views.tcl
 	grep '^9_views: FAIL .* set_driving_cell' $(BUILD_DIR)/bad/views/driven.log
 	@echo "the views refuse a driven input, as they must"
 
-# ECO 1: burst state in STATUS
-# The patched sources are synthesized with the base's own script. Their
-# changed cones are found against the base's netlist and copied into the
-# base's final database, and the finishing stage fills and streams it.
-.PHONY: eco1 eco1-views signoff-eco1
+# ECO on the routed database
+# The ECO's patch is applied to a copy of the sources, which is synthesized
+# with the base's own script. Its changed cones are found against the base's
+# netlist and copied into the base's final database, and the finishing stage
+# fills and streams the result (eco/README.rst).
+ECO_NAME        ?= eco2
+ECO_PATCH       ?=
+ECO_SINKS       ?=
+ECO_DIR         ?= build/$(ECO_NAME)
+ECO_START       ?= $(BUILD_DIR)/final.odb
+ECO_CONFIG      ?= signoff/brx_$(ECO_NAME).toml
+ECO_HINTS       ?=
+ECO_REROUTE     ?=
+ECO_ROUNDS      ?= 8
+ECO_FIRST_ROUND ?= 1
+ECO_SIGNOFF_OUT ?= build/signoff/brx_$(ECO_NAME)
+ECO_PICTURE     ?= runs/$(ECO_NAME)
+
+ECO_TARGETS := eco-src eco-cones eco-place eco-route eco-build eco-views signoff-eco picture-eco \
+  check-eco-cones-bad check-eco-splice-bad check-eco-hold-bad
+.PHONY: $(ECO_TARGETS)
+
+# Stop an ECO target at once when its inputs are not given
+ifneq ($(filter $(ECO_TARGETS),$(MAKECMDGOALS)),)
+ifeq ($(strip $(ECO_PATCH)),)
+$(error ECO: no ECO_PATCH given. Name the ECO's patch and the pins that it changes, for example make $(firstword $(filter $(ECO_TARGETS),$(MAKECMDGOALS))) ECO_NAME=$(ECO_NAME) ECO_PATCH=eco/$(ECO_NAME).patch ECO_SINKS=eco/$(ECO_NAME).sinks)
+endif
+ifeq ($(wildcard $(ECO_PATCH)),)
+$(error ECO: ECO_PATCH $(ECO_PATCH) does not exist)
+endif
+ifeq ($(strip $(ECO_SINKS)),)
+$(error ECO: no ECO_SINKS given. Name the file of the register pins that $(ECO_PATCH) changes)
+endif
+ifeq ($(wildcard $(ECO_SINKS)),)
+$(error ECO: ECO_SINKS $(ECO_SINKS) does not exist)
+endif
+ifneq ($(shell printf '%s\n' '$(ECO_NAME)' | grep -xE '[a-z][a-z0-9]*'),$(ECO_NAME))
+$(error ECO: ECO_NAME $(ECO_NAME) must be lower-case letters and digits, since it prefixes the new cells)
+endif
+ifneq ($(strip $(ECO_HINTS)),)
+ifeq ($(wildcard $(ECO_HINTS)/eco_shown_nets.txt),)
+$(error ECO: the hints folder ECO_HINTS $(ECO_HINTS) has no eco_shown_nets.txt)
+endif
+endif
+ifneq ($(strip $(ECO_REROUTE)),)
+ifeq ($(wildcard $(ECO_REROUTE)),)
+$(error ECO: ECO_REROUTE $(ECO_REROUTE) does not exist)
+endif
+endif
+ifneq ($(filter signoff-eco,$(MAKECMDGOALS)),)
+ifeq ($(wildcard $(ECO_CONFIG)),)
+$(error ECO: the sign-off configuration ECO_CONFIG $(ECO_CONFIG) does not exist)
+endif
+endif
+endif
 
 # Apply the patch to a copy of the sources
-# The frozen sources stay as they are, so that make rebuilds the released
-# database. ECO 1's change to the RTL, the model, the bench and design.json is
-# eco/eco1.patch, applied here to a copy of the sources. The copy's
-# design.json names the files inside the copy, so that a sign-off
-# configuration can read it from the project's root.
-ECO1_SRC   := $(ECO1_DIR)/src
-ECO1_PATCH := eco/eco1.patch
-ECO1_COPY  := rtl model tb flow constraints design.json
+# The copy's design.json names the files inside the copy, so that a sign-off
+# configuration can read it from the project's root. A file target named
+# without an ECO goal meets the same stop here.
+ECO_SRC  := $(ECO_DIR)/src
+ECO_COPY := rtl model tb flow constraints design.json
 
-.PHONY: eco1-src
-eco1-src: $(ECO1_DIR)/design.json
+eco-src: $(ECO_DIR)/design.json
 
-$(ECO1_DIR)/design.json: $(ECO1_PATCH) $(RTL) $(wildcard model/* tb/* flow/* constraints/*) design.json
-	rm -rf $(ECO1_SRC) $(ECO1_DIR)/design.json
-	mkdir -p $(ECO1_SRC)
-	cp -R $(ECO1_COPY) $(ECO1_SRC)/
-	@echo "== applying $(ECO1_PATCH) to $(ECO1_SRC)"
-	patch -d $(ECO1_SRC) -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -r - < $(ECO1_PATCH) \
-	  || { rm -rf $(ECO1_SRC); echo "eco1-src: FAIL, $(ECO1_PATCH) does not apply cleanly"; exit 1; }
-	sed -E 's#"(rtl|model|tb|flow|constraints)/#"$(ECO1_SRC)/\1/#' $(ECO1_SRC)/design.json > $(ECO1_DIR)/design.json.tmp
-	python3 -m json.tool $(ECO1_DIR)/design.json.tmp > /dev/null
-	mv $(ECO1_DIR)/design.json.tmp $(ECO1_DIR)/design.json
-	@echo "eco1-src: $(ECO1_SRC) and $(ECO1_DIR)/design.json written"
+$(ECO_DIR)/design.json: $(ECO_PATCH) $(RTL) $(wildcard model/* tb/* flow/* constraints/*) design.json
+	@test -n "$(ECO_PATCH)" && test -f "$(ECO_PATCH)" || { echo "eco-src: FAIL, no ECO patch, give ECO_PATCH=file"; exit 1; }
+	rm -rf $(ECO_SRC) $(ECO_DIR)/design.json
+	mkdir -p $(ECO_SRC)
+	cp -R $(ECO_COPY) $(ECO_SRC)/
+	@echo "== applying $(ECO_PATCH) to $(ECO_SRC)"
+	patch -d $(ECO_SRC) -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -r - < $(ECO_PATCH) \
+	  || { rm -rf $(ECO_SRC); echo "eco-src: FAIL, $(ECO_PATCH) does not apply cleanly"; exit 1; }
+	sed -E 's#"(rtl|model|tb|flow|constraints)/#"$(ECO_SRC)/\1/#' $(ECO_SRC)/design.json > $(ECO_DIR)/design.json.tmp
+	python3 -m json.tool $(ECO_DIR)/design.json.tmp > /dev/null
+	mv $(ECO_DIR)/design.json.tmp $(ECO_DIR)/design.json
+	@echo "eco-src: $(ECO_SRC) and $(ECO_DIR)/design.json written"
 
+# Synthesize the copy and write both netlists for the comparison
+$(ECO_DIR)/synth/1_synth.v: $(ECO_DIR)/design.json
+	$(call run_stage_in,$(ECO_DIR)/logs,eco_synth,sh -c 'cd $(ECO_SRC) && BUILD_DIR=$(abspath $(ECO_DIR))/synth $(YOSYS) -c flow/1_synth.tcl')
 
-eco1: $(ECO1_DIR)/final.gds
+$(ECO_DIR)/json/base.json: $(BUILD_DIR)/1_synth.v eco/netlist_json.tcl
+	@mkdir -p $(ECO_DIR)/json
+	$(call run_stage_in,$(ECO_DIR)/logs,eco_base_json,NETLIST=$< JSON=$@ $(YOSYS) -c eco/netlist_json.tcl)
 
-$(ECO1_DIR)/synth/1_synth.v: $(ECO1_DIR)/design.json
-	$(call run_stage_in,$(ECO1_DIR)/logs,eco1_synth,sh -c 'cd $(ECO1_DIR)/src && BUILD_DIR=$(abspath $(ECO1_DIR))/synth $(YOSYS) -c flow/1_synth.tcl')
+$(ECO_DIR)/json/patched.json: $(ECO_DIR)/synth/1_synth.v eco/netlist_json.tcl
+	@mkdir -p $(ECO_DIR)/json
+	$(call run_stage_in,$(ECO_DIR)/logs,eco_patched_json,NETLIST=$< JSON=$@ $(YOSYS) -c eco/netlist_json.tcl)
 
-$(ECO1_DIR)/json/base.json: $(BUILD_DIR)/1_synth.v eco/netlist_json.tcl
-	@mkdir -p $(ECO1_DIR)/json
-	$(call run_stage_in,$(ECO1_DIR)/logs,eco1_base_json,NETLIST=$< JSON=$@ $(YOSYS) -c eco/netlist_json.tcl)
-
-$(ECO1_DIR)/json/patched.json: $(ECO1_DIR)/synth/1_synth.v eco/netlist_json.tcl
-	@mkdir -p $(ECO1_DIR)/json
-	$(call run_stage_in,$(ECO1_DIR)/logs,eco1_patched_json,NETLIST=$< JSON=$@ $(YOSYS) -c eco/netlist_json.tcl)
-
-$(ECO1_DIR)/start_nets.txt: $(ECO1_START) eco/start_nets.tcl
-	$(call run_stage_in,$(ECO1_DIR)/logs,eco1_start_nets,ECO_START=$(ECO1_START) NETS=$@ $(OPENROAD) eco/start_nets.tcl)
+$(ECO_DIR)/start_nets.txt: $(ECO_START) eco/start_nets.tcl
+	$(call run_stage_in,$(ECO_DIR)/logs,eco_start_nets,ECO_START=$(ECO_START) NETS=$@ $(OPENROAD) eco/start_nets.tcl)
 
 # Find the changed cones
-# The comparison stops unless exactly the registers that eco/eco1.sinks
-# names changed.
-$(ECO1_DIR)/cones.tcl: eco/cone_diff.py eco/eco1.sinks $(ECO1_DIR)/json/base.json $(ECO1_DIR)/json/patched.json $(ECO1_DIR)/start_nets.txt
-	@mkdir -p $(ECO1_DIR)/reports
-	$(call run_stage_in,$(ECO1_DIR)/logs,eco1_cones,python3 eco/cone_diff.py $(ECO1_DIR)/json/base.json $(ECO1_DIR)/json/patched.json \
-	  --liberty $(ECO1_DIR)/json/base.json.libs --start-nets $(ECO1_DIR)/start_nets.txt \
-	  --expect eco/eco1.sinks --tcl $@ --report $(ECO1_DIR)/reports/eco1_cones.rpt)
+# The comparison stops unless exactly the pins that ECO_SINKS names changed.
+ECO_CONE_INPUTS := $(ECO_DIR)/json/base.json $(ECO_DIR)/json/patched.json $(ECO_DIR)/start_nets.txt
+ECO_CONE_ARGS    = $(ECO_DIR)/json/base.json $(ECO_DIR)/json/patched.json \
+  --liberty $(ECO_DIR)/json/base.json.libs --start-nets $(ECO_DIR)/start_nets.txt
+
+eco-cones: $(ECO_DIR)/cones.tcl
+
+$(ECO_DIR)/cones.tcl: eco/cone_diff.py $(ECO_SINKS) $(ECO_CONE_INPUTS)
+	@test -n "$(ECO_SINKS)" && test -f "$(ECO_SINKS)" || { echo "eco-cones: FAIL, no list of changed pins, give ECO_SINKS=file"; exit 1; }
+	@mkdir -p $(ECO_DIR)/reports
+	$(call run_stage_in,$(ECO_DIR)/logs,eco_cones,python3 eco/cone_diff.py $(ECO_CONE_ARGS) \
+	  --expect $(ECO_SINKS) --tcl $@ --report $(ECO_DIR)/reports/eco_cones.rpt)
 
 # Prove that the comparison stops when the changed pins are not the
-# expected ones: here the expectation leaves out bit 23
-.PHONY: check-eco1-cones-bad
-check-eco1-cones-bad: eco/cone_diff.py eco/eco1.sinks $(ECO1_DIR)/json/base.json $(ECO1_DIR)/json/patched.json $(ECO1_DIR)/start_nets.txt
-	@mkdir -p $(ECO1_DIR)/bad
-	grep -v 'rdata.23' eco/eco1.sinks > $(ECO1_DIR)/bad/eco1.sinks
-	if python3 eco/cone_diff.py $(ECO1_DIR)/json/base.json $(ECO1_DIR)/json/patched.json \
-	    --liberty $(ECO1_DIR)/json/base.json.libs --start-nets $(ECO1_DIR)/start_nets.txt \
-	    --expect $(ECO1_DIR)/bad/eco1.sinks --tcl $(ECO1_DIR)/bad/cones.tcl \
-	    --report $(ECO1_DIR)/bad/cones.rpt > $(ECO1_DIR)/bad/cones.log 2>&1; then \
+# expected ones: the expectation leaves out the last pin of ECO_SINKS
+check-eco-cones-bad: eco/cone_diff.py $(ECO_SINKS) $(ECO_DIR)/cones.tcl
+	rm -rf $(ECO_DIR)/bad_cones
+	mkdir -p $(ECO_DIR)/bad_cones
+	awk '!/^#/ && NF {$$1 = $$1; print}' $(ECO_SINKS) > $(ECO_DIR)/bad_cones/all.sinks
+	@test -s $(ECO_DIR)/bad_cones/all.sinks || { echo "check-eco-cones-bad: FAIL, $(ECO_SINKS) names no pin"; exit 1; }
+	sed '$$d' $(ECO_DIR)/bad_cones/all.sinks > $(ECO_DIR)/bad_cones/short.sinks
+	@echo "== comparing with an expectation without $$(tail -n 1 $(ECO_DIR)/bad_cones/all.sinks)"
+	if python3 eco/cone_diff.py $(ECO_CONE_ARGS) --expect $(ECO_DIR)/bad_cones/short.sinks \
+	    --tcl $(ECO_DIR)/bad_cones/cones.tcl --report $(ECO_DIR)/bad_cones/cones.rpt > $(ECO_DIR)/bad_cones/cones.log 2>&1; then \
 	  echo "the cone comparison passed a change it did not expect"; exit 1; fi
-	grep '^cone_diff: FAIL, the changed pins are not the expected ones: unexpected .*rdata\[23\]' $(ECO1_DIR)/bad/cones.log
+	grep -F "cone_diff: FAIL, the changed pins are not the expected ones: unexpected ['$$(tail -n 1 $(ECO_DIR)/bad_cones/all.sinks)'], missing []" \
+	  $(ECO_DIR)/bad_cones/cones.log
 	@echo "the cone comparison stops on an unexpected change, as it must"
 
-# Copy the cones, place and route them
-$(ECO1_DIR)/eco1_global.odb: eco/eco1.tcl eco/eco1_reroute.txt $(ECO1_DIR)/cones.tcl $(ECO1_START) $(FLOW_COMMON) $(CONSTRAINTS)
-	$(call run_stage_in,$(ECO1_DIR)/logs,eco1_place,ECO_START=$(ECO1_START) ECO_CONES=$(ECO1_DIR)/cones.tcl ECO_DIR=$(ECO1_DIR) \
-	  BUILD_DIR=$(ECO1_DIR) $(OPENROAD) eco/eco1.tcl)
+# Copy the cones, place them and route the changed nets globally
+eco-place: $(ECO_DIR)/eco_global.odb
 
-# Route the changed nets in a scratch copy with every other wire held, copy
-# their new wires into the ECO database and check them with the router's
-# own checker against the start database, in up to ECO1_ROUNDS rounds; each
-# round shows the router the held nets that the check before it named.
-# ECO1_FIRST_ROUND restarts at a later round (eco/eco1_route.sh).
-# Round 1 starts with the lists of ECO1_HINTS, the nets that rounds 1 to 6
-# of run r17 named on the same base, so that the route repeats r17's round 7
-# in one round. ECO1_HINTS= starts from nothing, as r17 did.
-ECO1_ROUNDS ?= 8
-ECO1_FIRST_ROUND ?= 1
-ECO1_HINTS ?= eco/eco1_hints
-$(ECO1_DIR)/7_eco.odb: eco/eco1_route.sh eco/eco1_hold.py eco/eco1_splice.py eco/eco1_check.py \
-    $(wildcard $(ECO1_HINTS)/*.txt) $(ECO1_DIR)/eco1_global.odb $(ECO1_START) flow/settings.tcl
-	sh eco/eco1_route.sh $(ECO1_DIR) $(ECO1_START) $(ECO1_ROUNDS) $(ECO1_FIRST_ROUND) $(ECO1_HINTS)
+$(ECO_DIR)/eco_global.odb: eco/eco_copy.tcl $(ECO_REROUTE) $(ECO_DIR)/cones.tcl $(ECO_START) $(FLOW_COMMON) $(CONSTRAINTS)
+	$(call run_stage_in,$(ECO_DIR)/logs,eco_place,ECO_NAME=$(ECO_NAME) ECO_START=$(ECO_START) ECO_CONES=$(ECO_DIR)/cones.tcl \
+	  ECO_DIR=$(ECO_DIR) ECO_REROUTE=$(ECO_REROUTE) BUILD_DIR=$(ECO_DIR) $(OPENROAD) eco/eco_copy.tcl)
+
+# Route the changed nets in detail with every other wire held
+# Each round copies the new wires into the ECO database and checks them with
+# the router's own checker against the start database, and the next round
+# shows the router the held nets that the check named. ECO_FIRST_ROUND
+# restarts at a later round, and ECO_HINTS seeds round 1 with lists that an
+# earlier run on the same base named.
+eco-route: $(ECO_DIR)/7_eco.odb
+
+$(ECO_DIR)/7_eco.odb: eco/eco_route.sh eco/eco_hold.py eco/eco_splice.py eco/eco_check.py \
+    $(if $(ECO_HINTS),$(wildcard $(ECO_HINTS)/*.txt)) $(ECO_DIR)/eco_global.odb $(ECO_START) flow/settings.tcl
+	sh eco/eco_route.sh $(ECO_NAME) $(ECO_DIR) $(ECO_START) $(ECO_ROUNDS) $(ECO_FIRST_ROUND) $(ECO_HINTS)
 
 # Prove that the splice stops on a copy that differs from the held route's
 # wire: a copier that drops the patches runs on the real databases in a
 # folder of its own. Then prove that it stops on a rerouted wire outside the
 # box of the guides, with a box 20 um narrower on every side.
-.PHONY: check-eco1-splice-bad
-check-eco1-splice-bad: eco/eco1_splice.py tests/cases/eco1_splice_no_patches.patch \
-    tests/cases/eco1_splice_small_box.patch $(ECO1_DIR)/7_eco.odb
-	rm -rf $(ECO1_DIR)/bad_splice
-	mkdir -p $(ECO1_DIR)/bad_splice/reports
-	ln -s $(abspath $(ECO1_DIR))/eco1_global.odb $(abspath $(ECO1_DIR))/eco1_held.odb $(ECO1_DIR)/bad_splice/
-	cp $(ECO1_DIR)/reports/eco1_routed_nets.txt $(ECO1_DIR)/bad_splice/reports/
-	cp eco/eco1_splice.py $(ECO1_DIR)/bad_splice/
-	patch --batch --fuzz=0 $(ECO1_DIR)/bad_splice/eco1_splice.py tests/cases/eco1_splice_no_patches.patch
-	if ECO_DIR=$(ECO1_DIR)/bad_splice openroad -python -exit $(ECO1_DIR)/bad_splice/eco1_splice.py \
-	    > $(ECO1_DIR)/bad_splice/splice.log 2>&1; then \
+check-eco-splice-bad: eco/eco_splice.py tests/cases/eco_splice_no_patches.patch \
+    tests/cases/eco_splice_small_box.patch $(ECO_DIR)/7_eco.odb
+	rm -rf $(ECO_DIR)/bad_splice
+	mkdir -p $(ECO_DIR)/bad_splice/reports
+	ln -s $(abspath $(ECO_DIR))/eco_global.odb $(abspath $(ECO_DIR))/eco_held.odb $(ECO_DIR)/bad_splice/
+	cp $(ECO_DIR)/reports/eco_routed_nets.txt $(ECO_DIR)/bad_splice/reports/
+	cp eco/eco_splice.py $(ECO_DIR)/bad_splice/
+	patch --batch --fuzz=0 $(ECO_DIR)/bad_splice/eco_splice.py tests/cases/eco_splice_no_patches.patch
+	@echo "== splicing with a copier that drops the patches"
+	if ECO_DIR=$(ECO_DIR)/bad_splice openroad -python -exit $(ECO_DIR)/bad_splice/eco_splice.py \
+	    > $(ECO_DIR)/bad_splice/splice.log 2>&1; then \
 	  echo "the splice passed a copy without the patches"; exit 1; fi
-	grep '^eco1_splice: FAIL, the copy of .* has [0-9]* codes' $(ECO1_DIR)/bad_splice/splice.log
-	test ! -e $(ECO1_DIR)/bad_splice/7_eco.odb
-	cp eco/eco1_splice.py $(ECO1_DIR)/bad_splice/
-	patch --batch --fuzz=0 $(ECO1_DIR)/bad_splice/eco1_splice.py tests/cases/eco1_splice_small_box.patch
-	if ECO_DIR=$(ECO1_DIR)/bad_splice openroad -python -exit $(ECO1_DIR)/bad_splice/eco1_splice.py \
-	    > $(ECO1_DIR)/bad_splice/splice_box.log 2>&1; then \
+	grep '^eco_splice: FAIL, the copy of .* has [0-9]* codes' $(ECO_DIR)/bad_splice/splice.log
+	test ! -e $(ECO_DIR)/bad_splice/7_eco.odb
+	cp eco/eco_splice.py $(ECO_DIR)/bad_splice/
+	patch --batch --fuzz=0 $(ECO_DIR)/bad_splice/eco_splice.py tests/cases/eco_splice_small_box.patch
+	@echo "== splicing with a box 20 um narrower on every side"
+	if ECO_DIR=$(ECO_DIR)/bad_splice openroad -python -exit $(ECO_DIR)/bad_splice/eco_splice.py \
+	    > $(ECO_DIR)/bad_splice/splice_box.log 2>&1; then \
 	  echo "the splice passed a wire outside the box"; exit 1; fi
-	grep '^eco1_splice: FAIL, a wire point of .* lies outside the box of the guides' $(ECO1_DIR)/bad_splice/splice_box.log
-	test ! -e $(ECO1_DIR)/bad_splice/7_eco.odb
+	grep '^eco_splice: FAIL, a wire point of .* lies outside the box of the guides' $(ECO_DIR)/bad_splice/splice_box.log
+	test ! -e $(ECO_DIR)/bad_splice/7_eco.odb
 	@echo "the splice stops on a copy that differs from its source and on a wire outside its box, as it must"
 
 # Prove that the held route stops when a shown net's fixed route is not as
 # it was, and that it holds a shown net as special and stops when the router
 # stops with DRT-1231 on that net's pin. Both bad copies skip the route
-# itself and run on round 1's inputs, with the hints as the shown nets.
-.PHONY: check-eco1-hold-bad
-check-eco1-hold-bad: eco/eco1_hold.py tests/cases/eco1_hold_fixed_route_taken.patch \
-    tests/cases/eco1_hold_no_access.patch $(ECO1_DIR)/eco1_global.odb
-	rm -rf $(ECO1_DIR)/bad_hold
-	mkdir -p $(ECO1_DIR)/bad_hold/reports
-	ln -s $(abspath $(ECO1_DIR))/eco1_global.odb $(abspath $(ECO1_DIR))/eco1_global.def $(ECO1_DIR)/bad_hold/
-	cp $(ECO1_DIR)/reports/eco1_nets.txt $(ECO1_DIR)/bad_hold/reports/
-	grep -v '^#' $(ECO1_HINTS)/eco1_shown_nets.txt > $(ECO1_DIR)/bad_hold/reports/eco1_shown_nets.txt
-	cp eco/eco1_hold.py $(ECO1_DIR)/bad_hold/
-	patch --batch --fuzz=0 $(ECO1_DIR)/bad_hold/eco1_hold.py tests/cases/eco1_hold_fixed_route_taken.patch
-	if ECO_DIR=$(ECO1_DIR)/bad_hold openroad -python -exit $(ECO1_DIR)/bad_hold/eco1_hold.py \
-	    > $(ECO1_DIR)/bad_hold/taken.log 2>&1; then \
+# itself and run on round 1's inputs. The shown nets are those of ECO_HINTS,
+# or else one held net that the bad copy picks.
+check-eco-hold-bad: eco/eco_hold.py tests/cases/eco_hold_fixed_route_taken.patch \
+    tests/cases/eco_hold_no_access.patch $(ECO_DIR)/eco_global.odb
+	rm -rf $(ECO_DIR)/bad_hold
+	mkdir -p $(ECO_DIR)/bad_hold/reports
+	ln -s $(abspath $(ECO_DIR))/eco_global.odb $(abspath $(ECO_DIR))/eco_global.def $(ECO_DIR)/bad_hold/
+	cp $(ECO_DIR)/reports/eco_nets.txt $(ECO_DIR)/bad_hold/reports/
+	$(if $(ECO_HINTS),grep -v '^#' $(ECO_HINTS)/eco_shown_nets.txt > $(ECO_DIR)/bad_hold/reports/eco_shown_nets.txt || true)
+	cp eco/eco_hold.py $(ECO_DIR)/bad_hold/
+	patch --batch --fuzz=0 $(ECO_DIR)/bad_hold/eco_hold.py tests/cases/eco_hold_fixed_route_taken.patch
+	@echo "== holding with a shown net's fixed route taken away"
+	if ECO_NAME=$(ECO_NAME) ECO_DIR=$(ECO_DIR)/bad_hold openroad -python -exit $(ECO_DIR)/bad_hold/eco_hold.py \
+	    > $(ECO_DIR)/bad_hold/taken.log 2>&1; then \
 	  echo "the held route passed a fixed route that was taken away"; exit 1; fi
-	grep '^eco1_hold: FAIL, detailed routing changed the fixed route of ' $(ECO1_DIR)/bad_hold/taken.log
-	test ! -e $(ECO1_DIR)/bad_hold/eco1_held.odb
-	cp eco/eco1_hold.py $(ECO1_DIR)/bad_hold/
-	patch --batch --fuzz=0 $(ECO1_DIR)/bad_hold/eco1_hold.py tests/cases/eco1_hold_no_access.patch
-	if ECO_DIR=$(ECO1_DIR)/bad_hold openroad -python -exit $(ECO1_DIR)/bad_hold/eco1_hold.py \
-	    > $(ECO1_DIR)/bad_hold/access.log 2>&1; then \
+	grep '^eco_hold: FAIL, detailed routing changed the fixed route of ' $(ECO_DIR)/bad_hold/taken.log
+	test ! -e $(ECO_DIR)/bad_hold/eco_held.odb
+	cp eco/eco_hold.py $(ECO_DIR)/bad_hold/
+	patch --batch --fuzz=0 $(ECO_DIR)/bad_hold/eco_hold.py tests/cases/eco_hold_no_access.patch
+	@echo "== holding with a stop on a shown net's pin without access point"
+	if ECO_NAME=$(ECO_NAME) ECO_DIR=$(ECO_DIR)/bad_hold openroad -python -exit $(ECO_DIR)/bad_hold/eco_hold.py \
+	    > $(ECO_DIR)/bad_hold/access.log 2>&1; then \
 	  echo "the held route passed a stop on a pin without access point"; exit 1; fi
-	grep '^eco1_hold: FAIL, detailed routing stopped on pin .* without access point, with 1 more nets held as special' \
-	  $(ECO1_DIR)/bad_hold/access.log
-	net=$$(sed -n 's/^eco1_hold: FAIL, .* held as special (\(.*\))$$/\1/p' $(ECO1_DIR)/bad_hold/access.log); \
-	  test -n "$$net" && grep -qxF "$$net" $(ECO1_DIR)/bad_hold/reports/eco1_special_nets.txt
-	@echo "== eco/eco1_route.sh takes this stop for one that a next round can clear"
-	grep -q 'eco1_hold: FAIL, detailed routing .*, with [0-9]* more' $(ECO1_DIR)/bad_hold/access.log
-	test ! -e $(ECO1_DIR)/bad_hold/eco1_held.odb
+	grep '^eco_hold: FAIL, detailed routing stopped on pin .* without access point, with 1 more nets held as special' \
+	  $(ECO_DIR)/bad_hold/access.log
+	net=$$(sed -n 's/^eco_hold: FAIL, .* held as special (\(.*\))$$/\1/p' $(ECO_DIR)/bad_hold/access.log); \
+	  test -n "$$net" && grep -qxF "$$net" $(ECO_DIR)/bad_hold/reports/eco_special_nets.txt
+	@echo "== eco/eco_route.sh takes this stop for one that a next round can clear"
+	grep -q 'eco_hold: FAIL, detailed routing .*, with [0-9]* more' $(ECO_DIR)/bad_hold/access.log
+	test ! -e $(ECO_DIR)/bad_hold/eco_held.odb
 	@echo "the held route stops on a changed fixed route and holds a net without access point as special, as it must"
 
 # Fill, write and stream the changed design with the base's finishing stage
-$(ECO1_DIR)/final.gds: flow/8_finish.tcl flow/stream_gds.py $(ECO1_DIR)/7_eco.odb $(FLOW_COMMON) $(CONSTRAINTS)
-	$(call run_stage_in,$(ECO1_DIR)/logs,eco1_finish,BUILD_DIR=$(ECO1_DIR) $(OPENROAD) flow/8_finish.tcl)
+eco-build: $(ECO_DIR)/final.gds
 
+$(ECO_DIR)/final.gds: flow/8_finish.tcl flow/stream_gds.py $(ECO_DIR)/7_eco.odb $(FLOW_COMMON) $(CONSTRAINTS)
+	$(call run_stage_in,$(ECO_DIR)/logs,eco_finish,BUILD_DIR=$(ECO_DIR) $(OPENROAD) flow/8_finish.tcl)
 
 # Write the hand-off views of the changed design
-eco1-views: $(ECO1_DIR)/views/brx_slow.lib $(ECO1_DIR)/views/brx_fast.lib \
-    $(ECO1_DIR)/views/brx_lane_slow.rpt $(ECO1_DIR)/views/brx_lane_fast.rpt
+eco-views: $(ECO_DIR)/views/brx_slow.lib $(ECO_DIR)/views/brx_fast.lib \
+    $(ECO_DIR)/views/brx_lane_slow.rpt $(ECO_DIR)/views/brx_lane_fast.rpt
 
-$(ECO1_DIR)/views/brx_lane_%.rpt: scripts/lane_report.tcl $(ECO1_DIR)/final.gds
-	@mkdir -p $(ECO1_DIR)/views
-	BUILD_DIR=$(ECO1_DIR) ODB=$(ECO1_DIR)/final.odb SPEF=$(ECO1_DIR)/final.spef CORNER=$* OUT=$@ \
-	  $(OPENROAD) scripts/lane_report.tcl > $(ECO1_DIR)/views/brx_lane_$*.log 2>&1 \
-	  || { tail -n 5 $(ECO1_DIR)/views/brx_lane_$*.log; rm -f $@; exit 1; }
+$(ECO_DIR)/views/brx_lane_%.rpt: scripts/lane_report.tcl $(ECO_DIR)/final.gds
+	@mkdir -p $(ECO_DIR)/views
+	BUILD_DIR=$(ECO_DIR) ODB=$(ECO_DIR)/final.odb SPEF=$(ECO_DIR)/final.spef CORNER=$* OUT=$@ \
+	  $(OPENROAD) scripts/lane_report.tcl > $(ECO_DIR)/views/brx_lane_$*.log 2>&1 \
+	  || { tail -n 5 $(ECO_DIR)/views/brx_lane_$*.log; rm -f $@; exit 1; }
 	test -s $@
 
-$(ECO1_DIR)/views/brx_%.lib: flow/9_views.tcl $(ECO1_DIR)/final.gds $(FLOW_COMMON) $(CONSTRAINTS) constraints/brx_shift.sdc
-	$(call run_stage_in,$(ECO1_DIR)/logs,eco1_views_$*,BUILD_DIR=$(ECO1_DIR) CORNER=$* $(OPENROAD) flow/9_views.tcl)
+$(ECO_DIR)/views/brx_%.lib: flow/9_views.tcl $(ECO_DIR)/final.gds $(FLOW_COMMON) $(CONSTRAINTS) constraints/brx_shift.sdc
+	$(call run_stage_in,$(ECO_DIR)/logs,eco_views_$*,BUILD_DIR=$(ECO_DIR) CORNER=$* $(OPENROAD) flow/9_views.tcl)
 
 # Sign off the changed design against its own configuration
 # The scan chains are the base's, so the scan simulation reads the base's
 # stitching report.
-signoff-eco1: $(ECO1_DIR)/final.gds eco1-views
-	@mkdir -p $(ECO1_DIR)/reports
-	cp $(BUILD_DIR)/reports/5_scan_chains.rpt $(ECO1_DIR)/reports/
-	$(call signoff_run,signoff/brx_eco1.toml,$(ECO1_SIGNOFF_OUT),$(ECO1_DIR))
+signoff-eco: $(ECO_DIR)/final.gds eco-views $(ECO_CONFIG)
+	@mkdir -p $(ECO_DIR)/reports
+	cp $(BUILD_DIR)/reports/5_scan_chains.rpt $(ECO_DIR)/reports/
+	$(call signoff_run,$(ECO_CONFIG),$(ECO_SIGNOFF_OUT),$(ECO_DIR))
+
+# Draw the changed area, with the new cells highlighted
+# An error that the script does not catch leaves the GUI waiting, so the
+# session has a time limit, and only its pass line and both pictures count.
+picture-eco: $(ECO_DIR)/final.gds eco/eco_picture.tcl
+	@mkdir -p $(ECO_DIR)/reports
+	rm -f $(ECO_DIR)/reports/eco_area.png $(ECO_DIR)/reports/eco_zoom.png
+	BUILD_DIR=$(ECO_DIR) ECO_NAME=$(ECO_NAME) timeout 3600 openroad -gui -no_init eco/eco_picture.tcl \
+	  > $(ECO_DIR)/reports/eco_picture.log 2>&1 || true
+	grep '^eco_picture: ' $(ECO_DIR)/reports/eco_picture.log
+	grep -q '^eco_picture: PASS' $(ECO_DIR)/reports/eco_picture.log
+	test -s $(ECO_DIR)/reports/eco_area.png && test -s $(ECO_DIR)/reports/eco_zoom.png
+	convert $(ECO_DIR)/reports/eco_area.png -resize 800x -colors 64 $(ECO_PICTURE)_area.png
+	convert $(ECO_DIR)/reports/eco_zoom.png -resize 800x -colors 64 $(ECO_PICTURE)_zoom.png

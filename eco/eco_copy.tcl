@@ -1,12 +1,16 @@
-# Snowbrush-BRX ECO 1 on the routed database
+# Snowbrush-BRX ECO cone copy
 source flow/common.tcl
 
-# Take the start database, the cone description and the output folder
-foreach name {ECO_START ECO_CONES ECO_DIR} {
+# Take the ECO's name and inputs
+foreach name {ECO_NAME ECO_START ECO_CONES ECO_DIR} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
-    error "eco1: set $name"
+    error "eco_copy: set $name"
   }
 }
+if {![regexp {^[a-z][a-z0-9]*$} $::env(ECO_NAME)]} {
+  error "eco_copy: ECO_NAME $::env(ECO_NAME) must be lower-case letters and digits"
+}
+set prefix $::env(ECO_NAME)_
 set eco_dir $::env(ECO_DIR)
 file mkdir $eco_dir/reports
 
@@ -28,7 +32,20 @@ foreach inst [$block getInsts] {
     incr filler_count
   }
 }
-puts "eco1: removed $filler_count fillers"
+puts "eco_copy: removed $filler_count fillers"
+
+# Refuse a start database that already holds the ECO's prefix
+# The held route and the picture find the new cells by their prefix.
+foreach inst [$block getInsts] {
+  if {[string match $prefix* [$inst getName]]} {
+    error "eco_copy: the start database already has cell [$inst getName] with the prefix $prefix"
+  }
+}
+foreach net [$block getNets] {
+  if {[string match $prefix* [$net getName]]} {
+    error "eco_copy: the start database already has net [$net getName] with the prefix $prefix"
+  }
+}
 
 # Read the slow and fast views
 define_corners slow fast
@@ -68,32 +85,32 @@ foreach net [$block getNets] {
 # A register output is its own net. An input port is read behind the
 # buffer that the flow put at the pin, where that buffer exists.
 proc source_net {reference} {
-  global block by_name net_by_name eco_nets
+  global block by_name net_by_name eco_nets prefix
   lassign $reference kind name pin
   switch $kind {
     reuse {
       if {![dict exists $net_by_name $name]} {
-        error "eco1: net $name is not in the start database"
+        error "eco_copy: net $name is not in the start database"
       }
       return [dict get $net_by_name $name]
     }
     net {
       if {![dict exists $eco_nets $name]} {
-        dict set eco_nets $name [odb::dbNet_create $block eco1_$name]
+        dict set eco_nets $name [odb::dbNet_create $block $prefix$name]
       }
       return [dict get $eco_nets $name]
     }
     pin {
       if {![dict exists $by_name $name]} {
-        error "eco1: register $name is not in the start database"
+        error "eco_copy: register $name is not in the start database"
       }
       set iterm [[dict get $by_name $name] findITerm $pin]
       if {$iterm eq "NULL"} {
-        error "eco1: $name has no pin $pin"
+        error "eco_copy: $name has no pin $pin"
       }
       set net [$iterm getNet]
       if {$net eq "NULL"} {
-        set net [odb::dbNet_create $block eco1_[string map {. _ [ _ ] _ $ _} $name]_$pin]
+        set net [odb::dbNet_create $block $prefix[string map {. _ [ _ ] _ $ _} $name]_$pin]
         $iterm connect $net
       }
       return $net
@@ -101,7 +118,7 @@ proc source_net {reference} {
     port {
       set bterm [$block findBTerm $name]
       if {$bterm eq "NULL"} {
-        error "eco1: port $name is not in the start database"
+        error "eco_copy: port $name is not in the start database"
       }
       set net [$bterm getNet]
       set loads [$net getITerms]
@@ -114,7 +131,7 @@ proc source_net {reference} {
       return $net
     }
   }
-  error "eco1: unknown cone input $reference"
+  error "eco_copy: unknown cone input $reference"
 }
 
 # Build the new cones
@@ -124,12 +141,12 @@ set eco_nets {}
 set eco_insts {}
 set touched_nets {}
 proc eco_cell {name master_name} {
-  global block db eco_insts
+  global block db eco_insts prefix
   set master [$db findMaster $master_name]
   if {$master eq "NULL"} {
-    error "eco1: no cell $master_name"
+    error "eco_copy: no cell $master_name"
   }
-  set inst [odb::dbInst_create $block $master eco1_[string map {. _ [ _ ] _ $ _} [string trim $name _]]]
+  set inst [odb::dbInst_create $block $master $prefix[string map {. _ [ _ ] _ $ _} [string trim $name _]]]
   dict set eco_insts $name $inst
 }
 
@@ -146,7 +163,7 @@ proc eco_sink {target reference} {
   global by_name touched_nets old_nets
   lassign $target kind name pin
   if {$kind ne "pin"} {
-    error "eco1: only register inputs may change, not $target"
+    error "eco_copy: only register inputs may change, not $target"
   }
   set iterm [[dict get $by_name $name] findITerm $pin]
   set old [$iterm getNet]
@@ -158,12 +175,12 @@ proc eco_sink {target reference} {
   set net [source_net $reference]
   $iterm connect $net
   dict set touched_nets [$net getName] $net
-  puts "eco1: $name/$pin now reads [$net getName]"
+  puts "eco_copy: $name/$pin now reads [$net getName]"
 }
 
 global_route -start_incremental
 source $::env(ECO_CONES)
-puts "eco1: added [dict size $eco_insts] cells and [dict size $eco_nets] nets"
+puts "eco_copy: added [dict size $eco_insts] cells and [dict size $eco_nets] nets"
 
 # Remove the gates that no longer drive anything
 # The sweep walks back from the nets that lost a load and stops at any
@@ -221,8 +238,8 @@ while {[llength $pending] > 0} {
   odb::dbInst_destroy $inst
   odb::dbNet_destroy $net
 }
-puts "eco1: removed [llength $removed] dead gates"
-set handle [open $eco_dir/reports/eco1_removed.txt w]
+puts "eco_copy: removed [llength $removed] dead gates"
+set handle [open $eco_dir/reports/eco_removed.txt w]
 puts $handle [join $removed \n]
 close $handle
 
@@ -266,7 +283,7 @@ for {set pass 0} {$pass < 10 && [llength $unplaced] > 0} {incr pass} {
   set unplaced $still
 }
 if {[llength $unplaced] > 0} {
-  error "eco1: [llength $unplaced] new cells have no placed neighbour"
+  error "eco_copy: [llength $unplaced] new cells have no placed neighbour"
 }
 
 # Legalize the new cells with every start cell locked
@@ -289,48 +306,57 @@ set moved 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $start_status $name] && [$inst getLocation] ne [lindex [dict get $start_status $name] 1]} {
-    puts "eco1: $name moved"
+    puts "eco_copy: $name moved"
     incr moved
   }
 }
 if {$moved > 0} {
-  error "eco1: $moved start cells moved in legalization"
+  error "eco_copy: $moved start cells moved in legalization"
 }
 
 # Report the timing of the changed cones on estimated wires
 estimate_parasitics -placement
-set report $eco_dir/reports/eco1_timing.rpt
+set report $eco_dir/reports/eco_timing.rpt
 sta::redirect_file_begin $report
 foreach scene {slow fast} {
-  report_checks -scenes $scene -path_delay max -through [get_pins -of_objects [get_cells eco1_*]] -format end -digits 1
-  report_checks -scenes $scene -path_delay min -through [get_pins -of_objects [get_cells eco1_*]] -format end -digits 1
+  report_checks -scenes $scene -path_delay max -through [get_pins -of_objects [get_cells $prefix*]] -format end -digits 1
+  report_checks -scenes $scene -path_delay min -through [get_pins -of_objects [get_cells $prefix*]] -format end -digits 1
 }
 sta::redirect_file_end
 puts [exec cat $report]
 
-# Reroute the nets of pins that the detailed router could not reach
-# The router may rip up an untouched net beside the new wires, and it then
-# stops (DRT-1231) if that net's pin has no access point among the wires
-# that stay. Such nets lose their wires and are routed again with the rest.
-set handle [open eco/eco1_reroute.txt]
-foreach line [split [read $handle] \n] {
-  if {[string trim $line] eq "" || [string match "#*" $line]} {
-    continue
+# Reroute the nets of the pins that ECO_REROUTE names
+# The held route moves no net beyond its neighbour rule, so a pin of an
+# unchanged net that blocks a new pin's access is named here, one instance
+# and pin a line. Without such a pin, ECO_REROUTE is left empty.
+if {[info exists ::env(ECO_REROUTE)] && $::env(ECO_REROUTE) ne ""} {
+  set reroute_file $::env(ECO_REROUTE)
+  set handle [open $reroute_file]
+  foreach line [split [read $handle] \n] {
+    if {[string trim $line] eq "" || [string match "#*" $line]} {
+      continue
+    }
+    if {[llength $line] != 2} {
+      error "eco_copy: $reroute_file has a line that is not an instance and a pin: $line"
+    }
+    lassign $line name pin
+    if {![dict exists $by_name $name] || [[dict get $by_name $name] findITerm $pin] eq "NULL"} {
+      error "eco_copy: $reroute_file names $name/$pin, which the start database lacks"
+    }
+    set net [[[dict get $by_name $name] findITerm $pin] getNet]
+    if {$net eq "NULL"} {
+      error "eco_copy: $reroute_file names $name/$pin, which has no net"
+    }
+    dict set touched_nets [$net getName] $net
+    puts "eco_copy: rerouting [$net getName] of $name/$pin"
   }
-  lassign $line name pin
-  if {![dict exists $by_name $name] || [[dict get $by_name $name] findITerm $pin] eq "NULL"} {
-    error "eco1: eco/eco1_reroute.txt names $name/$pin, which the start database lacks"
-  }
-  set net [[[dict get $by_name $name] findITerm $pin] getNet]
-  dict set touched_nets [$net getName] $net
-  puts "eco1: rerouting [$net getName] of $name/$pin"
+  close $handle
 }
-close $handle
 
 # Route the changed nets globally
 # Only nets that gained or lost a pin lose their wires here. The nets whose
-# wires pass the new cells are chosen by their shapes in eco/eco1_hold.py.
-set handle [open $eco_dir/reports/eco1_nets.txt w]
+# wires pass the new cells are chosen by their shapes in eco/eco_hold.py.
+set handle [open $eco_dir/reports/eco_nets.txt w]
 foreach name [lsort [dict keys $touched_nets]] {
   set net [dict get $touched_nets $name]
   if {[$net getWire] ne "NULL"} {
@@ -339,13 +365,13 @@ foreach name [lsort [dict keys $touched_nets]] {
   puts $handle $name
 }
 close $handle
-puts "eco1: rerouting [dict size $touched_nets] nets"
-global_route -end_incremental -congestion_report_file $eco_dir/reports/eco1_congestion.rpt
+puts "eco_copy: rerouting [dict size $touched_nets] nets"
+global_route -end_incremental -congestion_report_file $eco_dir/reports/eco_congestion.rpt
 
 # Keep the database and its DEF
-# eco/eco1_hold.py routes the changed nets in a scratch copy read from the
-# DEF, with every other wire held, and eco/eco1_splice.py copies the new
+# eco/eco_hold.py routes the changed nets in a scratch copy read from the
+# DEF, with every other wire held, and eco/eco_splice.py copies the new
 # wires back into this database.
-write_db $eco_dir/eco1_global.odb
-write_def $eco_dir/eco1_global.def
-puts "eco1: placed and routed globally"
+write_db $eco_dir/eco_global.odb
+write_def $eco_dir/eco_global.def
+puts "eco_copy: placed and routed globally"

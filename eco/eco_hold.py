@@ -1,29 +1,4 @@
-# Snowbrush-BRX ECO 1: detailed routing of the changed nets, every other wire held
-#
-# Run as: ECO_DIR=build/eco1 openroad -python -exit eco/eco1_hold.py
-#
-# On the routed database the detailed router rips up and reroutes any net in
-# a routing window, guides or not, so every pass of an ECO route on it was a
-# whole-die reroute (r15 attempts 1 to 3). This session is a scratch copy read
-# from the DEF of eco1_global.odb. The rerouted nets lose their wires and get
-# the guides of eco1_global.odb. Every other net is made a special net, with
-# its wires, vias and patches as special shapes, so that the router's windows
-# hold it as cheap fixed shapes, except the nets that an earlier round's
-# check named (eco1_shown_nets.txt). The router's checker does not judge
-# corner spacing (LEF58_CORNERSPACING) between a route and a special net's
-# shapes (runs/r17_eco1_shown.rst), so those nets keep their wires as routed
-# nets, re-encoded with the wire type FIXED: the router judges them as routes
-# but leaves them where they are, which the script checks after the route.
-# eco/eco1_splice.py then copies the new wires into the real database. The
-# scratch database is never handed on.
-#
-# The rerouted nets are the nets that gained or lost a pin (eco1_nets.txt),
-# every signal net with a wire, via or patch on M1 to M3 within
-# hold_margin_um of a new cell, since such a shape can block a new pin's
-# access or sit too close to it, and the nets that an earlier round named
-# for rerouting (eco1_extra_nets.txt). Clock nets and nets with a non-default
-# rule are never rerouted. A shown net whose pin the router finds without an
-# access point (DRT-1231) is held as special again (eco1_special_nets.txt).
+# Snowbrush-BRX ECO held route
 
 import os
 import re
@@ -35,14 +10,18 @@ from openroad import Design, Tech
 
 
 def fail(message):
-    print(f"eco1_hold: FAIL, {message}", flush=True)
+    print(f"eco_hold: FAIL, {message}", flush=True)
     sys.exit(1)
 
 
 eco_dir = os.environ.get("ECO_DIR", "")
-if eco_dir == "":
-    fail("set ECO_DIR")
-for name in ("eco1_global.odb", "eco1_global.def", "reports/eco1_nets.txt"):
+eco_name = os.environ.get("ECO_NAME", "")
+if eco_dir == "" or eco_name == "":
+    fail("set ECO_DIR and ECO_NAME")
+if not re.fullmatch(r"[a-z][a-z0-9]*", eco_name):
+    fail(f"ECO_NAME {eco_name} must be lower-case letters and digits")
+prefix = eco_name + "_"
+for name in ("eco_global.odb", "eco_global.def", "reports/eco_nets.txt"):
     if not os.path.isfile(os.path.join(eco_dir, name)):
         fail(f"{eco_dir}/{name} is missing")
 
@@ -58,17 +37,22 @@ signal_layers = tcl("set signal_layers").split()
 clock_layers = tcl("set clock_layers").split()
 
 # Read the scratch copy from the DEF
+# On the routed database the detailed router rips up and reroutes every net
+# in a routing window, guides or not, so an ECO route there reroutes the
+# whole die in each pass (runs/r15_eco1.rst). The route therefore runs in a
+# copy read from the DEF, in which every held net becomes a special net that
+# the router keeps as fixed shapes. The copy is never handed on.
 start = time.time()
 tech.readLef(tcl("set tech_lef"))
 for lef in tcl("set cell_lef_files").split() + tcl("set macro_lef_files").split():
     tech.readLef(lef)
-design.readDef(os.path.join(eco_dir, "eco1_global.def"))
+design.readDef(os.path.join(eco_dir, "eco_global.def"))
 block = design.getBlock()
 dbu = block.getDbUnitsPerMicron()
-print(f"eco1_hold: read the DEF in {time.time() - start:.0f} s", flush=True)
+print(f"eco_hold: read the DEF in {time.time() - start:.0f} s", flush=True)
 
 # Nets that the ECO changed
-with open(os.path.join(eco_dir, "reports/eco1_nets.txt")) as handle:
+with open(os.path.join(eco_dir, "reports/eco_nets.txt")) as handle:
     changed = [line.strip() for line in handle if line.strip()]
 reroute = {}
 for name in changed:
@@ -80,10 +64,10 @@ for name in changed:
     reroute[name] = net
 
 # Nets that the router's check asks to reroute
-# eco1_check.py lists the held nets of markers that the held route could not
+# eco_check.py lists the held nets of markers that the held route could not
 # see (corner spacing to a held wire). The next round reroutes them as well.
 extra = []
-extra_file = os.path.join(eco_dir, "reports/eco1_extra_nets.txt")
+extra_file = os.path.join(eco_dir, "reports/eco_extra_nets.txt")
 if os.path.isfile(extra_file):
     with open(extra_file) as handle:
         extra = [line.strip() for line in handle if line.strip()]
@@ -97,18 +81,21 @@ for name in extra:
         odb.dbWire.destroy(net.getWire())
     reroute[name] = net
 if extra:
-    print(f"eco1_hold: rerouting {len(extra)} nets that the check named", flush=True)
+    print(f"eco_hold: rerouting {len(extra)} nets that the check named", flush=True)
 
 # Boxes around the new cells
+# A signal net with a wire, via or patch on M1 to M3 within hold_margin_um of
+# a new cell is rerouted too, since such a shape can block a new pin's access
+# or stand too close to it.
 areas = []
 margin = round(hold_margin_um * dbu)
 for inst in block.getInsts():
-    if inst.getName().startswith("eco1_"):
+    if inst.getName().startswith(prefix):
         box = inst.getBBox()
         areas.append((box.xMin() - margin, box.yMin() - margin, box.xMax() + margin, box.yMax() + margin))
 if len(areas) == 0:
-    fail("the DEF has no new cell")
-print(f"eco1_hold: {len(areas)} new cells", flush=True)
+    fail(f"the DEF has no new cell named {prefix}*")
+print(f"eco_hold: {len(areas)} new cells", flush=True)
 
 
 union = (min(a[0] for a in areas), min(a[1] for a in areas), max(a[2] for a in areas), max(a[3] for a in areas))
@@ -198,19 +185,19 @@ for net in block.getNets():
     if near:
         clock_near.append(name)
     kept[name] = shapes
-print(f"eco1_hold: rerouting {len(changed)} changed nets, {len(neighbours)} neighbours within {hold_margin_um} um and {len(extra)} named by the check", flush=True)
+print(f"eco_hold: rerouting {len(changed)} changed nets, {len(neighbours)} neighbours within {hold_margin_um} um and {len(extra)} named by the check", flush=True)
 for name in clock_near:
-    print(f"eco1_hold: {name} passes a new cell but is not rerouted (clock or non-default rule)")
+    print(f"eco_hold: {name} passes a new cell but is not rerouted (clock or non-default rule)")
 
 # Take the rerouted nets' guides from the ECO database
 source_db = odb.dbDatabase.create()
-odb.read_db(source_db, os.path.join(eco_dir, "eco1_global.odb"))
+odb.read_db(source_db, os.path.join(eco_dir, "eco_global.odb"))
 source_block = source_db.getChip().getBlock()
 guides = 0
 for name, net in reroute.items():
     source = source_block.findNet(name)
     if source is None or len(source.getGuides()) == 0:
-        fail(f"{name} has no guides in eco1_global.odb")
+        fail(f"{name} has no guides in eco_global.odb")
     for guide in source.getGuides():
         layer = tech.getTech().findLayer(guide.getLayer().getName())
         via_layer = guide.getViaLayer()
@@ -220,7 +207,7 @@ for name, net in reroute.items():
         copy.setIsConnectedToTerm(guide.isConnectedToTerm())
         guides += 1
 odb.dbDatabase.destroy(source_db)
-print(f"eco1_hold: copied {guides} guides", flush=True)
+print(f"eco_hold: copied {guides} guides", flush=True)
 
 # Nets that an earlier round's check named, shown to the router as fixed
 # routes, and shown nets that it found a pin without access point on
@@ -232,24 +219,29 @@ def read_names(name):
         return {line.strip() for line in handle if line.strip()}
 
 
-special_file = os.path.join(eco_dir, "reports/eco1_special_nets.txt")
-special_names = read_names("eco1_special_nets.txt")
-shown_names = read_names("eco1_shown_nets.txt") - special_names
+special_file = os.path.join(eco_dir, "reports/eco_special_nets.txt")
+special_names = read_names("eco_special_nets.txt")
+shown_names = read_names("eco_shown_nets.txt") - special_names
 for name in shown_names:
     if block.findNet(name) is None:
         fail(f"shown net {name} is not in the DEF")
-# The rounds never list a rerouted net as shown, but the hints of an earlier
-# run on another base can, when this base puts the net near a new cell: it
-# is then rerouted, and not shown.
+# The rounds never list a rerouted net as shown, but hints made on another
+# base can, when this base puts the net near a new cell. It is then
+# rerouted, and not shown.
 rerouted_shown = sorted(shown_names & set(reroute))
 if rerouted_shown:
-    print(f"eco1_hold: {len(rerouted_shown)} listed shown nets are rerouted in this round, not shown: {' '.join(rerouted_shown)}", flush=True)
+    print(f"eco_hold: {len(rerouted_shown)} listed shown nets are rerouted in this round, not shown: {' '.join(rerouted_shown)}", flush=True)
     shown_names -= set(rerouted_shown)
 
 
 D = odb.dbWireDecoder
 
 
+# Show a net to the router as a fixed route
+# The router's checker does not judge corner spacing (LEF58_CORNERSPACING)
+# between a route and a special net's shapes (runs/r17_eco1_shown.rst), so a
+# shown net keeps its wire as a routed net, encoded again with the wire type
+# FIXED. The router judges it as a route and leaves it in place.
 def encode_fixed(net):
     """Encode the net's wire again with every path typed FIXED, code by code."""
     source = net.getWire()
@@ -361,9 +353,9 @@ for name, shapes in kept.items():
 kept = None
 if len(fixed) != len(shown_names):
     fail(f"{len(shown_names) - len(fixed)} shown nets have no wire")
-print(f"eco1_hold: showed {len(fixed)} nets as fixed routes and held {held} nets with {held_shapes} shapes in {time.time() - start:.0f} s", flush=True)
+print(f"eco_hold: showed {len(fixed)} nets as fixed routes and held {held} nets with {held_shapes} shapes in {time.time() - start:.0f} s", flush=True)
 
-with open(os.path.join(eco_dir, "reports/eco1_routed_nets.txt"), "w") as handle:
+with open(os.path.join(eco_dir, "reports/eco_routed_nets.txt"), "w") as handle:
     handle.write("".join(name + "\n" for name in sorted(reroute)))
 
 # Route in detail
@@ -373,9 +365,9 @@ tcl(f"set_routing_layers -signal {'-'.join(signal_layers)} -clock {'-'.join(cloc
 # from the fourth pass on, so the route stops after end_iter passes and the
 # held signal nets of its markers are rerouted in the next round.
 end_iter = 24
-report = os.path.join(eco_dir, "reports/eco1_route_drc.rpt")
+report = os.path.join(eco_dir, "reports/eco_route_drc.rpt")
 for old in os.listdir(os.path.join(eco_dir, "reports")):
-    if old.startswith("eco1_route_drc.rpt"):
+    if old.startswith("eco_route_drc.rpt"):
         os.remove(os.path.join(eco_dir, "reports", old))
 result = tcl(f"if {{[catch {{detailed_route -output_drc {report} -drc_report_iter_step 1 -droute_end_iter {end_iter} -verbose 1}} message]}} {{ set message }} else {{ set message routed }}")
 if result != "routed":
@@ -404,8 +396,8 @@ for name, codes in fixed_codes.items():
     wire = block.findNet(name).getWire()
     if wire is None or wire_codes(wire) != codes:
         fail(f"detailed routing changed the fixed route of {name}")
-print(f"eco1_hold: the {len(fixed_codes)} fixed routes are unchanged", flush=True)
-design.writeDb(os.path.join(eco_dir, "eco1_held.odb"))
+print(f"eco_hold: the {len(fixed_codes)} fixed routes are unchanged", flush=True)
+design.writeDb(os.path.join(eco_dir, "eco_held.odb"))
 if markers > 0:
     if not os.path.isfile(report):
         fail(f"detailed routing left {markers} violations and wrote no report {report}")
@@ -423,7 +415,7 @@ if markers > 0:
     with open(extra_file, "w") as handle:
         handle.write("".join(name + "\n" for name in sorted(merged)))
     # A shown net that the next round reroutes is no longer shown.
-    with open(os.path.join(eco_dir, "reports/eco1_shown_nets.txt"), "w") as handle:
-        handle.write("".join(name + "\n" for name in sorted(read_names("eco1_shown_nets.txt") - blocking)))
+    with open(os.path.join(eco_dir, "reports/eco_shown_nets.txt"), "w") as handle:
+        handle.write("".join(name + "\n" for name in sorted(read_names("eco_shown_nets.txt") - blocking)))
     fail(f"detailed routing left {markers} violations, with {len(merged) - len(extra)} more held nets to reroute (see {report})")
-print("eco1_hold: routed clean", flush=True)
+print("eco_hold: routed clean", flush=True)

@@ -1,24 +1,4 @@
-# Snowbrush-BRX ECO 1: the router's own design rule check around the rerouted wires
-#
-# Run as: ECO_DIR=build/eco1 ECO_CHECK=base|eco openroad -python -exit eco/eco1_check.py
-#
-# The held route (eco1_hold.py) sees every held wire as a special net's
-# shapes, and the router does not judge its corner spacing rule
-# (LEF58_CORNERSPACING) against them: r16's first round left 57 corner
-# spacing markers between rerouted and held wires, and the sign-off deck
-# found four of them (M3.S.6). This check runs the router's checker on a
-# database where every net is a regular net again, over the box that holds
-# every rerouted wire (reports/eco1_box.txt, written by eco1_splice.py):
-#
-#   ECO_CHECK=base  the start database, the base's final layout
-#   ECO_CHECK=eco   the spliced ECO database, 7_eco.odb
-#
-# The checker also reports markers in the base layout, which the sign-off
-# deck does not, so the eco run compares the two and fails on every marker
-# that the base does not have. The held nets in such markers are written to
-# reports/eco1_shown_nets.txt, to be shown to the next round of the held
-# route as fixed routes, and the shown nets that are still in a marker to
-# reports/eco1_extra_nets.txt, to be rerouted.
+# Snowbrush-BRX ECO route check
 
 import os
 import re
@@ -30,10 +10,13 @@ from openroad import Design, Tech
 
 
 def fail(message):
-    print(f"eco1_check: FAIL, {message}", flush=True)
+    print(f"eco_check: FAIL, {message}", flush=True)
     sys.exit(1)
 
 
+# Take the database to check
+# ECO_CHECK=base checks the start database, ECO_CHECK=eco the spliced
+# 7_eco.odb, both over the box of every rerouted wire.
 eco_dir = os.environ.get("ECO_DIR", "")
 check = os.environ.get("ECO_CHECK", "")
 if eco_dir == "" or check not in ("base", "eco"):
@@ -45,13 +28,13 @@ if check == "base":
 else:
     database = os.path.join(eco_dir, "7_eco.odb")
 reports = os.path.join(eco_dir, "reports")
-for path in (database, os.path.join(reports, "eco1_box.txt"), os.path.join(reports, "eco1_routed_nets.txt")):
+for path in (database, os.path.join(reports, "eco_box.txt"), os.path.join(reports, "eco_routed_nets.txt")):
     if not os.path.isfile(path):
         fail(f"{path} is missing")
-with open(os.path.join(reports, "eco1_box.txt")) as handle:
+with open(os.path.join(reports, "eco_box.txt")) as handle:
     box = [int(value) for value in handle.read().split()]
 if len(box) != 4:
-    fail("reports/eco1_box.txt does not hold four coordinates")
+    fail("reports/eco_box.txt does not hold four coordinates")
 
 tech = Tech()
 design = Design(tech)
@@ -63,24 +46,25 @@ block = design.getBlock()
 # The checker needs no guides, and the final database keeps the base's.
 for net in block.getNets():
     net.clearGuides()
-# The ECO database has no fill yet (eco1.tcl removes it and the finishing
-# stage fills the rows again), so the base is checked without its fill too.
+# The ECO database has no fill yet (eco_copy.tcl removes it and the
+# finishing stage fills the rows again), so the base is checked without its
+# fill too.
 if check == "base":
     fillers = [inst for inst in block.getInsts() if inst.getMaster().getName().startswith("FILLER")]
     for inst in fillers:
         odb.dbInst.destroy(inst)
-    print(f"eco1_check: removed {len(fillers)} fillers from the base", flush=True)
+    print(f"eco_check: removed {len(fillers)} fillers from the base", flush=True)
 tcl(f"set_routing_layers -signal {'-'.join(tcl('set signal_layers').split())} -clock {'-'.join(tcl('set clock_layers').split())}")
 
 # Check the box in tiles
 # The checker's memory grows with the box: 41 GB for the 179 by 156 um box of
 # r16's first round, 10.9 GB in tiles of 50 um and 2.2 GB for boxes of 2 um
 # (r17). Tiles of at most tile_um on a side keep it low enough to run beside
-# the base's detailed routing (35 to 38 GB). The
-# base and the ECO database are checked in the same tiles.
+# the base's detailed routing (35 to 38 GB). The base and the ECO database
+# are checked in the same tiles.
 tile_um = 25
 tile = tile_um * block.getDbUnitsPerMicron()
-report = os.path.join(reports, f"eco1_drc_{check}.rpt")
+report = os.path.join(reports, f"eco_drc_{check}.rpt")
 if os.path.exists(report):
     os.remove(report)
 start = time.time()
@@ -105,7 +89,7 @@ with open(report, "w") as handle:
         with open(part) as piece:
             handle.write(piece.read())
         os.remove(part)
-print(f"eco1_check: checked the {check} database in {len(parts)} tiles of at most {tile_um} um in {time.time() - start:.0f} s", flush=True)
+print(f"eco_check: checked the {check} database in {len(parts)} tiles of at most {tile_um} um in {time.time() - start:.0f} s", flush=True)
 
 MARKER = re.compile(r"violation type: ([^\n]+)\n\tsrcs: ([^\n]*)\n\tbbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\) on Layer (\S+)")
 
@@ -120,15 +104,18 @@ def read_markers(path):
 
 
 markers = read_markers(report)
-print(f"eco1_check: {len(markers)} markers in the {check} database", flush=True)
+print(f"eco_check: {len(markers)} markers in the {check} database", flush=True)
 if check == "base":
     sys.exit(0)
 
-base_report = os.path.join(reports, "eco1_drc_base.rpt")
+# Compare with the start database
+# The checker also reports markers in the base layout, which the sign-off
+# deck passes, so only a marker that the base does not have can fail.
+base_report = os.path.join(reports, "eco_drc_base.rpt")
 if not os.path.isfile(base_report):
     fail(f"{base_report} is missing; run the base check first")
 base = {(kind, layer, x0, y0, x1, y1) for kind, _, x0, y0, x1, y1, layer in read_markers(base_report)}
-with open(os.path.join(reports, "eco1_routed_nets.txt")) as handle:
+with open(os.path.join(reports, "eco_routed_nets.txt")) as handle:
     routed = {line.strip() for line in handle if line.strip()}
 
 candidates = [m for m in markers if (m[0], m[6], m[2], m[3], m[4], m[5]) not in base]
@@ -160,10 +147,10 @@ for marker in candidates:
         new.append(marker)
     else:
         unconfirmed.append(marker)
-with open(os.path.join(reports, "eco1_drc_unconfirmed.rpt"), "w") as handle:
+with open(os.path.join(reports, "eco_drc_unconfirmed.rpt"), "w") as handle:
     for kind, sources, x0, y0, x1, y1, layer in unconfirmed:
         handle.write(f"{kind} on {layer} at ({x0}, {y0}) - ({x1}, {y1}): {sources}\n")
-print(f"eco1_check: {len(candidates)} markers that the base does not have, {len(new)} found again in a box of {2 * confirm_um} um centred on them in {time.time() - start:.0f} s (reports/eco1_drc_unconfirmed.rpt lists the other {len(unconfirmed)})", flush=True)
+print(f"eco_check: {len(candidates)} markers that the base does not have, {len(new)} found again in a box of {2 * confirm_um} um centred on them in {time.time() - start:.0f} s (reports/eco_drc_unconfirmed.rpt lists the other {len(unconfirmed)})", flush=True)
 
 
 def read_names(name):
@@ -185,13 +172,13 @@ def write_names(name, names):
 # clock net or has a non-default rule: those stay shown, and the next round
 # reroutes the marker's other net, among many. The nets named by earlier
 # rounds stay named.
-shown = read_names("eco1_shown_nets.txt")
-special = read_names("eco1_special_nets.txt")
-extra = read_names("eco1_extra_nets.txt")
+shown = read_names("eco_shown_nets.txt")
+special = read_names("eco_special_nets.txt")
+extra = read_names("eco_extra_nets.txt")
 shown_before = set(shown)
 added_shown = set()
 added_extra = set()
-with open(os.path.join(reports, "eco1_drc_new.rpt"), "w") as handle:
+with open(os.path.join(reports, "eco_drc_new.rpt"), "w") as handle:
     for kind, sources, x0, y0, x1, y1, layer in new:
         handle.write(f"{kind} on {layer} at ({x0}, {y0}) - ({x1}, {y1}): {sources}\n")
         for source in sources.split():
@@ -203,7 +190,7 @@ with open(os.path.join(reports, "eco1_drc_new.rpt"), "w") as handle:
                 fail(f"the checker names net {name}, which the database lacks")
             if name in shown_before and name not in special:
                 if net.getSigType() != "SIGNAL" or net.getNonDefaultRule() is not None:
-                    print(f"eco1_check: {name} stays shown, a clock net or a net with a non-default rule")
+                    print(f"eco_check: {name} stays shown, a clock net or a net with a non-default rule")
                     continue
                 added_extra.add(name)
             elif name not in shown:
@@ -252,8 +239,8 @@ if buckets:
 added_near = near - added_extra
 shown = (shown | added_shown | added_near) - added_extra
 extra |= added_extra
-write_names("eco1_shown_nets.txt", shown)
-write_names("eco1_extra_nets.txt", extra)
+write_names("eco_shown_nets.txt", shown)
+write_names("eco_extra_nets.txt", extra)
 if new:
-    fail(f"{len(new)} markers that the base does not have, found again, with {len(added_shown)} more held nets to show from the markers, {len(added_near)} within {show_margin_um} um of them, and {len(added_extra)} shown nets to reroute (reports/eco1_drc_new.rpt)")
-print(f"eco1_check: PASS, no marker beyond the base's {len(base)} in the box", flush=True)
+    fail(f"{len(new)} markers that the base does not have, found again, with {len(added_shown)} more held nets to show from the markers, {len(added_near)} within {show_margin_um} um of them, and {len(added_extra)} shown nets to reroute (reports/eco_drc_new.rpt)")
+print(f"eco_check: PASS, no marker beyond the base's {len(base)} in the box", flush=True)

@@ -1,13 +1,4 @@
-# Snowbrush-BRX ECO 1: copy the held route's new wires into the ECO database
-#
-# Run as: ECO_DIR=build/eco1 openroad -python -exit eco/eco1_splice.py
-#
-# Reads eco1_global.odb (the ECO database, placed and routed globally) and
-# eco1_held.odb (the scratch copy that eco/eco1_hold.py routed), and gives
-# each net that the held route rerouted the wire that it got there, code by
-# code: paths, points, vias, patches and branches. Layers and vias are
-# matched by name. Every other net keeps the wire of the base design. The
-# antenna check then runs on the result, which is written as 7_eco.odb.
+# Snowbrush-BRX ECO splice
 
 import os
 import sys
@@ -17,14 +8,14 @@ from openroad import Design, Tech
 
 
 def fail(message):
-    print(f"eco1_splice: FAIL, {message}", flush=True)
+    print(f"eco_splice: FAIL, {message}", flush=True)
     sys.exit(1)
 
 
 eco_dir = os.environ.get("ECO_DIR", "")
 if eco_dir == "":
     fail("set ECO_DIR")
-for name in ("eco1_global.odb", "eco1_held.odb", "reports/eco1_routed_nets.txt"):
+for name in ("eco_global.odb", "eco_held.odb", "reports/eco_routed_nets.txt"):
     if not os.path.isfile(os.path.join(eco_dir, name)):
         fail(f"{eco_dir}/{name} is missing")
 
@@ -33,16 +24,20 @@ design = Design(tech)
 tcl = design.evalTclString
 tcl("source flow/settings.tcl")
 tcl(f"set_thread_count {tcl('set thread_count')}")
-design.readDb(os.path.join(eco_dir, "eco1_global.odb"))
+
+# Read the ECO database and the held route's scratch copy
+# Each rerouted net gets the wire of the scratch copy, code by code. Every
+# other net keeps the wire of the start database.
+design.readDb(os.path.join(eco_dir, "eco_global.odb"))
 block = design.getBlock()
 layers = {layer.getName(): layer for layer in block.getTech().getLayers()}
 tech_vias = {via.getName(): via for via in block.getTech().getVias()}
 
 held_db = odb.dbDatabase.create()
-odb.read_db(held_db, os.path.join(eco_dir, "eco1_held.odb"))
+odb.read_db(held_db, os.path.join(eco_dir, "eco_held.odb"))
 held_block = held_db.getChip().getBlock()
 
-with open(os.path.join(eco_dir, "reports/eco1_routed_nets.txt")) as handle:
+with open(os.path.join(eco_dir, "reports/eco_routed_nets.txt")) as handle:
     routed = [line.strip() for line in handle if line.strip()]
 
 D = odb.dbWireDecoder
@@ -140,9 +135,9 @@ for name in routed:
     copy_wire(source, net)
     same_codes(source, net.getWire(), name)
     copied += 1
-print(f"eco1_splice: copied the wires of {copied} nets", flush=True)
+print(f"eco_splice: copied the wires of {copied} nets", flush=True)
 
-# Write the box of the rerouted nets' guides, 1 um wider, for eco1_check.py
+# Write the box of the rerouted nets' guides, 1 um wider, for eco_check.py
 # The box follows the guides rather than the new wires, so that it stays the
 # same from round to round while the rerouted nets do, and the check of the
 # start database is not repeated. Every rerouted wire must lie inside it.
@@ -154,7 +149,7 @@ for name in routed:
         edges = (rect.xMin(), rect.yMin(), rect.xMax(), rect.yMax())
         box = edges if box is None else (min(box[0], edges[0]), min(box[1], edges[1]), max(box[2], edges[2]), max(box[3], edges[3]))
 if box is None:
-    fail("the rerouted nets have no guides in eco1_global.odb")
+    fail("the rerouted nets have no guides in eco_global.odb")
 box = (box[0] - margin, box[1] - margin, box[2] + margin, box[3] + margin)
 for name in routed:
     decoder = D()
@@ -167,15 +162,15 @@ for name in routed:
             x, y = (decoder.getPoint() if code == D.POINT else decoder.getPoint_ext())[:2]
             if not (box[0] <= x <= box[2] and box[1] <= y <= box[3]):
                 fail(f"a wire point of {name} at {x} {y} lies outside the box of the guides {box}")
-with open(os.path.join(eco_dir, "reports/eco1_box.txt"), "w") as handle:
+with open(os.path.join(eco_dir, "reports/eco_box.txt"), "w") as handle:
     handle.write(" ".join(str(value) for value in box) + "\n")
 
 # Check the antennas on the spliced wires
 # The kit's technology LEF carries no antenna rules. A violation here would
 # need another route, so the stage stops on one.
 tcl(f"set_routing_layers -signal {'-'.join(tcl('set signal_layers').split())} -clock {'-'.join(tcl('set clock_layers').split())}")
-antenna_nets = int(tcl(f"check_antennas -report_file {eco_dir}/reports/eco1_antenna.rpt"))
+antenna_nets = int(tcl(f"check_antennas -report_file {eco_dir}/reports/eco_antenna.rpt"))
 if antenna_nets > 0:
-    fail(f"{antenna_nets} nets break the antenna rules, see {eco_dir}/reports/eco1_antenna.rpt")
+    fail(f"{antenna_nets} nets break the antenna rules, see {eco_dir}/reports/eco_antenna.rpt")
 design.writeDb(os.path.join(eco_dir, "7_eco.odb"))
-print("eco1_splice: wrote 7_eco.odb", flush=True)
+print("eco_splice: wrote 7_eco.odb", flush=True)
