@@ -18,6 +18,24 @@ sdc = ["constraints/brx_func.sdc"]
 name = "shift"
 sdc = ["constraints/brx_shift.sdc"]
 
+# release 1.2: power and area below release 1.1's (124.34 mW, 23,516.8 um2)
+# without buying them with timing margin
+[[goal]]
+figure = "power_mw"
+max = 118.1
+
+[[goal]]
+figure = "cell_area_um2"
+max = 22575
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.003
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.003
+
 # SRAM macros
 [[macro]]
 name = "fakeram_256x128"
@@ -81,3 +99,12 @@ reason = "scan flops and chains are stitched after synthesis; scan_out is tied l
 [[fault]]
 patch = "tests/faults/lane_reset_unseen.patch"
 fails = "bench:run/test=truncate+reset_lane,seed=1"
+
+# burst state faults, each caught by the STATUS reads of the status_bits run
+[[fault]]
+patch = "tests/cases/status_bits_tied_low.patch"
+fails = "bench:run/test=regs+grants+status_bits,seed=1"
+
+[[fault]]
+patch = "tests/cases/status_bits_no_lane_reset.patch"
+fails = "bench:run/test=regs+grants+status_bits,seed=1"
