@@ -446,6 +446,7 @@ module brx
   brx_codeword_buffer u_buffer (
     .clk           (core_clk),
     .rst           (buffer_rst),
+    .test_mode     (test_mode),
     .row_valid     (row_valid),
     .row_port      (row_port),
     .row_index     (row_index),

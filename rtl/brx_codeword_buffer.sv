@@ -4,6 +4,7 @@ module brx_codeword_buffer
 (
   input  logic                   clk,
   input  logic                   rst,
+  input  logic                   test_mode,
   input  logic                   row_valid,
   input  logic [1:0]             row_port,
   input  logic [5:0]             row_index,
@@ -753,6 +754,7 @@ module brx_codeword_buffer
 
   brx_sram_256x128 u_payload_low0 (
     .clk   (clk),
+    .test_mode(test_mode),
     .ce    (payload_enable[0]),
     .we    (payload_write[0]),
     .addr  (payload_address[0]),
@@ -762,6 +764,7 @@ module brx_codeword_buffer
 
   brx_sram_256x128 u_payload_high0 (
     .clk   (clk),
+    .test_mode(test_mode),
     .ce    (payload_enable[0]),
     .we    (payload_write[0]),
     .addr  (payload_address[0]),
@@ -771,6 +774,7 @@ module brx_codeword_buffer
 
   brx_sram_256x128 u_payload_low1 (
     .clk   (clk),
+    .test_mode(test_mode),
     .ce    (payload_enable[1]),
     .we    (payload_write[1]),
     .addr  (payload_address[1]),
@@ -780,6 +784,7 @@ module brx_codeword_buffer
 
   brx_sram_256x128 u_payload_high1 (
     .clk   (clk),
+    .test_mode(test_mode),
     .ce    (payload_enable[1]),
     .we    (payload_write[1]),
     .addr  (payload_address[1]),
@@ -789,6 +794,7 @@ module brx_codeword_buffer
 
   brx_sram_256x64 u_parity0 (
     .clk   (clk),
+    .test_mode(test_mode),
     .ce    (parity_enable[0]),
     .we    (parity_write[0]),
     .addr  (parity_address[0]),
@@ -798,6 +804,7 @@ module brx_codeword_buffer
 
   brx_sram_256x64 u_parity1 (
     .clk   (clk),
+    .test_mode(test_mode),
     .ce    (parity_enable[1]),
     .we    (parity_write[1]),
     .addr  (parity_address[1]),
@@ -891,6 +898,7 @@ module brx_codeword_buffer
 
   brx_sram_64x28 u_descriptor (
     .clk   (clk),
+    .test_mode(test_mode),
     .ce    (descriptor_enable),
     .we    (descriptor_write),
     .addr  (descriptor_address),

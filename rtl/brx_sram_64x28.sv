@@ -1,6 +1,7 @@
 // Descriptor SRAM, 64 x 28
 module brx_sram_64x28 (
   input  logic         clk,
+  input  logic         test_mode,
   input  logic         ce,
   input  logic         we,
   input  logic [5:0]   addr,
@@ -8,8 +9,20 @@ module brx_sram_64x28 (
   output logic [27:0]  rdata
 );
 
+  logic macro_clk;
+
+  // Gate the macro clock between accesses
+  // The macro's Liberty charges every clock edge whatever ce is. A disabled
+  // macro keeps its word and its output, so the gate changes no function.
+  brx_clock_gate u_clock_gate (
+    .clk        (clk),
+    .enable     (ce),
+    .test_enable(test_mode),
+    .gclk       (macro_clk)
+  );
+
   fakeram7_64x28 u_macro (
-    .clk    (clk),
+    .clk    (macro_clk),
     .ce_in  (ce),
     .we_in  (we),
     .addr_in(addr),
