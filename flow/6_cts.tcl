@@ -19,13 +19,21 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 # Hold the SRAM and capture clock pins out of the tree
 # The tree builder puts macros on a tree of their own, clocked well ahead of
 # the registers, and would bury the capture registers under the lane's FIFO
-# tree. Both are connected again once the register trees stand.
+# tree. Both are connected again once the register trees stand. Each SRAM
+# is clocked through its clock gate, so the gate's clock pin is held out and
+# the gate stays on the macro.
 set sram_pins {}
+set sram_gates {}
 set capture_pins {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
-    set pin [$inst findITerm clk]
+    set gate [[[[$inst findITerm clk] getNet] getFirstOutput] getInst]
+    if {![string match ICG* [[$gate getMaster] getName]]} {
+      error "[$inst getName] is clocked by [$gate getName], not by a clock gate"
+    }
+    set pin [$gate findITerm CLK]
     lappend sram_pins $pin
+    lappend sram_gates $gate
     $pin disconnect
   } elseif {[regexp $capture_pattern [string map {\\ ""} [$inst getName]] -> lane]} {
     set pin [$inst findITerm CLK]
@@ -133,7 +141,7 @@ detailed_placement
 set tree_nets {core_clk_west core_clk_channel core_clk_east cfg_clk rx_clk0 rx_clk1 rx_clk2 rx_clk3}
 set gate_count 0
 foreach inst [$block getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]]} {
+  if {[string match ICG* [[$inst getMaster] getName]] && $inst ni $sram_gates} {
     set gated [[$inst findITerm GCLK] getNet]
     if {$gated ne "NULL"} {
       incr gate_count
@@ -386,14 +394,21 @@ foreach net [$block getNets] {
 }
 puts "buffered $feed_count clock feeds longer than $clock_feed_reach um"
 
-# Hang each SRAM clock pin beside the nearest core_clk register leaf
-# The SRAM gets a buffer of its own on the net that feeds that leaf, so it
-# is clocked with the registers and loads no register leaf.
+# Hang each SRAM clock gate beside the nearest core_clk register leaf
+# The gate takes the place of a leaf buffer on the net that feeds that leaf,
+# so the SRAM is clocked with the registers and loads no register leaf. The
+# gate stands at the macro's clock pin, outside the halo.
 set leaves [register_leaves [[$block findBTerm core_clk] getNet]]
 set halo [dbu $macro_halo]
 foreach pin $sram_pins {
-  set macro [$pin getInst]
-  lassign [$pin getAvgXY] found pin_x pin_y
+  set gate [$pin getInst]
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      set macro_pin $iterm
+    }
+  }
+  set macro [$macro_pin getInst]
+  lassign [$macro_pin getAvgXY] found pin_x pin_y
   set best ""
   set best_distance 0
   foreach net $leaves {
@@ -405,21 +420,18 @@ foreach pin $sram_pins {
     }
   }
   set leaf_buffer [[$best getFirstOutput] getInst]
-  set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] "[$macro getName]_clock_buffer"]
-  set branch [odb::dbNet_create $block "[$macro getName]_clock"]
-  $branch setSigType CLOCK
-  [$buffer findITerm A] connect [[$leaf_buffer findITerm A] getNet]
-  [$buffer findITerm Y] connect $branch
-  $pin connect $branch
+  $pin connect [[$leaf_buffer findITerm A] getNet]
+  [[$gate findITerm GCLK] getNet] setSigType CLOCK
   set box [$macro getBBox]
   if {$pin_x - [$box xMin] < [$box xMax] - $pin_x} {
-    set x [expr {[$box xMin] - $halo - [[$buffer getMaster] getWidth]}]
+    set x [expr {[$box xMin] - $halo - [[$gate getMaster] getWidth]}]
   } else {
     set x [expr {[$box xMax] + $halo}]
   }
-  $buffer setLocation $x $pin_y
-  $buffer setPlacementStatus PLACED
-  puts [format "%s clocked beside %s, %.1f um away" [$macro getName] [$leaf_buffer getName] [microns $best_distance]]
+  $gate setLocation $x $pin_y
+  $gate setPlacementStatus PLACED
+  puts [format "%s clocked through %s beside %s, %.1f um away" [$macro getName] [$gate getName] \
+    [$leaf_buffer getName] [microns $best_distance]]
 }
 
 # Legalize the new buffers
@@ -539,6 +551,160 @@ while {$gap > $step / 2} {
 }
 puts [format "cfg_clk delayed by %d buffers, %.1f ps from core_clk's mean of %.1f ps" $added $gap $core_mean]
 
+# Restitch each scan chain in order of clock arrival
+# Placement stitched the chains by location, before there was a tree, so
+# many scan links joined flops of two leaves whose clocks differ by tens of
+# ps, and the hold repair buffered them. Each chain keeps its flops. Its
+# leaves are visited from the latest clock arrival to the earliest, so no
+# link launches from an earlier clock than it captures on, and the flops of
+# a leaf follow one another by location. As in placement, a synchronizer's
+# first stage never ends a chain.
+
+# Find the scan input that a net drives, directly or through buffers
+# Repair buffered some flop outputs that also feed a scan input. Each buffer
+# passed is remembered, to be removed if restitching leaves it unloaded.
+proc scan_input_below {net} {
+  global passed_buffers
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SI"} {
+      return $iterm
+    }
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+      set found [scan_input_below [[$inst findITerm Y] getNet]]
+      if {$found ne ""} {
+        lappend passed_buffers $inst
+        return $found
+      }
+    }
+  }
+  return ""
+}
+
+# List a chain's flops from scan_in to scan_out
+proc chain_flops {chain} {
+  global block
+  set flops {}
+  set net [$block findNet "scan_chain${chain}_head"]
+  while {$net ne "NULL"} {
+    set scan_input [scan_input_below $net]
+    if {$scan_input eq ""} {
+      break
+    }
+    set flop [$scan_input getInst]
+    lappend flops $flop
+    set net [[$flop findITerm QN] getNet]
+  }
+  return $flops
+}
+set passed_buffers {}
+proc scan_out_entry {net port_buffer} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {$inst eq $port_buffer} {
+      return $iterm
+    }
+    if {[regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL" && [scan_out_entry $output $port_buffer] ne ""} {
+        return $iterm
+      }
+    }
+  }
+  return ""
+}
+set stitched {}
+set handle [open $build_dir/reports/5_scan_chains.rpt]
+foreach line [split [read $handle] \n] {
+  if {[regexp {^chain (\d+)\s+\S+\s+(\d+) flops} $line -> chain length]} {
+    dict set stitched $chain $length
+  }
+}
+close $handle
+set report [open $build_dir/reports/6_scan_chains.rpt w]
+set restitched 0
+foreach chain [lsort -integer [concat {*}[dict values $scan_chains]]] {
+  set flops [chain_flops $chain]
+  if {![dict exists $stitched $chain] || [llength $flops] != [dict get $stitched $chain]} {
+    error "chain $chain walks through [llength $flops] flops, which the stitching report does not give"
+  }
+  set tail_net [[[lindex $flops end] findITerm QN] getNet]
+  set leaves {}
+  foreach flop $flops {
+    set clock_pin [$flop findITerm CLK]
+    set arrival [get_property [get_pins [$flop getName]/CLK] arrival_max_rise]
+    dict lappend leaves [[$clock_pin getNet] getName] [list $flop $arrival]
+  }
+  set keyed {}
+  dict for {leaf members} $leaves {
+    set sum 0.0
+    foreach member $members {
+      set sum [expr {$sum + [lindex $member 1]}]
+    }
+    lappend keyed [list [expr {$sum / [llength $members]}] [lmap member $members {lindex $member 0}]]
+  }
+  set order {}
+  foreach entry [lsort -real -decreasing -index 0 $keyed] {
+    lappend order {*}[lsort -command {apply {{a b} {
+      expr {[lindex [$a getLocation] 0] - [lindex [$b getLocation] 0]}
+    }}} [lindex $entry 1]]
+  }
+  set tail [llength $order]
+  while {[incr tail -1] >= 0 && [string match $scan_first_stage_pattern [[lindex $order $tail] getName]]} {}
+  set order [concat [lreplace $order $tail $tail] [list [lindex $order $tail]]]
+
+  # Reconnect the scan inputs and the path to scan_out
+  # Repair may have buffered the long wire from the last flop to the port,
+  # so the pin that moves is the first one on the way to the port buffer.
+  set scan_out_input [scan_out_entry $tail_net [$block findInst "scan_out${chain}_buffer"]]
+  if {$scan_out_input eq ""} {
+    error "chain $chain does not end at scan_out${chain}_buffer"
+  }
+  foreach flop $order {
+    [$flop findITerm SI] disconnect
+  }
+  set previous [$block findNet "scan_chain${chain}_head"]
+  foreach flop $order {
+    [$flop findITerm SI] connect $previous
+    set previous [[$flop findITerm QN] getNet]
+  }
+  $scan_out_input disconnect
+  $scan_out_input connect $previous
+  if {[llength [chain_flops $chain]] != [llength $flops]} {
+    error "chain $chain has [llength [chain_flops $chain]] flops after restitching, [llength $flops] before"
+  }
+  incr restitched [llength $order]
+  puts $report [format "chain %d  %6d flops  %4d leaves  first %s  last %s" $chain [llength $order] \
+    [dict size $leaves] [[lindex $order 0] getName] [[lindex $order end] getName]]
+}
+close $report
+puts [exec cat $build_dir/reports/6_scan_chains.rpt]
+puts "restitched $restitched scan flops"
+
+# Remove the buffers that restitching left without a load
+set removed 0
+foreach buffer [lreverse $passed_buffers] {
+  set output [[$buffer findITerm Y] getNet]
+  set loaded 0
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} {
+      set loaded 1
+    }
+  }
+  if {!$loaded && [llength [$output getBTerms]] == 0} {
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output
+    incr removed
+  }
+}
+puts "removed $removed unloaded buffers of the old scan links"
+estimate_parasitics -placement
+
 # Time the design with the tree in place
 # The SDC is read again so that the port budgets count from each clock's
 # mean register arrival.
@@ -549,9 +715,8 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # Repair setup, then hold at both corners
-set hold_margin_ps 15
 repair_timing -setup -skip_last_gasp
-repair_timing -hold -hold_margin $hold_margin_ps
+repair_hold $cts_hold_margin_ps
 
 # Legalize
 # optimize_mirroring is left out. The first legalization of the global

@@ -305,7 +305,7 @@ if {$electrical_miss > 0} {
   repair_design
 }
 if {$hold_repair} {
-  repair_timing -hold -hold_margin $eco_hold_margin_ps -verbose
+  repair_hold $eco_hold_margin_ps -verbose
 }
 
 # Count the changed cells

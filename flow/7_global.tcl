@@ -61,7 +61,7 @@ global_route -end_incremental -congestion_report_file $congestion_report
 # Repair setup, then hold at both corners, on the global routes
 global_route -start_incremental
 repair_timing -setup -setup_margin $route_setup_margin_ps -repair_tns 100 -skip_last_gasp
-repair_timing -hold -hold_margin $route_hold_margin_ps
+repair_hold $route_hold_margin_ps
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $congestion_report

@@ -68,3 +68,13 @@ proc microns {dbu} {
 proc snap_up {value grid} {
   return [expr {ceil($value / $grid - 1e-6) * $grid}]
 }
+
+# Repair hold with the kit's hold cells
+# The placement list bars them with the other narrow cells, so they are
+# allowed for the hold repair alone.
+proc repair_hold {margin args} {
+  global hold_cells
+  unset_dont_use $hold_cells
+  repair_timing -hold -hold_margin $margin {*}$args
+  set_dont_use $hold_cells
+}

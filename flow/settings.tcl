@@ -188,6 +188,19 @@ set hfns_leaf BUFx4f_ASAP7_75t_L
 set hfns_trunk BUFx12f_ASAP7_75t_L
 set hfns_inverter INVx8_ASAP7_75t_L
 
+# hold repair
+# Each repair adds its margin to the 8 ps hold uncertainty. Between the
+# tree stage's placement estimate and the extracted wires of r19, the FF
+# hold slack of the 19,780 endpoints within 25 ps moved by -0.2 ps at the
+# median, -5.6 ps at the 1st percentile and -14.9 ps at worst; between the
+# global route estimate and the extracted wires by -0.5, -5.2 and -16.1 ps
+# (19,328 endpoints). A 5 ps margin at both stages leaves about one such
+# endpoint in a hundred to the routed repair. The repairs insert the kit's
+# hold cells: at FF an HB4xp67 delays 28.5 ps in 0.102 um2, a BUFx2 11.0 ps
+# in 0.073 um2, and both keep a buffer's ratio of SS to FF delay.
+set cts_hold_margin_ps 5
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+
 # global routing and repair
 # The setup gate is 1% of the core_clk period, and the routed repair takes
 # a hold miss up to the hold gate. Slew and capacitance are repaired
@@ -195,7 +208,7 @@ set hfns_inverter INVx8_ASAP7_75t_L
 set route_slew_margin 20
 set route_cap_margin 20
 set route_setup_margin_ps 5
-set route_hold_margin_ps 10
+set route_hold_margin_ps 5
 set route_setup_gate_ps 8.9
 set route_hold_gate_ps 5.0
 
