@@ -190,6 +190,72 @@ own-checks: scripts/lane_report.tcl scripts/clock_report.tcl scripts/cell_report
 	if test $$failed -gt 0; then echo "own checks: FAIL, $$failed of $(words $(OWN_CHECKS)) failed"; exit 1; fi; \
 	echo "own checks: PASS, all $(words $(OWN_CHECKS))"
 
+# Break the sign-off's power down by group, floorplan band and instance
+# The report reads the sign-off's instance table, so it runs after signoff.
+.PHONY: power-report check-power-bad
+POWER_TABLE      ?= $(SIGNOFF_OUT)/power/instances.tsv
+FLOORPLAN_REPORT ?= $(REPORT_DIR)/2_floorplan.rpt
+POWER_INPUTS     := scripts/power_report.tcl $(FINAL_ODB) $(FINAL_SPEF) $(POWER_TABLE) $(FLOORPLAN_REPORT) \
+  signoff/brx.limits.toml $(FLOW_COMMON)
+POWER_ENV        = ODB=$(FINAL_ODB) SPEF=$(FINAL_SPEF) FLOORPLAN_REPORT=$(FLOORPLAN_REPORT)
+POWER_BAD_DIR    = $(BUILD_DIR)/bad/power
+
+power-report: $(REPORT_DIR)/power_report.rpt
+
+$(REPORT_DIR)/power_report.rpt: $(POWER_INPUTS)
+	@mkdir -p $(REPORT_DIR)
+	@echo "== power report"
+	$(POWER_ENV) POWER_TABLE=$(POWER_TABLE) OUT=$@ $(OPENROAD) scripts/power_report.tcl > $(REPORT_DIR)/power_report.log 2>&1 \
+	  || { tail -n 5 $(REPORT_DIR)/power_report.log; rm -f $@; exit 1; }
+	grep '^power_report: PASS' $(REPORT_DIR)/power_report.log
+
+# Prove that the power report fails on a table without its first row, with
+# a garbled line, with a row of no instance and empty, on parasitics without
+# the clock nets, and when its groups miss the logic cells
+check-power-bad: $(POWER_INPUTS) tests/cases/power_report_lost_group.patch
+	@mkdir -p $(POWER_BAD_DIR)
+	@echo "== leaving the first row out of the table"
+	sed 2d $(POWER_TABLE) > $(POWER_BAD_DIR)/short.tsv
+	if $(POWER_ENV) POWER_TABLE=$(POWER_BAD_DIR)/short.tsv OUT=$(POWER_BAD_DIR)/short.rpt \
+	    $(OPENROAD) scripts/power_report.tcl > $(POWER_BAD_DIR)/short.log 2>&1; then \
+	  echo "the power report passed a table without a row"; exit 1; fi
+	grep "^power_report: FAIL, the table has no row for 1 of the database's instances" $(POWER_BAD_DIR)/short.log
+	@echo "== garbling the total of line 1000"
+	sed '1000s/\t[^\t]*$$/\tgarbled/' $(POWER_TABLE) > $(POWER_BAD_DIR)/garbled.tsv
+	if $(POWER_ENV) POWER_TABLE=$(POWER_BAD_DIR)/garbled.tsv OUT=$(POWER_BAD_DIR)/garbled.rpt \
+	    $(OPENROAD) scripts/power_report.tcl > $(POWER_BAD_DIR)/garbled.log 2>&1; then \
+	  echo "the power report passed a garbled line"; exit 1; fi
+	grep '^power_report: FAIL, line 1000 of .* does not parse' $(POWER_BAD_DIR)/garbled.log
+	@echo "== adding a row of an instance that the database does not hold"
+	{ cat $(POWER_TABLE); printf 'ghost_buffer\tBUFx2_ASAP7_75t_L\t0\t0\t0\t0\n'; } > $(POWER_BAD_DIR)/extra.tsv
+	if $(POWER_ENV) POWER_TABLE=$(POWER_BAD_DIR)/extra.tsv OUT=$(POWER_BAD_DIR)/extra.rpt \
+	    $(OPENROAD) scripts/power_report.tcl > $(POWER_BAD_DIR)/extra.log 2>&1; then \
+	  echo "the power report passed a row of no instance"; exit 1; fi
+	grep "^power_report: FAIL, the database has no instance for 1 of the table's rows, one is ghost_buffer" $(POWER_BAD_DIR)/extra.log
+	@echo "== reading an empty table"
+	: > $(POWER_BAD_DIR)/empty.tsv
+	if $(POWER_ENV) POWER_TABLE=$(POWER_BAD_DIR)/empty.tsv OUT=$(POWER_BAD_DIR)/empty.rpt \
+	    $(OPENROAD) scripts/power_report.tcl > $(POWER_BAD_DIR)/empty.log 2>&1; then \
+	  echo "the power report passed an empty table"; exit 1; fi
+	grep '^power_report: FAIL, .*empty.tsv is empty' $(POWER_BAD_DIR)/empty.log
+	@echo "== reading parasitics of scan_en alone"
+	printf '%s\n' '*SPEF "IEEE 1481-1998"' '*DESIGN "brx"' '*DATE ""' '*VENDOR ""' '*PROGRAM ""' \
+	  '*VERSION ""' '*DESIGN_FLOW ""' '*DIVIDER /' '*DELIMITER :' '*BUS_DELIMITER [ ]' \
+	  '*T_UNIT 1 PS' '*C_UNIT 1 FF' '*R_UNIT 1 OHM' '*L_UNIT 1 HENRY' '*D_NET scan_en 1.0' '*END' \
+	  > $(POWER_BAD_DIR)/scan_en.spef
+	if $(POWER_ENV) SPEF=$(POWER_BAD_DIR)/scan_en.spef POWER_TABLE=$(POWER_TABLE) OUT=$(POWER_BAD_DIR)/scan_en.rpt \
+	    $(OPENROAD) scripts/power_report.tcl > $(POWER_BAD_DIR)/scan_en.log 2>&1; then \
+	  echo "the power report passed parasitics without the clock nets"; exit 1; fi
+	grep '^power_report: FAIL, .*scan_en.spef leaves [0-9]* clock nets unannotated' $(POWER_BAD_DIR)/scan_en.log
+	@echo "== leaving the logic cells out of the groups"
+	cp scripts/power_report.tcl $(POWER_BAD_DIR)/power_report.tcl
+	patch --batch --fuzz=0 $(POWER_BAD_DIR)/power_report.tcl tests/cases/power_report_lost_group.patch
+	if $(POWER_ENV) POWER_TABLE=$(POWER_TABLE) OUT=$(POWER_BAD_DIR)/lost_group.rpt \
+	    $(OPENROAD) $(POWER_BAD_DIR)/power_report.tcl > $(POWER_BAD_DIR)/lost_group.log 2>&1; then \
+	  echo "the power report passed groups without the logic cells"; exit 1; fi
+	grep '^power_report: FAIL, the groups add up to [0-9.]* mW, the table to [0-9.]* mW$$' $(POWER_BAD_DIR)/lost_group.log
+	@echo "the power report fails on every bad input, as it must"
+
 # Sign off one configuration, then run the own checks on its final views
 # $(1) is the configuration, $(2) its output folder and $(3) its build
 # folder. Every report is produced before the exit status is decided. The
