@@ -47,9 +47,10 @@ Module                 Ports                                  Contents
                        ``rst`` (active high)                  with both edges synchronized
 ``brx_clock_gate``     ``clk``, ``enable``, ``test_enable``,  the ICGx1_ASAP7_75t_L cell of the kit (CLK,
                        ``gclk``                               ENA, SE, GCLK)
-``brx_sram_256x128``,  ``clk``, ``ce``, ``we``, ``addr``,     one macro (fakeram_256x128, fakeram_256x64,
-``brx_sram_256x64``,   ``wdata``, ``rdata``                   fakeram7_64x28) as ``u_macro``
-``brx_sram_64x28``
+``brx_sram_256x128``,  ``clk``, ``test_mode``, ``ce``,       one macro (fakeram_256x128, fakeram_256x64,
+``brx_sram_256x64``,   ``we``, ``addr``, ``wdata``, ``rdata``  fakeram7_64x28) as ``u_macro``, clocked
+``brx_sram_64x28``                                            through a ``brx_clock_gate`` on ``ce``
+                                                              (``u_clock_gate``)
 ====================== ====================================== =============================================
 
 All clock-domain crossings of control bits go through ``brx_sync``.
@@ -58,6 +59,11 @@ A read of an SRAM wrapper (ce = 1, we = 0) sampled at edge t gives ``rdata``
 after edge t, valid until the next edge at which ce = 1. A write (ce = 1,
 we = 1) stores ``wdata``. Users register ``rdata`` at edge t + 1 and do not use
 it otherwise.
+
+The macro sees a clock edge only in cycles with ce = 1, or with
+``test_mode`` = 1. A macro without ce keeps its words and its output, so the
+gate changes nothing at the wrapper's pins. It saves the clock power of the
+idle cycles, which the macros' Liberty charges on every edge whatever ce is.
 
 Lane capture (``brx_lane_capture``, one per lane)
 -------------------------------------------------

@@ -32,7 +32,10 @@ clock ports carry the 100 MHz test clock, and ``scan_en`` and ``test_mode`` are
 both 1. ``test_mode`` forces the clock gates open. The seventeen scan chains
 (one for each lane clock, one for cfg_clk and twelve for core_clk) each stay
 inside one clock domain, which is why shift needs no lockup latch. No chain
-ends on the first stage of a synchronizer. There is no at-speed capture mode.
+ends on the first stage of a synchronizer. Once the clock trees stand, each
+chain is stitched again in order of clock arrival, from its latest leaf to
+its earliest, so that no scan link launches from an earlier clock than it
+captures on. There is no at-speed capture mode.
 
 Line format
 -----------
@@ -587,10 +590,11 @@ wire carries the buffer's one input rather than every clock pin. A clock
 gate or buffer more than 60 um from the buffer that drives it gets a buffer
 halfway along that wire. The tree builder hangs the four delimiter search
 gates on one buffer in the middle of the west tree, up to 95 um from each
-gate, and those wires would otherwise set the gates' clock slew. The SRAM
-clock pins hang on buffers of their own beside the nearest register leaf,
-and cfg_clk gets delay buffers at its root until its mean arrival matches
-core_clk's.
+gate, and those wires would otherwise set the gates' clock slew. Each SRAM
+is clocked through the clock gate of its wrapper, which stands at the
+macro's clock pin and hangs in place of a leaf buffer beside the nearest
+register leaf, and cfg_clk gets delay buffers at its root until its mean
+arrival matches core_clk's.
 
 The clock slew limit at TT holds for the clock pins of the clock gates as it
 does for those of the registers. The clock report checks the gate pins at TT

@@ -1,7 +1,8 @@
 # Database snapshot
-# Writes one line per instance, net and route guide in a fixed order, so
-# that two builds can be compared with diff. Names are sorted, because
-# the database's own order follows its creation order.
+# Writes one line per instance, net and net's route guides, so that two
+# builds can be compared with diff. The lines are sorted by name, while each
+# net's pins and guides keep the database's order, since the router reads
+# them in that order.
 
 set db_file $::env(ODB)
 set out_file $::env(SNAPSHOT)
@@ -28,7 +29,7 @@ foreach net [$block getNets] {
     lappend pins "port/[$bterm getName]"
   }
   set name [$net getName]
-  lappend lines [format "net %s %s id %d %s" $name [$net getSigType] [$net getId] [lsort $pins]]
+  lappend lines [format "net %s %s id %d %s" $name [$net getSigType] [$net getId] $pins]
   set guides {}
   foreach guide [$net getGuides] {
     set box [$guide getBox]
@@ -37,7 +38,7 @@ foreach net [$block getNets] {
     incr guide_count
   }
   if {[llength $guides]} {
-    lappend lines [format "guide %s %s" $name [lsort $guides]]
+    lappend lines [format "guide %s %s" $name $guides]
   }
 }
 
