@@ -204,3 +204,36 @@ Case  Failing case                                 Severity Fix                 
 12    Words after a complete burst while the next  none     None needed. DONE waits for burst-valid to   Not covered by a run of its own.
       grant's window is open could be searched.             fall.
 ===== ============================================ ======== ============================================ ===============================================
+
+Review of the release 1.2 recovery
+----------------------------------
+
+Before the first run of release 1.2's recovery, its changes to the plan
+(a clock gate on each SRAM's clock, the scan chains stitched again after
+the tree, and the hold repair margins with the drift they rest on) were
+given to one reader who had only the requirements and the plan. A read
+followed by a write, the gate's enable timing, a core reset and scan shift
+held for the SRAM gates, and chain membership and lengths held for the
+restitch. These faults were found.
+
+===== ============================================ ======== ============================================ ===============================================
+Case  Failing case                                 Severity Fix                                          Covered by
+===== ============================================ ======== ============================================ ===============================================
+1     An ICGx1 driving a macro's 25 fF clock pin   high     The gate drives a clock buffer at the pin,   The clock report's SRAM latency and the clock
+      gives about 138 ps of slew at FF and 300 ps           as the SRAM's old buffer did, and gate and   slew at TT, and the macros' max transition in
+      at SS, against 60 ps at TT and the macro's            buffer hang one level above the leaf's feed  the sign-off's ``electrical`` check.
+      227 ps, and clocks the macro about 50 ps              to make up for the gate's delay.
+      later at FF, which adds hold cells at its
+      inputs.
+2     Sorting every flop of a chain by clock       medium   Flops are grouped by leaf, the leaves are    Wire length and congestion of the run, and the
+      arrival interleaves flops of the three                sorted, and the flops of a leaf follow by    scan shift simulation.
+      core_clk trees, which are balanced to one             location, so only links between leaves
+      mean, and doubles the wire across the bank            cross the slab.
+      column.
+3     At 5 ps, the worst measured drift from the   medium   The global route stage's margin is 8 ps,     The routed repair's cell count and the hold
+      global routes (-16.1 ps) leaves an endpoint           which leaves about two endpoints in a        slack of the run.
+      at -11 ps after routing.                              thousand to the routed repair.
+4     "The gate changes nothing at the wrapper's   low      The wrapper's contract is stated as the      The testbench's SRAM model and runs.
+      pins" is not true of a macro whose output             value registered at edge t + 1 after a read.
+      goes unknown on an edge without ce.
+===== ============================================ ======== ============================================ ===============================================

@@ -61,9 +61,10 @@ we = 1) stores ``wdata``. Users register ``rdata`` at edge t + 1 and do not use
 it otherwise.
 
 The macro sees a clock edge only in cycles with ce = 1, or with
-``test_mode`` = 1. A macro without ce keeps its words and its output, so the
-gate changes nothing at the wrapper's pins. It saves the clock power of the
-idle cycles, which the macros' Liberty charges on every edge whatever ce is.
+``test_mode`` = 1. A macro keeps its words through edges without ce, and
+``rdata`` is used only at edge t + 1 after a read, so the gate changes no
+value that a user registers. It saves the clock power of the idle cycles,
+which the macros' Liberty charges on every edge whatever ce is.
 
 Lane capture (``brx_lane_capture``, one per lane)
 -------------------------------------------------

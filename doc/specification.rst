@@ -34,8 +34,10 @@ both 1. ``test_mode`` forces the clock gates open. The seventeen scan chains
 inside one clock domain, which is why shift needs no lockup latch. No chain
 ends on the first stage of a synchronizer. Once the clock trees stand, each
 chain is stitched again in order of clock arrival, from its latest leaf to
-its earliest, so that no scan link launches from an earlier clock than it
-captures on. There is no at-speed capture mode.
+its earliest, so that no link between two leaves launches from an earlier
+leaf than it captures on. Within a leaf the flops follow one another by
+location, since their clocks differ by a few ps. There is no at-speed
+capture mode.
 
 Line format
 -----------
@@ -591,10 +593,11 @@ gate or buffer more than 60 um from the buffer that drives it gets a buffer
 halfway along that wire. The tree builder hangs the four delimiter search
 gates on one buffer in the middle of the west tree, up to 95 um from each
 gate, and those wires would otherwise set the gates' clock slew. Each SRAM
-is clocked through the clock gate of its wrapper, which stands at the
-macro's clock pin and hangs in place of a leaf buffer beside the nearest
-register leaf, and cfg_clk gets delay buffers at its root until its mean
-arrival matches core_clk's.
+is clocked through the clock gate of its wrapper and a clock buffer at the
+macro's clock pin, since the gate alone cannot drive the pin within the slew
+limit. Gate and buffer hang one level above the feed of the nearest register
+leaf, which makes up for the gate's delay. cfg_clk gets delay buffers at its
+root until its mean arrival matches core_clk's.
 
 The clock slew limit at TT holds for the clock pins of the clock gates as it
 does for those of the registers. The clock report checks the gate pins at TT

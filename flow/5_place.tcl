@@ -11,13 +11,6 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 $block setMinRoutingLayer [[[$db getTech] findLayer [lindex $signal_layers 0]] getRoutingLevel]
 $block setMaxRoutingLayer [[[$db getTech] findLayer [lindex $signal_layers 1]] getRoutingLevel]
 
-# Remove the synthesis buffers
-# ABC buffered fanouts without knowing the placement. In r19, 9,893 of its
-# 10,400 SLVT BUFx2 cells were still in the final design, with 721 um2 and
-# 4.2 mW at the workload. The repair below buffers again where the placed
-# wires need it. Buffers on ports stay.
-remove_buffers
-
 # Buffer each switching port
 buffer_ports
 

@@ -395,14 +395,17 @@ foreach net [$block getNets] {
 puts "buffered $feed_count clock feeds longer than $clock_feed_reach um"
 
 # Hang each SRAM clock gate beside the nearest core_clk register leaf
-# The gate takes the place of a leaf buffer on the net that feeds that leaf,
-# so the SRAM is clocked with the registers and loads no register leaf. The
-# gate stands at the macro's clock pin, outside the halo.
+# The gate drives a clock buffer at the macro's clock pin, since the gate
+# alone would put over 130 ps of slew on the pin's 25 fF. To make up for
+# the gate's delay, gate and buffer hang one level above that leaf's feed
+# when a buffer drives the feed, so the SRAM is clocked about with the
+# registers and loads no register leaf.
 set leaves [register_leaves [[$block findBTerm core_clk] getNet]]
 set halo [dbu $macro_halo]
 foreach pin $sram_pins {
   set gate [$pin getInst]
-  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+  set gated_net [[$gate findITerm GCLK] getNet]
+  foreach iterm [$gated_net getITerms] {
     if {[[[$iterm getInst] getMaster] isBlock]} {
       set macro_pin $iterm
     }
@@ -420,17 +423,35 @@ foreach pin $sram_pins {
     }
   }
   set leaf_buffer [[$best getFirstOutput] getInst]
-  $pin connect [[$leaf_buffer findITerm A] getNet]
-  [[$gate findITerm GCLK] getNet] setSigType CLOCK
+  set feed [[$leaf_buffer findITerm A] getNet]
+  set feed_driver [$feed getFirstOutput]
+  if {$feed_driver ne "NULL" && [string match BUF* [[[$feed_driver getInst] getMaster] getName]]} {
+    set feed [[[$feed_driver getInst] findITerm A] getNet]
+  }
+  $pin connect $feed
+  $gated_net setSigType CLOCK
+
+  # Buffer the gated clock at the macro's pin
+  set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] "[$macro getName]_clock_buffer"]
+  set branch [odb::dbNet_create $block "[$macro getName]_clock"]
+  $branch setSigType CLOCK
+  $macro_pin disconnect
+  [$buffer findITerm A] connect $gated_net
+  [$buffer findITerm Y] connect $branch
+  $macro_pin connect $branch
   set box [$macro getBBox]
   if {$pin_x - [$box xMin] < [$box xMax] - $pin_x} {
-    set x [expr {[$box xMin] - $halo - [[$gate getMaster] getWidth]}]
+    set x [expr {[$box xMin] - $halo - [[$buffer getMaster] getWidth]}]
+    set gate_x [expr {$x - [[$gate getMaster] getWidth]}]
   } else {
     set x [expr {[$box xMax] + $halo}]
+    set gate_x [expr {$x + [[$buffer getMaster] getWidth]}]
   }
-  $gate setLocation $x $pin_y
+  $buffer setLocation $x $pin_y
+  $buffer setPlacementStatus PLACED
+  $gate setLocation $gate_x $pin_y
   $gate setPlacementStatus PLACED
-  puts [format "%s clocked through %s beside %s, %.1f um away" [$macro getName] [$gate getName] \
+  puts [format "%s clocked through %s on the feed of %s, %.1f um away" [$macro getName] [$gate getName] \
     [$leaf_buffer getName] [microns $best_distance]]
 }
 
@@ -555,10 +576,10 @@ puts [format "cfg_clk delayed by %d buffers, %.1f ps from core_clk's mean of %.1
 # Placement stitched the chains by location, before there was a tree, so
 # many scan links joined flops of two leaves whose clocks differ by tens of
 # ps, and the hold repair buffered them. Each chain keeps its flops. Its
-# leaves are visited from the latest clock arrival to the earliest, so no
-# link launches from an earlier clock than it captures on, and the flops of
-# a leaf follow one another by location. As in placement, a synchronizer's
-# first stage never ends a chain.
+# leaves are visited from the latest mean clock arrival to the earliest, so
+# no link between leaves launches from an earlier leaf than it captures on,
+# and the flops of a leaf follow one another by location. As in placement,
+# a synchronizer's first stage never ends a chain.
 
 # Find the scan input that a net drives, directly or through buffers
 # Repair buffered some flop outputs that also feed a scan input. Each buffer

@@ -194,8 +194,10 @@ set hfns_inverter INVx8_ASAP7_75t_L
 # hold slack of the 19,780 endpoints within 25 ps moved by -0.2 ps at the
 # median, -5.6 ps at the 1st percentile and -14.9 ps at worst; between the
 # global route estimate and the extracted wires by -0.5, -5.2 and -16.1 ps
-# (19,328 endpoints). A 5 ps margin at both stages leaves about one such
-# endpoint in a hundred to the routed repair. The repairs insert the kit's
+# (19,328 endpoints), with -9.6 ps at the 0.1st percentile. The global route
+# stage repairs last before routing, so its 8 ps margin leaves about two
+# endpoints in a thousand to the routed repair, and the tree stage's 5 ps
+# leaves it the rest of what drifts. The repairs insert the kit's
 # hold cells: at FF an HB4xp67 delays 28.5 ps in 0.102 um2, a BUFx2 11.0 ps
 # in 0.073 um2, and both keep a buffer's ratio of SS to FF delay.
 set cts_hold_margin_ps 5
@@ -208,7 +210,7 @@ set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4x
 set route_slew_margin 20
 set route_cap_margin 20
 set route_setup_margin_ps 5
-set route_hold_margin_ps 5
+set route_hold_margin_ps 8
 set route_setup_gate_ps 8.9
 set route_hold_gate_ps 5.0
 
