@@ -166,6 +166,20 @@ endef
 
 OWN_CHECKS := lane_slow lane_fast clock_slow clock_fast clock_typical cells xcheck scan_sim
 
+# Hold buffer census of the final views
+# Each corner and mode is timed in an OpenROAD session of its own, four at
+# a time on 4 threads each. A change of the settings that matters here
+# rebuilds the final views, so the settings are no prerequisite.
+HOLD_CENSUS := $(foreach session,slow_func fast_func slow_shift fast_shift,$(REPORT_DIR)/hold_census_$(session).tsv)
+
+.PHONY: hold-census
+hold-census: $(HOLD_CENSUS)
+
+$(REPORT_DIR)/hold_census_%.tsv: scripts/hold_census.tcl $(FINAL_ODB) $(FINAL_SPEF) constraints/brx_func.sdc \
+    constraints/brx_shift.sdc
+	$(call run_stage_in,$(REPORT_DIR),hold_census_$*,ODB=$(FINAL_ODB) SPEF=$(FINAL_SPEF) NUM_THREADS=4 \
+	  CORNER=$(firstword $(subst _, ,$*)) MODE=$(lastword $(subst _, ,$*)) OUT=$@ $(OPENROAD) scripts/hold_census.tcl)
+
 # The project's own checks on the final views, each run to the end
 .PHONY: own-checks
 own-checks: scripts/lane_report.tcl scripts/clock_report.tcl scripts/cell_report.tcl \
@@ -177,7 +191,7 @@ own-checks: scripts/lane_report.tcl scripts/clock_report.tcl scripts/cell_report
 	$(call run_check,clock_slow,ODB=$(FINAL_ODB) SPEF=$(FINAL_SPEF) CORNER=slow $(OPENROAD) scripts/clock_report.tcl,^clock_report: PASS)
 	$(call run_check,clock_fast,ODB=$(FINAL_ODB) SPEF=$(FINAL_SPEF) CORNER=fast $(OPENROAD) scripts/clock_report.tcl,^clock_report: PASS)
 	$(call run_check,clock_typical,ODB=$(FINAL_ODB) SPEF=$(FINAL_SPEF) CORNER=typical $(OPENROAD) scripts/clock_report.tcl,^clock_report: PASS)
-	$(call run_check,cells,ODB=$(FINAL_ODB) $(OPENROAD) scripts/cell_report.tcl,^cell_report: PASS)
+	$(call run_check,cells,{ $(MAKE) --no-print-directory -j4 hold-census && ODB=$(FINAL_ODB) CENSUS_DIR=$(REPORT_DIR) $(OPENROAD) scripts/cell_report.tcl; },^cell_report: PASS)
 	$(call run_check,xcheck,scripts/xcheck.sh $(FINAL_V),^xcheck: PASS)
 	$(call run_check,scan_sim,scripts/scan_sim.sh $(FINAL_ODB),^scan_sim: PASS)
 	@echo "== own checks"
@@ -434,10 +448,29 @@ check-scan-bad: $(BUILD_DIR)/5_place.odb tests/scan/brx_scan_tb.v scripts/scan_s
 	grep '^scan_sim: FAIL' $(BUILD_DIR)/bad/scan/scan_sim.log
 	@echo "the scan simulation fails on swapped scan inputs, as it must"
 
+# Report on a copy of the hold census that one command spoils
+# $(1) names the case, $(2) spoils the copy and $(3) is the failure that
+# the report must give.
+define bad_census
+@echo "== reporting on a hold census with $(1)"
+rm -rf $(BUILD_DIR)/bad/cells/census_$(1)
+mkdir -p $(BUILD_DIR)/bad/cells/census_$(1)
+cp $(HOLD_CENSUS) $(BUILD_DIR)/bad/cells/census_$(1)/
+cd $(BUILD_DIR)/bad/cells/census_$(1) && $(2)
+if ODB=$(FINAL_ODB) CENSUS_DIR=$(BUILD_DIR)/bad/cells/census_$(1) OUT=$(BUILD_DIR)/bad/cells/census_$(1).rpt \
+    $(OPENROAD) scripts/cell_report.tcl > $(BUILD_DIR)/bad/cells/census_$(1).log 2>&1; then \
+  echo "the cell report passed a hold census with $(1)"; exit 1; fi
+grep '^cell_report: census: FAIL, $(3)' $(BUILD_DIR)/bad/cells/census_$(1).log
+grep '^cell_report: hold_buffers .*FAIL$$' $(BUILD_DIR)/bad/cells/census_$(1).log
+endef
+
 # Prove that the cell report fails when every cell with an SLVT twin is
-# swapped to it, and when the floorplan database is missing
+# swapped to it, when the floorplan database is missing, and on a hold
+# census with a file missing or empty, with a line it can't parse, with an
+# instance that is no hold buffer in place of a chain, and with a chain left
+# out
 .PHONY: check-cells-bad
-check-cells-bad: $(BUILD_DIR)/5_place.odb $(BUILD_DIR)/2_floorplan.odb scripts/cell_report.tcl
+check-cells-bad: $(BUILD_DIR)/5_place.odb $(BUILD_DIR)/2_floorplan.odb scripts/cell_report.tcl $(FINAL_ODB) $(HOLD_CENSUS)
 	@mkdir -p $(BUILD_DIR)/bad/cells
 	@echo "== swapping LVT cells to SLVT"
 	printf '%s\n' 'read_db $(BUILD_DIR)/5_place.odb' \
@@ -464,7 +497,12 @@ check-cells-bad: $(BUILD_DIR)/5_place.odb $(BUILD_DIR)/2_floorplan.odb scripts/c
 	    $(OPENROAD) scripts/cell_report.tcl > $(BUILD_DIR)/bad/cells/missing_check.log 2>&1; then \
 	  echo "the cell report passed without a floorplan database"; exit 1; fi
 	grep '^cell_report: FAIL, missing database' $(BUILD_DIR)/bad/cells/missing_check.log
-	@echo "the cell report fails on both bad inputs, as it must"
+	$(call bad_census,missing_file,rm hold_census_fast_shift.tsv,hold_census_fast_shift.tsv is missing)
+	$(call bad_census,empty_file,: > hold_census_slow_shift.tsv,hold_census_slow_shift.tsv is empty)
+	$(call bad_census,unparsed_line,sed -i '3s/\t/ /' hold_census_fast_func.tsv,hold_census_fast_func.tsv line 3 is not a census line)
+	$(call bad_census,foreign_instance,sed -i -E '3s/^[^\t]+\t[^\t]+\t/core_clk_pin_buffer\tcore_clk_pin_buffer\t/' hold_census_slow_func.tsv,hold_census_slow_func.tsv line 3 names core_clk_pin_buffer. which is not a hold buffer)
+	$(call bad_census,missed_chain,sed -i 3d hold_census_slow_func.tsv,hold_census_slow_func.tsv misses [0-9]* of the [0-9]* hold buffers)
+	@echo "the cell report fails on every bad input, as it must"
 
 # Prove that the reset check fails when the flop behind mk_valid[0] feeds
 # its own output back to its input, so that it never leaves its power-up
