@@ -576,10 +576,9 @@ puts [format "cfg_clk delayed by %d buffers, %.1f ps from core_clk's mean of %.1
 # Placement stitched the chains by location, before there was a tree, so
 # many scan links joined flops of two leaves whose clocks differ by tens of
 # ps, and the hold repair buffered them. Each chain keeps its flops. Its
-# leaves are visited from the latest mean clock arrival to the earliest, so
-# no link between leaves launches from an earlier leaf than it captures on,
-# and the flops of a leaf follow one another by location. As in placement,
-# a synchronizer's first stage never ends a chain.
+# leaves are visited in bands from the latest mean clock arrival to the
+# earliest, and the flops of a leaf follow one another by location. As in
+# placement, a synchronizer's first stage never ends a chain.
 
 # Find the scan input that a net drives, directly or through buffers
 # Repair buffered some flop outputs that also feed a scan input. Each buffer
@@ -661,19 +660,39 @@ foreach chain [lsort -integer [concat {*}[dict values $scan_chains]]] {
     set arrival [get_property [get_pins [$flop getName]/CLK] arrival_max_rise]
     dict lappend leaves [[$clock_pin getNet] getName] [list $flop $arrival]
   }
+  # Order the leaves in bands of clock arrival
+  # Leaves whose mean arrivals lie within one band width form a band. The
+  # bands go from the latest arrival to the earliest, and each band is swept
+  # by location, north to south and back in turn, so the chain crosses its
+  # slab once a band. A link inside a band can launch up to a band width
+  # earlier than it captures, which the hold slack of a scan link between
+  # two flops on one clock (about 25 ps at FF) covers.
   set keyed {}
   dict for {leaf members} $leaves {
-    set sum 0.0
+    set sum_arrival 0.0
+    set sum_y 0.0
     foreach member $members {
-      set sum [expr {$sum + [lindex $member 1]}]
+      set sum_arrival [expr {$sum_arrival + [lindex $member 1]}]
+      set sum_y [expr {$sum_y + [lindex [[lindex $member 0] getLocation] 1]}]
     }
-    lappend keyed [list [expr {$sum / [llength $members]}] [lmap member $members {lindex $member 0}]]
+    set count [llength $members]
+    lappend keyed [list [expr {$sum_arrival / $count}] [expr {$sum_y / $count}] \
+      [lmap member $members {lindex $member 0}]]
+  }
+  set latest [tcl::mathfunc::max {*}[lmap entry $keyed {lindex $entry 0}]]
+  set bands {}
+  foreach entry $keyed {
+    dict lappend bands [expr {int(($latest - [lindex $entry 0]) / $scan_arrival_band_ps)}] $entry
   }
   set order {}
-  foreach entry [lsort -real -decreasing -index 0 $keyed] {
-    lappend order {*}[lsort -command {apply {{a b} {
-      expr {[lindex [$a getLocation] 0] - [lindex [$b getLocation] 0]}
-    }}} [lindex $entry 1]]
+  set sweep 0
+  foreach band [lsort -integer [dict keys $bands]] {
+    set direction [expr {$sweep % 2 ? "-increasing" : "-decreasing"}]
+    foreach entry [lsort -real $direction -index 1 [dict get $bands $band]] {
+      set placed [lmap flop [lindex $entry 2] {list [lindex [$flop getLocation] 1] $flop}]
+      lappend order {*}[lmap pair [lsort -integer $direction -index 0 $placed] {lindex $pair 1}]
+    }
+    incr sweep
   }
   set tail [llength $order]
   while {[incr tail -1] >= 0 && [string match $scan_first_stage_pattern [[lindex $order $tail] getName]]} {}
@@ -700,8 +719,8 @@ foreach chain [lsort -integer [concat {*}[dict values $scan_chains]]] {
     error "chain $chain has [llength [chain_flops $chain]] flops after restitching, [llength $flops] before"
   }
   incr restitched [llength $order]
-  puts $report [format "chain %d  %6d flops  %4d leaves  first %s  last %s" $chain [llength $order] \
-    [dict size $leaves] [[lindex $order 0] getName] [[lindex $order end] getName]]
+  puts $report [format "chain %d  %6d flops  %4d leaves  %2d bands  first %s  last %s" $chain [llength $order] \
+    [dict size $leaves] [dict size $bands] [[lindex $order 0] getName] [[lindex $order end] getName]]
 }
 close $report
 puts [exec cat $build_dir/reports/6_scan_chains.rpt]

@@ -164,6 +164,7 @@ set place_timing_driven 0
 set place_padding 1
 set place_repair_iterations 2000
 set scan_strip 4.0
+set scan_arrival_band_ps 10.0
 set wire_rc_layer_clock M5
 
 # clock tree
