@@ -58,6 +58,13 @@ repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion_report
 
+# Route again from scratch before the timing repair
+# In run r22 the second incremental session stopped at its first reroute
+# with GRT-0229, an edge usage of 65,535, which is a count gone below zero.
+# A full route clears the incremental state and takes under a minute.
+global_route -congestion_iterations 50 -congestion_report_file $congestion_report
+estimate_parasitics -global_routing
+
 # Repair setup, then hold at both corners, on the global routes
 global_route -start_incremental
 repair_timing -setup -setup_margin $route_setup_margin_ps -repair_tns 100 -skip_last_gasp
