@@ -249,9 +249,13 @@ set hold_repair [expr {[sta::worst_slack_cmd min] < 0}]
 
 # Keep the incremental global route open for the changes below
 # Changed nets are estimated from their global routes until they are routed.
-# The reserve on each layer is the global routing stage's.
+# The reserve on each layer is the global routing stage's. The session
+# routes globally first, since the incremental route builds on routes in
+# memory: without them repair_design stopped with RSZ-0074 on the folded
+# base (r20, build A), the first design whose swaps left slew to repair.
 set_global_routing_layer_adjustment [join $signal_layers -] 0.25
 set_global_routing_layer_adjustment M6 0.0
+global_route -congestion_iterations 50
 global_route -start_incremental
 
 # Move each slow clock net's driver to the middle of its sinks
