@@ -244,6 +244,66 @@ if {$electrical_miss > 0} {
   puts "electrical violators: [llength $violators] pins, [dict size $drivers] drivers swapped,\
     $electrical_miss pins left, setup [format %.2f [expr {[sta::worst_slack_cmd max] * 1e12}]] ps"
 }
+
+# Upsize the drivers that the swaps left over a limit
+# repair_design cannot estimate a changed net in this session: on the
+# folded base (r20, build A) it stopped with RSZ-0074 on a 1 um net. Each
+# driver that still drives a violating pin takes the next drive strength of
+# its own function and flavour, up to three steps.
+proc next_drive {master} {
+  global place_dont_use
+  set pattern {^(.+)x([0-9]+)(p([0-9]+))?(_ASAP7_75t_S?L)$}
+  if {![regexp $pattern $master -> family whole - fraction suffix]} {
+    return ""
+  }
+  set drive [expr {$whole + ($fraction eq "" ? 0.0 : "0.$fraction")}]
+  set best ""
+  set best_drive 0.0
+  foreach cell [get_lib_cells -quiet */${family}x*$suffix] {
+    set name [get_property $cell name]
+    if {![regexp $pattern $name -> other_family other_whole - other_fraction other_suffix]
+        || $other_family ne $family || $other_suffix ne $suffix} {
+      continue
+    }
+    set banned 0
+    foreach barred $place_dont_use {
+      if {[string match $barred $name]} {
+        set banned 1
+      }
+    }
+    set other [expr {$other_whole + ($other_fraction eq "" ? 0.0 : "0.$other_fraction")}]
+    if {!$banned && $other > $drive && ($best eq "" || $other < $best_drive)} {
+      set best $name
+      set best_drive $other
+    }
+  }
+  return $best
+}
+
+set upsized 0
+for {set step 1} {$electrical_miss > 0 && $step <= 3} {incr step} {
+  set drivers [dict create]
+  foreach name [electrical_violators] {
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects [sta::find_pin $name]] -filter "direction==output"] {
+      set inst [get_cells -of_objects $driver]
+      set bigger [next_drive [get_property $inst ref_name]]
+      if {$bigger ne ""} {
+        dict set drivers [get_full_name $inst] $bigger
+      }
+    }
+  }
+  if {[dict size $drivers] == 0} {
+    break
+  }
+  dict for {name bigger} $drivers {
+    replace_cell [get_cells $name] [lindex [get_lib_cells */$bigger] 0]
+    incr upsized
+  }
+  set electrical_miss [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
+    + [sta::max_fanout_violation_count]}]
+  puts "upsizing step $step: [dict size $drivers] drivers upsized, $electrical_miss pins left,\
+    setup [format %.2f [expr {[sta::worst_slack_cmd max] * 1e12}]] ps"
+}
 set setup_repair [expr {[sta::worst_slack_cmd max] < 0}]
 set hold_repair [expr {[sta::worst_slack_cmd min] < 0}]
 
