@@ -373,10 +373,11 @@ if {$hold_repair} {
 }
 
 # Count the changed cells
-# A repair of more than a few hundred cells belongs to the global route
-# stage, since routing that many changes again disturbs the whole layout.
-# Cells swapped to another flavour keep their place; new, resized and
-# moved cells are legalized.
+# A repair that places or reroutes more than a few hundred cells belongs to
+# the global route stage, since routing that many changes again disturbs the
+# whole layout. Cells swapped to another flavour keep their place and their
+# wires, so the limit counts the new, resized and moved cells, which are
+# legalized and rerouted.
 set changed_cells 0
 set counts [dict create new 0 flavour 0 resized 0 moved 0]
 set unlocked {}
@@ -403,8 +404,9 @@ foreach inst [$block getInsts] {
   incr changed_cells
 }
 puts "repair changed $changed_cells cells: $counts"
-if {$changed_cells > $eco_max_cells} {
-  error "the repair changed $changed_cells cells, more than $eco_max_cells"
+set placed_cells [expr {[dict get $counts new] + [dict get $counts resized] + [dict get $counts moved]}]
+if {$placed_cells > $eco_max_cells} {
+  error "the repair placed $placed_cells new, resized or moved cells, more than $eco_max_cells"
 }
 
 # Legalize only the new, resized and moved cells
