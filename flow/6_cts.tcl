@@ -620,24 +620,96 @@ proc chain_flops {chain} {
   return $flops
 }
 set passed_buffers {}
-proc scan_out_entry {net port_buffer} {
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
+
+# Find the pin where the path to a scan_out port leaves the chain's tail
+# Repair may have buffered the tail flop's output for its other loads and
+# for the port together, so the walk goes back from the port buffer through
+# buffers that drive nothing else, and the pin that moves is the first one
+# on the way that the port alone uses.
+proc scan_out_entry {tail_net port_buffer} {
+  set pin [$port_buffer findITerm A]
+  while {1} {
+    set net [$pin getNet]
+    if {$net eq $tail_net} {
+      return $pin
     }
-    set inst [$iterm getInst]
-    if {$inst eq $port_buffer} {
-      return $iterm
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      }
     }
-    if {[regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
-      set output [[$inst findITerm Y] getNet]
-      if {$output ne "NULL" && [scan_out_entry $output $port_buffer] ne ""} {
-        return $iterm
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [llength [$net getBTerms]] > 0} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {$loads > 1 || ![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+      return [expr {[on_path $net $tail_net] ? $pin : ""}]
+    }
+    set pin [$inst findITerm A]
+  }
+}
+
+# Tell whether a net hangs below another through buffers
+proc on_path {net top} {
+  while {$net ne $top} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]]} {
+      return 0
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return 1
+}
+
+# Tell whether a buffer serves a scan_out port and nothing else
+proc port_only {inst} {
+  if {[string match scan_out*_buffer [$inst getName]]} {
+    return 1
+  }
+  if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+    return 0
+  }
+  set loads 0
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+      if {![port_only [$iterm getInst]]} {
+        return 0
       }
     }
   }
-  return ""
+  return [expr {$loads > 0}]
 }
+
+# Record each output's loads other than scan inputs
+# Restitching may change the scan inputs and the path to scan_out only, so
+# every other load, behind buffers too, must keep the flop that drives it.
+proc functional_loads {flops} {
+  set loads {}
+  foreach flop $flops {
+    set pending [list [[$flop findITerm QN] getNet]]
+    while {[llength $pending]} {
+      set pending [lassign $pending net]
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "SI"} {
+          continue
+        }
+        set inst [$iterm getInst]
+        if {[port_only $inst]} {
+          continue
+        }
+        lappend loads "[$inst getName]/[[$iterm getMTerm] getName] [$flop getName]"
+        if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+          lappend pending [[$inst findITerm Y] getNet]
+        }
+      }
+    }
+  }
+  return [lsort $loads]
+}
+
 set stitched {}
 set handle [open $build_dir/reports/5_scan_chains.rpt]
 foreach line [split [read $handle] \n] {
@@ -699,12 +771,11 @@ foreach chain [lsort -integer [concat {*}[dict values $scan_chains]]] {
   set order [concat [lreplace $order $tail $tail] [list [lindex $order $tail]]]
 
   # Reconnect the scan inputs and the path to scan_out
-  # Repair may have buffered the long wire from the last flop to the port,
-  # so the pin that moves is the first one on the way to the port buffer.
   set scan_out_input [scan_out_entry $tail_net [$block findInst "scan_out${chain}_buffer"]]
   if {$scan_out_input eq ""} {
     error "chain $chain does not end at scan_out${chain}_buffer"
   }
+  set loads_before [functional_loads $flops]
   foreach flop $order {
     [$flop findITerm SI] disconnect
   }
@@ -717,6 +788,9 @@ foreach chain [lsort -integer [concat {*}[dict values $scan_chains]]] {
   $scan_out_input connect $previous
   if {[llength [chain_flops $chain]] != [llength $flops]} {
     error "chain $chain has [llength [chain_flops $chain]] flops after restitching, [llength $flops] before"
+  }
+  if {[functional_loads $flops] ne $loads_before} {
+    error "restitching chain $chain moved a load other than a scan input or the path to scan_out"
   }
   incr restitched [llength $order]
   puts $report [format "chain %d  %6d flops  %4d leaves  %2d bands  first %s  last %s" $chain [llength $order] \

@@ -203,6 +203,9 @@ set hfns_inverter INVx8_ASAP7_75t_L
 # in 0.073 um2, and both keep a buffer's ratio of SS to FF delay.
 set cts_hold_margin_ps 5
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+# The cell report holds the hold buffers to half of the folded base's
+# 9,751 (run r20, build A).
+set hold_buffer_limit 4875
 
 # global routing and repair
 # The setup gate is 1% of the core_clk period, and the routed repair takes
