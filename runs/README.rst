@@ -70,6 +70,20 @@ r19.1 ECO hinted, round 1   n/a       n/a          n/a       n/a      0 / 41   n
 r19.2 ECO hinted, round 2   n/a       n/a          n/a       n/a      0 / 14   n/a          r19_release11.rst
 r19.3 ECO hinted, round 3   n/a       n/a          n/a       n/a      0 / 6    n/a          r19_release11.rst
 r19.4 ECO hinted, round 4   n/a       n/a          n/a       n/a      0 / 0    n/a          r19_release11.rst
+r20A  placement             -0.8      -1.1         +19.8     n/a      n/a      22,517       r20_repeatable_base.rst
+r20A  clock tree            -0.1      -0.1         +12.6     n/a      n/a      n/a          r20_repeatable_base.rst
+r20A  global route          +3.1      0            +9.7      0        n/a      23,586       r20_repeatable_base.rst
+r20B  global route, same    +3.1      0            +9.7      0        n/a      23,586       r20_repeatable_base.rst
+r20A  detailed route        -13.9     -615.5       -4.2      0        0        23,586       r22_recovery.rst
+r20A  repair, stopped       +3.3 est  n/a          n/a       n/a      n/a      n/a          r22_recovery.rst
+r21   placement, stopped    n/a       n/a          n/a       n/a      n/a      n/a          r22_recovery.rst
+r22   placement             -13.4     -59.5        +19.6     n/a      n/a      22,518       r22_recovery.rst
+r22   clock tree            -0.0      -0.0         +4.2      n/a      n/a      n/a          r22_recovery.rst
+r22   global route          +5.0      0            +8.0      0        n/a      22,964       r22_recovery.rst
+r22   detailed route        -4.7      -4.7         -14.4 SS  0        0        22,964       r22_recovery.rst
+r22   repair, stopped       +3.4 est  n/a          +5.0 est  n/a      n/a      n/a          r22_recovery.rst
+r23   placement             +0.1      0            +18.2     n/a      n/a      20,455       r22_recovery.rst
+r23   clock tree, stopped   n/a       n/a          n/a       n/a      n/a      n/a          r22_recovery.rst
 ===== ===================== ========= ============ ========= ======== ======== ============ ========================
 
 WNS and TNS are those of core_clk, the worst clock, at SS. Hold is the worst

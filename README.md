@@ -18,53 +18,45 @@ regions lie along the west edge.
 
 ## Status
 
-Release 1.1 (run r19) is **released**: the base and ECO 1, built by one
-`make signoff RECORD=1` from a clean checkout on 48 GB with no swap, each
+Release 1.1 (run r19, tag `v1.1`) is the released design: its base and
+ECO 1, built by one `make signoff RECORD=1` from a clean checkout, each
 passed `signoff run --release` with nothing on the pending list
-(`runs/r19_release11.rst`). It hands over ECO 1's final design, which adds
-the burst state bits 23:20 to STATUS. Release 1.0 (run r13) is signed off
-too, and so are runs r14, r15, r18 and ECO 1 on r15's base (run r17).
+(`runs/r19_release11.rst`). Release 1.0 (run r13, tag `v1.0`) is signed off
+too.
 
-- Run r19 (`runs/r19_release11.rst`) built the base from a clean clone of
-  commit f6257b5 with the machine's swap switched off and removed.
-  Detailed routing took 4,278 s and peaked at 38.0 GB, 78.7% of the
-  machine's 48,330 MB; the routed repair took 434 s at 7.6 GB; memory in
-  use never read above 38.9 GB in samples every 5 s. The base does not
-  repeat r18 exactly: the detailed placement's mirroring step flipped one
-  cell more in the clock tree stage, and the layout differs from there by
-  tenths of a picosecond. `signoff run signoff/brx.toml --record` gave
-  SIGNOFF PASS with 29 checks passed (setup +3.4 ps at SS, hold +3.8 ps
-  at FF), and all eight own checks pass. ECO 1's held route stopped in
-  its first round on a hinted shown net that r19's base puts near a new
-  cell (fixed in commit fa65e4e, which changes only `eco/eco1_hold.py` and
-  its notes), and `make signoff-eco1 RECORD=1` then continued in the same
-  checkout.
-- Run r15 (`runs/r15_route_memory.rst`) rebuilt the base from an empty
-  build folder with the rails' V1 vias spaced out. Detailed routing then
-  peaks at 38.3 GB instead of 47.8 GB on 8 threads, 79% of the machine's
-  48,330 MB, and every timing figure equals r14's. All eight own checks
-  pass on its final views, and `signoff run signoff/brx.toml --record`
-  on them gave SIGNOFF PASS with 29 checks passed, the new `faults` check
-  among them. IR drop is unchanged at 1.42% on VDD and 1.51% on VSS.
-- Run r18 (`runs/r18_clean_rebuild.rst`) rebuilt the base from a clean
-  clone of commit 059110f with an empty build folder: detailed routing in
-  4,275 s at a peak of 37.9 GB, the routed repair in 424 s at 7.5 GB, and
-  a final netlist byte for byte r15's. `make signoff-base RECORD=1` on it
-  gave SIGNOFF PASS with 29 checks passed, and all eight own checks pass.
-- ECO 1 (`runs/r15_eco1.rst`, `runs/r16_eco1_held.rst`,
-  `runs/r17_eco1_shown.rst`, `eco/README.rst`) copies the 22 cells of the
-  changed read-data cones into r15's final database, removes 10 dead
-  gates and moves no cell. The router's checker does not judge corner
-  spacing against the special shapes in which the held route keeps every
-  other wire (r17 found this), so r17 shows the held nets near the
-  checker's markers to the router as fixed routes, round by round. The
-  markers that the base does not have and that a box centred on them finds
-  again went 58, 21, 7, 4, 3, 1 and 0 in rounds 1 to 7 (250 nets rerouted,
-  1,506 shown). `signoff run signoff/brx_eco1.toml --record` on round 7's
-  final views gave SIGNOFF PASS with 29 checks passed, `frozen` among them
-  (no change to ports, pins, pin order, outline, placement or the clock
-  tree), 22 cells added against a goal of at most 44 and no start cell
-  moved, and all eight own checks pass on its final views.
+Release 1.2, a recovery of power and area with the function unchanged, is
+in work and **not released**. The main line differs from release 1.1 in:
+
+- ECO 1 is in the RTL, model and bench, and `tb/brx_tb.sv` is release 1.1's
+  patched bench. ID reads 0x42525802 (`doc/interface.rst`). ECO 1's patch,
+  hints and configuration left the main line; `eco/` keeps the block's ECO
+  method (`eco/README.rst`), and `make signoff` signs off the base alone.
+- The base builds the same twice: two builds of one commit side by side
+  gave the same databases through global route (run r20,
+  `runs/r20_repeatable_base.rst`). The cause of the old difference was the
+  tool's `optimize_mirroring`, whose choice of cells follows the nets'
+  memory addresses, and whose gain the next legalization undid; it is left
+  out.
+- The power report (`make power-report`) and the hold buffer census in the
+  cell report measure where power and hold buffers go.
+- Recovery levers (run r22, `runs/r22_recovery.rst`): a clock gate on
+  each SRAM's clock, scan chains stitched again after the clock tree in
+  bands of clock arrival, the kit's hold cells in the hold repairs and
+  hold margins set from the measured drift of hold slack to the routed
+  wires.
+
+Run r22 is the first recovery build and is not signed off. Against the
+folded base (build A of r20), both finished from their routed databases
+without the routed repair, it has 856 hold cells instead of 9,751 hold
+buffers and 22,964 um2 of cells instead of 23,586 (the goal is 22,575). It
+met core_clk setup at +5.0 ps on the global routes. Its routed repair was
+stopped for memory, and its final netlist was found not equivalent to the
+RTL at 9 registers (a restitched chain's tail took over a repair buffer's
+other loads), so its power is not measured; both faults are fixed in the
+flow and not yet rebuilt. Clock gates on the wide enabled registers (run
+r23) took synthesis from 27,537 to 25,461 um2 but stopped in the clock tree
+stage (`runs/r22_recovery.rst`). `signoff/pending` lists the power and
+area goals as open.
 
 The figures below are r14's, with the flow of commit e8b3f63, and hold for
 r15 and for release 1.0's r13 within a few picoseconds. Figures that rest
@@ -180,23 +172,19 @@ it.
   spacing against held wires that are not shown, and a shown wire is not
   always kept clear either (round 4), so another change of the design may
   need more rounds or not reach zero.
-- The flow does not repeat exactly at a fixed thread count: the detailed
-  placement's mirroring step flips one cell more or fewer from run to run
-  (r15, r18, r19), so a clean build can give a layout a few wires and
-  tenths of a picosecond from the recorded one. With margins of 3.4 ps a
-  rebuild can in principle land below zero; none has yet. ECO 1's hints
-  (`eco/eco1_hints/`) were made on r15's base, and on r19's base round 1
-  with them still left 41 confirmed markers, against 0 on r15's, so they
-  save rounds only in part when the base moves.
+- Two builds of one commit agree through global route (r20), where the
+  global route databases still differ in the order of the pins that share
+  one pin access point, which `pin_access` writes in thread order. Detailed
+  routing and the later stages were not built twice.
 - The held route's check that every shown wire is unchanged after the
   route, and its stop on DRT-1231 at a shown net's pin, fail on two bad
-  copies of the script that skip the route (`make check-eco1-hold-bad`).
+  copies of the script that skip the route (`make check-eco1-hold-bad` at tag `v1.1`, `make check-eco-hold-bad` for the next ECO).
   The second found that the first form of the stop stripped the DEF's
   escapes from the instance name that the router writes, and so could not
   find the instance; it now takes the name as written. No DRT-1231 came up
   in ECO 1's rounds, so neither form was met in a real route. The splice's
   check that every rerouted wire lies inside the box of the guides fails on
-  a box 20 um narrower (`make check-eco1-splice-bad`).
+  a box 20 um narrower (`make check-eco1-splice-bad` at tag `v1.1`).
 - In the held route a clock wire that is not shown keeps its shapes but
   not its non-default rule, so a rerouted wire may pass it at the layer's
   minimum spacing rather than the rule's double spacing. A shown clock wire
@@ -209,7 +197,8 @@ it.
   them finds again; none of a sample of 40 of the base's markers was found
   again so. A real marker that the centred box misses would pass it.
 - The ID register reads the same in releases 1.0 and 1.1, so firmware
-  cannot tell from it whether STATUS bits 23:20 exist.
+  cannot tell from it whether STATUS bits 23:20 exist. The main line reads
+  0x42525802.
 - ECO 1's patched RTL had the sign-off's coverage and mutant checks in
   ECO 1's sign-off (r17): 98.9% of lines and 98.0% of branches covered,
   none of the uncovered ones in the patched lines, and 26 of 30 mutants
@@ -287,12 +276,13 @@ command, which is the project's sign-off tool.
 | `make ci` | sign-off of the RTL and bench (lock, design, bench, coverage, mutants), the flow through global placement, the floorplan and scan check, and `signoff --early` on the placed database |
 | `make synth floorplan pdn scan place` | the flow stage by stage, checkpoints in `build/brx/` |
 | `make cts global route eco finish` | clock tree, global routing with repair on its parasitics, detailed routing, the repair of the routed design, fill, extraction and GDS |
-| `make eco1` | ECO 1 on the base's final database in `build/eco1/`: the patched copy of the sources (`make eco1-src`), its synthesis, the changed cones, their placement, the held route in rounds with the router's check, fill and GDS (`eco/README.rst`; round 1 starts with the nets that r17's rounds named, in `eco/eco1_hints/`, and `ECO1_HINTS=` starts from none; `ECO1_FIRST_ROUND=N` restarts at round N) |
-| `make picture-eco1` | pictures of ECO 1's changed area in `runs/` |
-| `make views` | hand-off views of ECO 1's final design, which release 1.1 hands over: GDS, Liberty at each corner, abstract LEF, netlist, SPEF, both modes' SDC and the lane capture report at SS and FF in `build/eco1/views/` (`make base-views` writes the base's in `build/brx/views/`) |
-| `make signoff` | the base flow, ECO 1 and their views, then `signoff run` on `signoff/brx.toml` and on `signoff/brx_eco1.toml`, each followed by `make own-checks` on its final views (`RECORD=1` adds `--record`, `RELEASE=1` adds `--release`); the base's sign-off runs beside ECO 1's build and sign-off on `SIGNOFF_BASE_JOBS` (4) cores, and ECO 1's on `SIGNOFF_JOBS` (8) |
-| `make own-checks` | the project's own checks on the final views: lane capture report and clock report at SS and FF, clock gate slew at TT, cell report (SLVT share, outline, utilization), four-state reset simulation, scan shift simulation |
-| `make check-floorplan-bad check-clock-bad check-lane-bad check-cells-bad check-xcheck-bad check-scan-bad check-views-bad check-eco1-cones-bad check-eco1-splice-bad` | each own check run once on a bad input, which it must fail |
+| `make views` | hand-off views of the final design: GDS, Liberty at each corner, abstract LEF, netlist, SPEF, both modes' SDC and the lane capture report at SS and FF in `build/brx/views/` |
+| `make signoff` | the flow and its views, then `signoff run` on `signoff/brx.toml` followed by `make own-checks` on the final views (`RECORD=1` adds `--record`, `RELEASE=1` adds `--release`, `SIGNOFF_JOBS` sets the cores, 8) |
+| `make power-report` | the sign-off's power at the workload by group, floorplan band, instance and master (`build/brx/reports/power_report.rpt`), after `make signoff` |
+| `make compare-builds OTHER=folder` | compares this build with another of the same commit stage by stage through global route and prints the first difference of each stage |
+| `make eco-build ECO_NAME=... ECO_PATCH=... ECO_SINKS=...` | an ECO on the base's final database (`eco/README.rst`): patched sources, changed cones, their placement, the held route in rounds, fill and GDS; `make signoff-eco` signs it off with its own configuration |
+| `make own-checks` | the project's own checks on the final views: lane capture report and clock report at SS and FF, clock gate slew at TT, cell report (SLVT share, outline, utilization, hold buffer census at SS and FF in both modes), four-state reset simulation, scan shift simulation |
+| `make check-floorplan-bad check-clock-bad check-lane-bad check-cells-bad check-xcheck-bad check-scan-bad check-views-bad check-power-bad` | each own check run once on bad inputs, which it must fail; `check-eco-cones-bad check-eco-splice-bad check-eco-hold-bad` do the same for an ECO's scripts |
 
 `build/` may be a link to a scratch folder. Every stage reads the previous
 stage's checkpoint, so you can restart from the stage whose inputs changed.
@@ -308,8 +298,8 @@ stage's checkpoint, so you can restart from the stage whose inputs changed.
 | `constraints/` | SDC for the `func` and `shift` modes and for the flow |
 | `pins/` | pin order files, one per edge, which the floorplan stage places the ports from |
 | `flow/` | Yosys and OpenROAD scripts, one per stage |
-| `scripts/` | the project's own checks: floorplan and scan, lane capture, clocks, four-state reset, scan shift |
+| `scripts/` | the project's own checks (floorplan and scan, lane capture, clocks, cells with the hold buffer census, four-state reset, scan shift), the power report, the build comparison and the endpoint hold slack used to set the hold margins |
 | `tests/` | benches of those checks and cell models for netlist simulation |
-| `eco/` | ECO 1: the patch to the sources, the cone comparison and the ECO scripts on the routed database |
-| `signoff/` | sign-off configurations of the base and of ECO 1, and the locked limits (a `pending` list holds any open item) |
+| `eco/` | the block's ECO method: cone comparison, cone copy, held route, splice and check on the routed database (ECO 1's patch is in the RTL since release 1.2's work, and tag `v1.1` builds it as released) |
+| `signoff/` | sign-off configuration and the locked limits (`pending` holds the open items) |
 | `runs/` | run table and run records |
