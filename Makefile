@@ -134,8 +134,9 @@ $(BUILD_DIR)/7_route.odb: $(BUILD_DIR)/7_global.odb
 $(BUILD_DIR)/7_route.spef: $(BUILD_DIR)/7_route.odb flow/extract.tcl $(FLOW_COMMON) $(CONSTRAINTS)
 	$(call run_stage,7_extract,ODB=$(BUILD_DIR)/7_route.odb SPEF=$@ TITLE=routed $(OPENROAD) flow/extract.tcl)
 
-$(BUILD_DIR)/7_eco.odb: flow/7_eco.tcl $(BUILD_DIR)/7_route.odb $(BUILD_DIR)/7_route.spef $(FLOW_COMMON) $(CONSTRAINTS)
+$(BUILD_DIR)/7_eco.odb: flow/7_eco.tcl flow/7_eco_route.tcl $(BUILD_DIR)/7_route.odb $(BUILD_DIR)/7_route.spef $(FLOW_COMMON) $(CONSTRAINTS)
 	$(call run_stage,7_eco,$(OPENROAD) flow/7_eco.tcl)
+	$(call run_stage,7_eco_route,$(OPENROAD) flow/7_eco_route.tcl)
 	$(call run_stage,7_eco_extract,ODB=$@ SPEF=$(BUILD_DIR)/7_eco.spef TITLE=repaired $(OPENROAD) flow/extract.tcl)
 
 # The final views, the SPEF and the GDS come from one stage

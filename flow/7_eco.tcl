@@ -117,7 +117,7 @@ puts "routed design: setup miss $setup_miss, hold miss $hold_miss, $electrical_m
 set clock_miss [expr {$eco_move_clock_drivers && [dict size $clock_nets] > 0}]
 if {!$setup_miss && !$hold_miss && $electrical_miss == 0 && !$clock_miss} {
   puts "nothing to repair"
-  save_stage 7_eco
+  write_db $build_dir/7_eco_placed.odb
   exit
 }
 
@@ -442,33 +442,9 @@ dict for {name pins} $after {
 puts "rerouting $changed changed nets"
 global_route -end_incremental
 
-# Route the changed nets
-# On nets that keep their wires the router works incrementally, so only the
-# freed and new nets are routed. With no changed net the wires stand as
-# they are.
-set markers 0
-if {$changed > 0} {
-  detailed_route -output_drc $build_dir/reports/7_eco_drc.rpt -verbose 1
-  set markers [drt::detailed_route_num_drvs]
-  set antenna_nets [check_antennas -report_file $build_dir/reports/7_eco_antenna.rpt]
-  if {$antenna_nets > 0} {
-    repair_antennas -iterations 5
-    detailed_route -output_drc $build_dir/reports/7_eco_drc.rpt -verbose 1
-    set markers [drt::detailed_route_num_drvs]
-  }
-}
-global_connect
-
-# Stop on open nets and routing violations
-# A net without guides gets no wires and no violation, so the design is
-# checked for open nets as well. The database is kept under another name,
-# so a repair can start from it.
-if {![design_is_routed -verbose]} {
-  write_db $build_dir/7_eco_open.odb
-  error "the repair left nets without wires"
-}
-if {$markers > 0} {
-  write_db $build_dir/7_eco_markers.odb
-  error "the repair left $markers routing violations, see $build_dir/reports/7_eco_drc.rpt"
-}
-save_stage 7_eco
+# Hand the repaired placement to the routing session
+# Routing in this session, which holds the timing views and three
+# extractions, climbed past 44 GB on the folded base (r20, build A), so
+# flow/7_eco_route.tcl routes the freed and new nets in a session of its
+# own.
+write_db $build_dir/7_eco_placed.odb

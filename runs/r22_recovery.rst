@@ -252,7 +252,14 @@ What failed or went unchecked
   kernel, and its final netlist, finished without the repair, is not
   equivalent to its RTL (fixed in commit e538217, not yet rebuilt).
 - The routed repair's routing in a session of its own (flow/7_eco_route.tcl)
-  was written after r22 and is not in this record's runs.
+  was written after r22 and run once on r22's routed database with
+  r22's repair (28 changed nets): it peaked at 38,478 MB instead of passing
+  44 GB, reached 70% of its first pass with 97 violations, and stopped
+  with ``DRT-1231 Pin g_port[0].u_sync.gearbox[306]$_SDFF_PP0_/SE does
+  not have access point``, an untouched scan pin, as the routed repairs of
+  r11 and r13 did. A routed repair that adds cells still cannot be routed
+  by the router's incremental passes; ECO 1's held route is the method that
+  routed new cells on this block.
 - r22's gated SRAM clocks were not checked against the clock report's
   slew limit at TT, since the clock report runs in the own checks after
   the sign-off.
