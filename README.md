@@ -49,10 +49,12 @@ Run r22 is the first recovery build and is not signed off. Against the
 folded base (build A of r20), both finished from their routed databases
 without the routed repair, it has 856 hold cells instead of 9,751 hold
 buffers and 22,964 um2 of cells instead of 23,586 (the goal is 22,575). It
-met core_clk setup at +5.0 ps on the global routes. Its routed repair was
-stopped for memory, and its final netlist was found not equivalent to the
-RTL at 9 registers (a restitched chain's tail took over a repair buffer's
-other loads), so its power is not measured; both faults are fixed in the
+met core_clk setup at +5.0 ps on the global routes. Its routed repair,
+which adds 14 hold cells, was stopped for memory; routed in a session of
+its own, the changes peak at 38.5 GB but stop with DRT-1231 on an untouched
+scan pin, as in r11 and r13. Its final netlist was found not equivalent to
+the RTL at 9 registers (a restitched chain's tail took over a repair
+buffer's other loads), so its power is not measured; that is fixed in the
 flow and not yet rebuilt. Clock gates on the wide enabled registers (run
 r23) took synthesis from 27,537 to 25,461 um2 but stopped in the clock tree
 stage (`runs/r22_recovery.rst`). `signoff/pending` lists the power and
