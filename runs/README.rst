@@ -84,6 +84,8 @@ r22   detailed route        -4.7      -4.7         -14.4 SS  0        0        2
 r22   repair, stopped       +3.4 est  n/a          +5.0 est  n/a      n/a      n/a          r22_recovery.rst
 r23   placement             +0.1      0            +18.2     n/a      n/a      20,455       r22_recovery.rst
 r23   clock tree, stopped   n/a       n/a          n/a       n/a      n/a      n/a          r22_recovery.rst
+r24   clock tree            -0.0      -0.0         +4.2      n/a      n/a      n/a          r22_recovery.rst
+r24   global route          +5.0      0            +8.0      0        n/a      22,964       r22_recovery.rst
 ===== ===================== ========= ============ ========= ======== ======== ============ ========================
 
 WNS and TNS are those of core_clk, the worst clock, at SS. Hold is the worst

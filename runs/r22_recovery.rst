@@ -245,6 +245,18 @@ own enable dropped, so with ``test_mode`` at 1 such a register loads on
 every edge; ``test_mode`` is 1 only in shift, where every flop takes its
 scan input.
 
+Run r24
+-------
+
+r24 rebuilt r22's tree and global route stages with the restitch fix
+(commit 0569f0f, from r22's placement, which has the same inputs). The
+tree stage's new load check passed on all 17 chains, and the global route
+stage gave r22's figures: core_clk setup +5.0 ps and cfg_clk +6.2 ps at SS,
+hold +8.0 ps at FF, 856 HB4xp67 hold cells, 22,964.2 um2. The one scan
+link that r22's routing took from +19.9 to -14.4 ps of hold at SS
+(``u_buffer.payload_write_data[0][84]/SI``) stands at +19.9 ps here too.
+r24 was not routed.
+
 What failed or went unchecked
 -----------------------------
 
