@@ -257,6 +257,23 @@ link that r22's routing took from +19.9 to -14.4 ps of hold at SS
 (``u_buffer.payload_write_data[0][84]/SI``) stands at +19.9 ps here too.
 r24 was not routed.
 
+That link is the head of chain 12, fed from ``scan_in[12]``. On r22's
+routed wires at SS (flow constraints):
+
+::
+
+  268.1  276.1 v scan_in[12] (in)
+   38.0  314.1 v scan_in12_buffer/Y (BUFx2_ASAP7_75t_L)     16.2 fF, 81.6 ps
+   38.5  352.7 v u_buffer.payload_write_data[0][84]$_DFFE_PP_/SI   145.2 ps
+  357.0  365.0   capture clock with 8.0 ps of uncertainty
+                 slack -13.2 ps (VIOLATED)
+
+The port's timing counts from core_clk's mean arrival (268.1 ps), and the
+restitched chain starts with its latest band, whose clock arrives 89 ps
+later, at the end of a long wire from the port. The next build must start
+each chain where the port's reference can reach it, for example at the
+band of the mean arrival.
+
 What failed or went unchecked
 -----------------------------
 
