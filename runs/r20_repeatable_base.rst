@@ -107,8 +107,8 @@ threads finish, so this order is the tool's, and the flow leaves it: the
 detailed routing stage runs its own pin access (``DRT-0165``) before it
 routes, and nothing that the snapshot holds differs.
 
-Build A went on to detailed routing and to the folded base's sign-off; its
-figures are those of the folded base in ``r22_recovery.rst``. At global
+Build A went on to detailed routing. Its routed repair did not finish, and
+its figures, the folded base's, are in ``r22_recovery.rst``. At global
 route it gave a core_clk setup WNS of +3.1 ps and a hold WNS of +9.7 ps
 (FF); the tree stage inserted 9,618 hold buffers for 6,155 endpoints and
 the global route stage 133 for 141.
