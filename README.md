@@ -120,7 +120,7 @@ it.
   upsizing drivers. A repair that moves or adds cells needs detailed
   routing, whose incremental passes each walk the whole die; in a session
   of its own that peaks at 38.5 GB, and on r22's 14 hold cells it stopped
-  with DRT-1231 on an untouched scan pin. It did not
+  with DRT-1231 on an untouched scan pin. Nor did it
   converge in r11 on one moved clock buffer (119 spacing markers after two
   passes, then DRT-1231 on an untouched scan pin), nor in r13 on three slew
   buffers (153 markers at 80% of the first pass, then DRT-1231 on an
