@@ -579,6 +579,11 @@ puts [format "cfg_clk delayed by %d buffers, %.1f ps from core_clk's mean of %.1
 # leaves are visited in bands from the latest mean clock arrival to the
 # earliest, and the flops of a leaf follow one another by location. As in
 # placement, a synchronizer's first stage never ends a chain.
+#
+# The scan ports are timed from the clock's mean register arrival, so each
+# chain starts in the band that holds that mean and wraps round from the
+# earliest band to the latest. The wrap is the chain's one link that
+# captures later than it launches, and the hold repair buffers it.
 
 # Find the scan input that a net drives, directly or through buffers
 # Repair buffered some flop outputs that also feed a scan input. Each buffer
@@ -720,6 +725,13 @@ foreach line [split [read $handle] \n] {
 close $handle
 set report [open $build_dir/reports/6_scan_chains.rpt w]
 set restitched 0
+set chain_means {}
+dict for {clock chains} $scan_chains {
+  set clock_mean [mean_arrival $clock]
+  foreach chain $chains {
+    dict set chain_means $chain $clock_mean
+  }
+}
 foreach chain [lsort -integer [concat {*}[dict values $scan_chains]]] {
   set flops [chain_flops $chain]
   if {![dict exists $stitched $chain] || [llength $flops] != [dict get $stitched $chain]} {
@@ -756,9 +768,20 @@ foreach chain [lsort -integer [concat {*}[dict values $scan_chains]]] {
   foreach entry $keyed {
     dict lappend bands [expr {int(($latest - [lindex $entry 0]) / $scan_arrival_band_ps)}] $entry
   }
+  set start_band [expr {max(0, int(($latest - [dict get $chain_means $chain]) / $scan_arrival_band_ps))}]
+  set from_mean {}
+  set wrapped {}
+  foreach band [lsort -integer [dict keys $bands]] {
+    if {$band >= $start_band} {
+      lappend from_mean $band
+    } else {
+      lappend wrapped $band
+    }
+  }
+  set band_order [concat $from_mean $wrapped]
   set order {}
   set sweep 0
-  foreach band [lsort -integer [dict keys $bands]] {
+  foreach band $band_order {
     set direction [expr {$sweep % 2 ? "-increasing" : "-decreasing"}]
     foreach entry [lsort -real $direction -index 1 [dict get $bands $band]] {
       set placed [lmap flop [lindex $entry 2] {list [lindex [$flop getLocation] 1] $flop}]
@@ -793,8 +816,9 @@ foreach chain [lsort -integer [concat {*}[dict values $scan_chains]]] {
     error "restitching chain $chain moved a load other than a scan input or the path to scan_out"
   }
   incr restitched [llength $order]
-  puts $report [format "chain %d  %6d flops  %4d leaves  %2d bands  first %s  last %s" $chain [llength $order] \
-    [dict size $leaves] [dict size $bands] [[lindex $order 0] getName] [[lindex $order end] getName]]
+  puts $report [format "chain %d  %6d flops  %4d leaves  %2d bands  start band %d  first %s  last %s" $chain \
+    [llength $order] [dict size $leaves] [dict size $bands] $start_band [[lindex $order 0] getName] \
+    [[lindex $order end] getName]]
 }
 close $report
 puts [exec cat $build_dir/reports/6_scan_chains.rpt]

@@ -107,7 +107,7 @@ module brx
 
   // search
   logic                 armed [PORTS];
-  logic                 search_codec [PORTS];
+  logic                 next_codec [PORTS];
   logic                 hit_valid [PORTS];
   logic [5:0]           hit_offset [PORTS];
   logic                 delay_valid [PORTS];
@@ -147,6 +147,7 @@ module brx
   logic [PARITY_BITS-1:0] parity_data [PORTS];
   logic [5:0]             parity_index [PORTS];
   logic                   parity_last [PORTS];
+  logic                   parity_tail [PORTS];
   logic                   parity_pop [PORTS];
   logic [3:0]             parity_depth_max;
 
@@ -311,6 +312,7 @@ module brx
       .full       (queue_full[p]),
       .head_valid (head_valid[p]),
       .head_codec (head_codec[p]),
+      .next_codec (next_codec[p]),
       .head_length(head_length[p]),
       .head_open  (head_open[p]),
       .head_closed(head_closed[p]),
@@ -328,8 +330,9 @@ module brx
       .word_valid (word_valid[p]),
       .word_data  (word_data[p]),
       .word_burst (word_burst[p]),
-      .codec      (search_codec[p]),
+      .next_codec (next_codec[p]),
       .armed      (armed[p]),
+      .window_open(head_open[p]),
       .hit_valid  (hit_valid[p]),
       .hit_offset (hit_offset[p]),
       .delay_valid(delay_valid[p]),
@@ -343,13 +346,11 @@ module brx
       .lane_reset    (lane_reset[p]),
       .enable        (port_enable[p]),
       .head_valid    (head_valid[p]),
-      .head_open     (head_open[p]),
       .head_closed   (head_closed[p]),
       .head_codec    (head_codec[p]),
       .head_length   (head_length[p]),
       .grant_pop     (grant_pop[p]),
       .armed         (armed[p]),
-      .codec         (search_codec[p]),
       .hit_valid     (hit_valid[p]),
       .hit_offset    (hit_offset[p]),
       .delay_valid   (delay_valid[p]),
@@ -438,6 +439,7 @@ module brx
     .parity_data     (parity_data),
     .parity_index    (parity_index),
     .parity_last     (parity_last),
+    .parity_tail     (parity_tail),
     .parity_pop      (parity_pop),
     .parity_depth_max(parity_depth_max)
   );
@@ -461,6 +463,7 @@ module brx
     .parity_data   (parity_data),
     .parity_index  (parity_index),
     .parity_last   (parity_last),
+    .parity_tail   (parity_tail),
     .parity_pop    (parity_pop),
     .abort         (abort_out),
     .desc_valid    (desc_valid),

@@ -7,13 +7,11 @@ module brx_burst_sync
   input  logic                    lane_reset,
   input  logic                    enable,
   input  logic                    head_valid,
-  input  logic                    head_open,
   input  logic                    head_closed,
   input  logic                    head_codec,
   input  logic [LENGTH_BITS-1:0]  head_length,
   output logic                    grant_pop,
   output logic                    armed,
-  output logic                    codec,
   input  logic                    hit_valid,
   input  logic [5:0]              hit_offset,
   input  logic                    delay_valid,
@@ -86,9 +84,10 @@ module brx_burst_sync
   logic [FILL_BITS-1:0]      size_next;
   logic [FILL_BITS:0]        spare_next;
 
-  // Arm the search
-  assign codec = head_codec;
-  assign armed = (state == HUNT) && enable && head_valid && head_open && !lane_reset && !grant_pop;
+  // Arm the search. The grant window is applied in the search's second
+  // stage, where the head's open flag was computed from lt_time sampled at
+  // the edge that loaded the word into the read register.
+  assign armed = (state == HUNT) && enable && head_valid && !lane_reset && !grant_pop;
 
   // Decide per cycle
   assign hit_accept = (state == HUNT) && hit_valid && head_valid && !grant_pop && !lane_reset;

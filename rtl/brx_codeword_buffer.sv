@@ -19,6 +19,7 @@ module brx_codeword_buffer
   input  logic [PARITY_BITS-1:0] parity_data [PORTS],
   input  logic [5:0]             parity_index [PORTS],
   input  logic                   parity_last [PORTS],
+  input  logic                   parity_tail [PORTS],
   output logic                   parity_pop [PORTS],
   input  logic                   abort [PORTS],
   output logic                   desc_valid [2],
@@ -175,6 +176,8 @@ module brx_codeword_buffer
   logic              parity_skip [PORTS];
   logic              parity_taken [PORTS];
   logic [PORTS-1:0]  lane_request [BANKS];
+  logic [PORTS-1:0]  lane_urgent [BANKS];
+  logic [PORTS-1:0]  lane_choice [BANKS];
   logic [PORTS-1:0]  lane_mask [BANKS];
   logic [PORTS-1:0]  lane_above [BANKS];
   logic [5:0]        parity_group [PORTS];
@@ -343,6 +346,7 @@ module brx_codeword_buffer
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
       lane_request[b] = '0;
+      lane_urgent[b] = '0;
     end
     parity_ask = '0;
     for (int p = 0; p < PORTS; p++) begin
@@ -352,22 +356,27 @@ module brx_codeword_buffer
                      && ({1'b0, parity_index[p][5:3]} == group_count[p]);
       parity_skip[p] = parity_valid[p] && (parity_discard[p] != '0);
       lane_request[parity_index[p][0]][p] = parity_live[p] && parity_mapped[p];
+      lane_urgent[parity_index[p][0]][p] = parity_live[p] && parity_mapped[p] && parity_tail[p];
       parity_ask[p] = parity_grows[p] && allowed[p] && spare_valid;
     end
   end
 
-  // Pick one port per parity lane, round robin from above the last one
+  // Pick one port per parity lane, round robin from above the last one.
+  // A codeword's last two rows lie on both banks, so they go first on their
+  // bank. Otherwise their waits behind other ports' rows would add up and
+  // break the first-beat latency bound.
   always_comb begin
     for (int p = 0; p < PORTS; p++) begin
       parity_group[p] = group_list[p][parity_index[p][5:3]];
     end
     for (int b = 0; b < BANKS; b++) begin
-      lane_above[b] = lane_request[b] & lane_mask[b];
+      lane_choice[b] = (lane_urgent[b] != '0) ? lane_urgent[b] : lane_request[b];
+      lane_above[b] = lane_choice[b] & lane_mask[b];
       lane_found[b] = (lane_request[b] != '0);
       if (lane_above[b] != '0) begin
         lane_pick[b] = lane_above[b] & ~(lane_above[b] - PORTS'(1));
       end else begin
-        lane_pick[b] = lane_request[b] & ~(lane_request[b] - PORTS'(1));
+        lane_pick[b] = lane_choice[b] & ~(lane_choice[b] - PORTS'(1));
       end
       lane_go[b] = lane_found[b] && !claim[b];
       lane_address[b] = '0;

@@ -12,8 +12,9 @@ module brx_delimiter_search
   input  logic                      word_valid,
   input  logic [LANE_BITS-1:0]      word_data,
   input  logic                      word_burst,
-  input  logic                      codec,
+  input  logic                      next_codec,
   input  logic                      armed,
+  input  logic                      window_open,
   output logic                      hit_valid,
   output logic [5:0]                hit_offset,
   output logic                      delay_valid,
@@ -37,12 +38,14 @@ module brx_delimiter_search
 
   // selected pattern
   logic [DELIMITER_BITS-1:0]  pattern;
-  logic                       pattern_codec;
+  logic                       codec;
 
   // stage 1 (gated clock)
   logic                       stage_clk;
-  logic [HISTORY_BITS-1:0]    history;
-  logic [6:0]                 burst_bits;
+  logic [HISTORY_BITS-1:0]    history10;
+  logic [HISTORY_BITS-1:0]    history25;
+  logic [6:0]                 burst_bits10;
+  logic [6:0]                 burst_bits25;
   logic [KEPT_BITS-1:0]       slice_count [SEARCH_OFFSETS][SLICES];
   logic [SEARCH_OFFSETS-1:0]  tested;
   logic [3:0]                 threshold;
@@ -53,6 +56,8 @@ module brx_delimiter_search
   logic                       stage_valid;
 
   // stage 1 inputs
+  logic [HISTORY_BITS-1:0]    history;
+  logic [6:0]                 burst_bits;
   logic [STREAM_BITS-1:0]     stream;
   logic [STREAM_BITS-3:0]     stream_parity;
   logic [PATTERN_TRIPLES-1:0] pattern_parity;
@@ -61,7 +66,8 @@ module brx_delimiter_search
   logic [COUNT_BITS-1:0]      slice_next [SEARCH_OFFSETS][SLICES];
   logic [SEARCH_OFFSETS-1:0]  slice_over;
   logic [SEARCH_OFFSETS-1:0]  tested_next;
-  logic [6:0]                 burst_bits_added;
+  logic [6:0]                 burst_bits10_added;
+  logic [6:0]                 burst_bits25_added;
 
   // stage 2 inputs
   logic [SUM_BITS-1:0]        mismatches [SEARCH_OFFSETS];
@@ -109,23 +115,20 @@ module brx_delimiter_search
     .gclk       (stage_clk)
   );
 
+  // Copy the head codec and select its pattern. Both load from the grant
+  // queue's next head, so they change in the same cycle as the head codec
+  // and stay off the head codec's fan-out.
+  always_ff @(posedge clk) begin
+    codec <= next_codec;
+    pattern <= (next_codec == CODEC25) ? pattern25 : pattern10;
+  end
+
   // Line up history and word
+  // Each codec keeps its own history and burst bit count, because the words
+  // at the start of a burst can be read before its grant heads the queue.
+  assign history = (codec == CODEC25) ? history25 : history10;
+  assign burst_bits = (codec == CODEC25) ? burst_bits25 : burst_bits10;
   assign stream = {word_data, history};
-
-  // The pattern is selected a cycle early to keep the head codec off the
-  // comparator fan-out. A word whose codec differs from the registered one
-  // is not tested, which can only happen just after the head grant changes.
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      pattern_codec <= CODEC10;
-    end else begin
-      pattern_codec <= codec;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    pattern <= (codec == CODEC25) ? pattern25 : pattern10;
-  end
 
   // Share triple parities
   for (genvar i = 0; i < STREAM_BITS - 2; i++) begin : g_stream_parity
@@ -227,35 +230,39 @@ module brx_delimiter_search
     for (int k = 0; k < SEARCH_OFFSETS; k++) begin
       tested_next[k] = armed
                     && word_burst
-                    && (codec == pattern_codec)
                     && (burst_bits >= 7'(HISTORY_BITS - k))
                     && ((codec == CODEC25) || (k < LANE10_BITS))
                     && !slice_over[k];
     end
   end
 
-  assign burst_bits_added = burst_bits + ((codec == CODEC25) ? 7'(LANE_BITS) : 7'(LANE10_BITS));
+  assign burst_bits10_added = burst_bits10 + 7'(LANE10_BITS);
+  assign burst_bits25_added = burst_bits25 + 7'(LANE_BITS);
 
   // Register stage 1 control. The word_valid terms are needed because
   // test_mode can hold the gate open.
   always_ff @(posedge stage_clk) begin
     if (rst) begin
-      burst_bits <= '0;
+      burst_bits10 <= '0;
+      burst_bits25 <= '0;
       tested <= '0;
       stage_burst <= 1'b0;
     end else begin
       tested <= tested_next;
       stage_burst <= word_burst;
       if (word_valid && !word_burst) begin
-        burst_bits <= '0;
+        burst_bits10 <= '0;
+        burst_bits25 <= '0;
       end else if (word_valid) begin
-        burst_bits <= (burst_bits_added > 7'(DELIMITER_BITS)) ? 7'(DELIMITER_BITS) : burst_bits_added;
+        burst_bits10 <= (burst_bits10_added > 7'(DELIMITER_BITS)) ? 7'(DELIMITER_BITS) : burst_bits10_added;
+        burst_bits25 <= (burst_bits25_added > 7'(DELIMITER_BITS)) ? 7'(DELIMITER_BITS) : burst_bits25_added;
       end
     end
   end
 
   // History is kept across bursts. A window that reaches back before the
-  // first burst word is never tested, because burst_bits is too small.
+  // first burst word is never tested, because its burst bit count is too
+  // small.
   always_ff @(posedge stage_clk) begin
     for (int k = 0; k < SEARCH_OFFSETS; k++) begin
       for (int s = 0; s < SLICES; s++) begin
@@ -264,10 +271,9 @@ module brx_delimiter_search
     end
     threshold <= (codec == CODEC25) ? threshold25 : threshold10;
     stage_data <= word_data;
-    if (word_valid && (codec == CODEC25)) begin
-      history <= stream[STREAM_BITS-1:LANE_BITS];
-    end else if (word_valid) begin
-      history <= stream[HISTORY_BITS+LANE10_BITS-1:LANE10_BITS];
+    if (word_valid) begin
+      history10 <= {word_data[LANE10_BITS-1:0], history10[HISTORY_BITS-1:LANE10_BITS]};
+      history25 <= {word_data, history25[HISTORY_BITS-1:LANE_BITS]};
     end
   end
 
@@ -287,7 +293,7 @@ module brx_delimiter_search
       for (int s = 0; s < SLICES; s++) begin
         mismatches[k] = mismatches[k] + SUM_BITS'(slice_count[k][s]);
       end
-      match[k] = stage_valid && tested[k] && (mismatches[k] <= SUM_BITS'(threshold));
+      match[k] = stage_valid && tested[k] && window_open && (mismatches[k] <= SUM_BITS'(threshold));
     end
   end
 

@@ -13,6 +13,7 @@ module brx_grant_queue
   output logic                   full,
   output logic                   head_valid,
   output logic                   head_codec,
+  output logic                   next_codec,
   output logic [LENGTH_BITS-1:0] head_length,
   output logic                   head_open,
   output logic                   head_closed,
@@ -99,9 +100,12 @@ module brx_grant_queue
     end
   end
 
-  // Copy the head's codec and length
+  // Copy the head's codec and length. The search registers its pattern from
+  // next_codec in the same cycle.
+  assign next_codec = entry_codec[next_read_index];
+
   always_ff @(posedge clk) begin
-    head_codec <= entry_codec[next_read_index];
+    head_codec <= next_codec;
     head_length <= entry_length[next_read_index];
   end
 

@@ -26,7 +26,7 @@ module brx_lane_capture
   logic [POINTER_BITS-1:0] write_binary;
   logic [POINTER_BITS-1:0] write_binary_next;
   logic [POINTER_BITS-1:0] write_gray;
-  logic [2:0]              reset_cycles;
+  logic [3:0]              reset_line;
   logic                    write_clear;
 
   // core domain
@@ -56,18 +56,16 @@ module brx_lane_capture
     end
   end
 
-  // Count cycles in reset
+  // Record the last four cycles of reset
+  // The line shifts the reset itself in, so it is known after four cycles in
+  // reset from any start state.
   always_ff @(posedge rx_clk) begin
-    if (!rx_rst) begin
-      reset_cycles <= '0;
-    end else if (reset_cycles != 3'd4) begin
-      reset_cycles <= reset_cycles + 3'd1;
-    end
+    reset_line <= {reset_line[2:0], rx_rst};
   end
 
   // The pointer is cleared only after four cycles in reset so the core side
   // has stopped reading before the pointer jumps.
-  assign write_clear = rx_rst && (reset_cycles == 3'd4);
+  assign write_clear = rx_rst && (reset_line == 4'b1111);
 
   // Write every lane cycle. The memory is not cleared, since a word is only
   // read after the write pointer has passed it.

@@ -33,6 +33,7 @@ module brx_packer
   output logic [PARITY_BITS-1:0]  parity_data [PORTS],
   output logic [5:0]              parity_index [PORTS],
   output logic                    parity_last [PORTS],
+  output logic                    parity_tail [PORTS],
   input  logic                    parity_pop [PORTS],
   output logic [3:0]              parity_depth_max
 );
@@ -70,11 +71,13 @@ module brx_packer
     logic [PARITY_BITS-1:0] data;
     logic [5:0]             index;
     logic                   last;
+    logic                   tail;
   } parity_t;
 
   typedef struct packed {
     logic [5:0] index;
     logic       last;
+    logic       tail;
   } parity_tag_t;
 
   typedef struct packed {
@@ -283,6 +286,10 @@ module brx_packer
     assign parity_item.index = parity_next_index[p];
     assign parity_item.last = item_last[p];
 
+    // Mark a codeword's last two parity rows
+    assign parity_item.tail = item_last[p]
+                           || (parity_next_index[p] == (item_codec[p] ? 6'(PARITY_ROWS25 - 2) : 6'(PARITY_ROWS10 - 2)));
+
     always_ff @(posedge clk) begin
       if (parity_push[p]) begin
         parity_memory[p][parity_write[p]] <= parity_item;
@@ -359,8 +366,9 @@ module brx_packer
     // pushed item when the queue runs empty, so the pop only steers a small
     // multiplexer. The data is read from the queue by the read pointer.
     assign parity_next_read = parity_read[p] + 1'b1;
-    assign parity_after_tag = {parity_memory[p][parity_next_read].index, parity_memory[p][parity_next_read].last};
-    assign parity_item_tag = {parity_item.index, parity_item.last};
+    assign parity_after_tag = {parity_memory[p][parity_next_read].index, parity_memory[p][parity_next_read].last,
+                               parity_memory[p][parity_next_read].tail};
+    assign parity_item_tag = {parity_item.index, parity_item.last, parity_item.tail};
 
     always_ff @(posedge clk) begin
       if (parity_take[p] && parity_count[p] != 1) begin
@@ -373,6 +381,7 @@ module brx_packer
     assign parity_data[p] = parity_memory[p][parity_read[p]].data;
     assign parity_index[p] = parity_head[p].index;
     assign parity_last[p] = parity_head[p].last;
+    assign parity_tail[p] = parity_head[p].tail;
 
     // Check queue depths
     always_ff @(posedge clk) begin

@@ -95,7 +95,7 @@ load_ff = 5.0
 # four ports at 25.78 Gb/s at once
 [[goal]]
 figure = "bench_line_mbps"
-min = 103100
+min = 103120
 
 [[goal]]
 figure = "bench_max_mark_latency_cycles"
