@@ -49,9 +49,10 @@ R9    Four 16.72 um macros and a 12 um channel     low      Band edges taken fro
 R10   The mark latency rows summed to 9.75 to      low      Total corrected. The bench measures the      ``alternate``: ``mark_latency_cycles`` and
       10.75 cycles, but the total read 10.75 to              latency on every port.                       ``mark_spread_cycles`` on every port with 10G
       11.75.                                                                                              and 25G bursts alternating.
-R11   The limits allow twice the planned cells and none     ``bench_line_mbps`` raised to 103,100. The   First synthesis count in ``runs/``. Clock
-      accept 103,000 Mb/s against 103,125, and set           cell ceiling stays. Insertion and skew are   report at every corner.
-      no insertion or skew bound.                            measured by the project's clock report.
+R11   The limits allow twice the planned cells and none     ``bench_line_mbps`` at least 103,120, four   First synthesis count in ``runs/``. Clock
+      accept 103,000 Mb/s against 103,125, and set          times 25.78 Gb/s. The cell ceiling stays.     report at every corner.
+      no insertion or skew bound.                           Insertion and skew are measured by the
+                                                            project's clock report.
 R12   A proposal to cut the delimiter offsets      none     None. 22.9 offset tests a cycle are needed   ``offsets``: delimiters at every end offset of
       toward 20.                                             on average, and the mark latency is fixed.   back-to-back words, with errors at and above the
                                                                                                           threshold, on every port.

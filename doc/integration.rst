@@ -77,11 +77,9 @@ file names, a port that is named twice, a name that is not a port, a line it
 cannot read, a port before the first span line, an unknown band or an edge
 that runs out of tracks.
 
-To change an order, edit the file so that each port is still named once,
-remove ``build/brx/2_floorplan.odb`` and rerun the flow from the floorplan. The
-database must be removed by hand because the Makefile does not list the pin
-order files as inputs of the floorplan. All later stages are then rebuilt from
-the new floorplan.
+To change an order, edit the file so that each port is still named once and
+rerun the flow. The floorplan depends on the pin order files, so it and all
+later stages are rebuilt from the new order.
 
 ``make check-floorplan`` checks the result:
 

@@ -231,7 +231,9 @@ Grant arriving as a burst takes its grant      Not possible. A grant applies fro
                                                is hunting under an earlier grant waits in the
                                                queue.
 Grants of one port                             Strictly in the order taken. Grants of different
-                                               ports do not interact.
+                                               ports are queued apart, but gr_ready is 0 while
+                                               any port's queue is full, so a full queue holds
+                                               back the grants of every port.
 Two codewords of one codec complete in the     The lower port is listed first and handed off
 same cycle                                     first.
 Descriptor store and descriptor fetch in the   The store goes first. The fetch waits one cycle.
@@ -239,12 +241,17 @@ same cycle
 Payload or parity row write against a read of  Writes go first, except the read of a
 the same bank                                  codeword's first row, which goes before both
                                                writes. A displaced write waits one cycle.
-Two ports' parity rows for one bank            One row per bank per cycle, taken in
-                                               round-robin order over the ports.
+Two ports' parity rows for one bank            One row per bank per cycle. A codeword's last
+                                               two parity rows go first, and rows of equal
+                                               rank are taken in round-robin order over the
+                                               ports.
 Payload blocks of several ports                One block per cycle enters the packer, in
                                                round-robin order over the ports.
-RS and LDPC beats ready in the same cycle      One beat per cycle on the shared bus, the codecs
-                                               alternating while both have beats and ready.
+RS and LDPC beats ready in the same cycle      One beat per cycle on the shared bus. The codecs
+                                               alternate while both have a beat in the
+                                               hand-off's output buffers and ready. The
+                                               buffers are not visible at the pins, so the
+                                               order is otherwise free.
 Lane reset while a codeword of that port is    The open codeword is aborted and counted in
 open                                           COUNT_TRUNC. Completed codewords of the port are
                                                still handed off.

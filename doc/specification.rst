@@ -115,8 +115,8 @@ offsets at 25G and 16 at 10G. Offset k means that the last bit of the window is
 bit k of the word. Only windows that lie wholly inside the current burst,
 counted from its first word with burst-valid set, are tested. When several
 windows of one word match, the lowest offset wins. The grant window is checked
-for each word in the cycle in which the word is read from the lane FIFO,
-against ``lt_time`` of that cycle.
+for each word against ``lt_time`` sampled at the edge at which the word enters
+the read register (C+2 under `Latency`_).
 
 On a match the port reports a burst-start mark, locks on the block boundary
 that follows the matching window and starts delineating codewords. The search
@@ -236,7 +236,9 @@ Hand-off
 
 The hand-off keeps one read position per codec. Beats of an RS and an LDPC
 codeword therefore interleave, and a stalled decoder does not hold up the
-other. Each codeword reaches its decoder as 7 (RS) or 57 (LDPC) beats of 256
+other's beats on the bus. Its codewords keep their groups, so a long stall
+fills the pool, and codewords of either codec are then dropped under the
+guarantee rule. Each codeword reaches its decoder as 7 (RS) or 57 (LDPC) beats of 256
 payload bits and 64 parity bits. Beat i carries payload row i if i < P and
 zeros otherwise, and parity row i if i < Q and zeros otherwise. Codewords of one
 codec leave in the order in which they were completed.
@@ -355,7 +357,10 @@ lane reset asserted  falls  the edge at which bit 8+p rises. The lane's
                             lane clock edge after rx_rst_nN falls, and bit
                             8+p rises 2 to 3 core_clk cycles after that edge.
 lane reset released  stays  0 until the burst sync accepts the next delimiter
-                     0      match after the release
+                     0      match after the release. Bit 8+p falls 2 to 3
+                            core_clk cycles after the lane's synchronizer
+                            takes the release, at the second lane clock edge
+                            after rx_rst_nN rises.
 core reset asserted  falls  3 to 4 cycles after core_rst_n falls, then 0 until
                             a delimiter match is accepted after the release
 ==================== ====== ==================================================
@@ -405,8 +410,9 @@ zero four cycles later, after the core side has seen the reset through its
 two-stage synchronizer. That order keeps the core side from reading a pointer
 that jumps. The core side holds the port idle and keeps its read pointer equal
 to the synchronized write pointer until the release has been synchronized.
-Words that arrive in the first three lane cycles after the release are
-discarded.
+The lane's synchronizer takes the release at the second lane clock edge after
+rx_rst_nN rises. The words captured at those two edges are discarded, and the
+word captured at the third edge is the first one kept.
 
 A core reset alone clears all core state and flushes the lane FIFOs, while the
 lanes keep running. A grant or burst in flight is lost. After the release,

@@ -66,7 +66,7 @@ on the SRAM macros' typical-only views are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Line rate, four ports at 25G | at least 103,100 Mb/s | 103,125 Mb/s | bench `workload` (r14 sign-off) |
+| Line rate, four ports at 25G | at least 103,120 Mb/s | 103,125 Mb/s | bench `workload` (r14 sign-off) |
 | Burst-start mark latency | at most 12 cycles | 10.71 cycles worst on any port | bench `alternate` (r14 sign-off `goals`) |
 | Mark latency spread | at most 1 cycle | 0.96 cycles worst on any port | bench `alternate` (r14 sign-off `goals`) |
 | First-beat latency after the last block | at most 22 cycles | 19.66 cycles worst on any port | bench `alternate` (r14 sign-off `goals`) |
