@@ -47,9 +47,9 @@ Module                 Ports                                  Contents
                        ``rst`` (active high)                  with both edges synchronized
 ``brx_clock_gate``     ``clk``, ``enable``, ``test_enable``,  the ICGx1_ASAP7_75t_L cell of the kit (CLK,
                        ``gclk``                               ENA, SE, GCLK)
-``brx_sram_256x128``,  ``clk``, ``test_mode``, ``ce``,       one macro (fakeram_256x128, fakeram_256x64,
-``brx_sram_256x64``,   ``we``, ``addr``, ``wdata``, ``rdata``  fakeram7_64x28) as ``u_macro``, clocked
-``brx_sram_64x28``                                            through a ``brx_clock_gate`` on ``ce``
+``brx_sram_256x128``,  ``clk``, ``test_mode``, ``ce``,        one macro (fakeram_256x128, fakeram_256x64,
+``brx_sram_256x64``,   ``we``, ``addr``, ``wdata``,           fakeram7_64x28) as ``u_macro``, clocked
+``brx_sram_64x28``     ``rdata``                              through a ``brx_clock_gate`` on ``ce``
                                                               (``u_clock_gate``)
 ====================== ====================================== =============================================
 
@@ -74,7 +74,9 @@ The rx side runs on ``rx_clk``. It contains a ``brx_reset_sync`` of
 ``capture_data`` and ``capture_valid``), an 8-entry FIFO memory of 41-bit words
 written in each lane cycle from the capture register, and a 4-bit binary and
 Gray write pointer. In reset the capture register is cleared and writing stops,
-and after four cycles in reset the write pointer is cleared.
+and after four cycles in reset the write pointer is cleared. A four-stage shift
+line of the synchronized reset times the clear, so it is known after four
+cycles in reset from any start state.
 
 The core side runs on ``core_clk``. It contains a ``brx_sync`` of the Gray
 write pointer and of the synchronized reset of the rx side, a read pointer and
@@ -99,7 +101,9 @@ Grant queue (``brx_grant_queue``, one per port)
 -----------------------------------------------
 
 A 4-entry FIFO of {start, end, length, codec}. The head's window flags are
-registered from ``lt_now``.
+registered from ``lt_now``, so ``head_open`` in the cycle after a word enters
+the read register reflects ``lt_time`` sampled at that edge. ``next_codec`` is
+the codec that ``head_codec`` takes at the next edge.
 
 ============== ===== ==== ===================================================
 Port           Width Dir  Description
@@ -113,8 +117,9 @@ lt_now         20    in   lt_time[19:0], registered at the top
 full           1     out  four grants queued
 head_valid     1     out
 head_codec     1     out
+next_codec     1     out  codec of the head at the next edge
 head_length    16    out
-head_open      1     out  head window open
+head_open      1     out  head window open at the previous cycle's lt_now
 head_closed    1     out  lt_now at or after the head's end
 pop            1     in   retire the head
 ============== ===== ==== ===================================================
@@ -129,10 +134,16 @@ the low 4 bits of each half count. A half with more than 15 mismatches cannot
 match and clears the tested bit of the window instead. Stage 2 adds the
 halves, compares against the threshold and registers the lowest matching
 offset. The word itself is delayed alongside, so the hit and its word leave
-together. History holds the 65 burst bits before the current word, and a count
-of burst bits seen (saturating at 66) is cleared by a word with burst-valid 0.
-A window that reaches into older bits is therefore not tested. The stage-1
-registers sit behind a ``brx_clock_gate`` enabled by ``word_valid``.
+together. Each codec has a history of the 65 line bits before the current
+word, stepped by 16 bits (10G) or 40 bits (25G) for every word read, and a count
+of burst bits seen (saturating at 66) that a word with burst-valid 0 clears.
+A word is tested on the history and count of the head codec, so the first
+words of a burst read before its grant heads the queue are still tested
+correctly. A window that reaches into older bits is not tested. The pattern
+and a copy of the head codec are registered from ``next_codec``, so a word
+read in the cycle in which the head codec changes is tested too. The grant
+window is applied in stage 2 through ``window_open``. The stage-1 registers
+sit behind a ``brx_clock_gate`` enabled by ``word_valid``.
 
 =============== ===== ==== ===================================================
 Port            Width Dir  Description
@@ -145,8 +156,9 @@ threshold25     4     in
 word_valid      1     in   from lane capture
 word_data       40    in
 word_burst      1     in
-codec           1     in   codec of the head grant
+next_codec      1     in   codec of the head grant at the next edge
 armed           1     in   test this word (sampled with the word)
+window_open     1     in   head window open (sampled in stage 2)
 hit_valid       1     out  two cycles after the word: a window of the word
                            matched
 hit_offset      6     out  lowest matching end offset
@@ -164,8 +176,8 @@ SYNC each delayed word is appended, the hit word from bit ``hit_offset`` + 1.
 At most one item (a payload block or a parity row) leaves per cycle. An item
 that is whole in the gearbox when the word with burst-valid 0 is read still
 leaves in that cycle, since it can be the last parity row of a complete
-codeword. ``armed`` = HUNT and ``enable`` and ``head_valid`` and ``head_open``
-and not ``lane_reset``.
+codeword. ``armed`` = HUNT and ``enable`` and ``head_valid`` and not
+``lane_reset`` and not ``grant_pop``.
 
 =================== ===== ==== ===================================================
 Port                Width Dir  Description
@@ -173,10 +185,9 @@ Port                Width Dir  Description
 lane_reset          1     in   from lane capture; holds the unit in HUNT, clears
                                it, and raises ``abort``
 enable              1     in   port enable
-head_*              -     in   head grant: valid, open, closed, codec, length
+head_*              -     in   head grant: valid, closed, codec, length
 grant_pop           1     out  retire the head grant (one cycle)
 armed               1     out  to the search
-codec               1     out  head grant's codec, to the search
 hit_*, delay_*      -     in   from the search
 lt_now              48    in   lt_time, registered at the top
 mark_valid          1     out  mark register (C+5)
@@ -203,7 +214,8 @@ Packer (``brx_packer``)
 -----------------------
 
 Per port: a payload queue of 2 blocks and a parity queue of 8 rows (each row
-with its index j and last flag). A round-robin arbiter takes one payload block
+with its index j, its last flag and a tail flag that marks a codeword's last
+two rows). A round-robin arbiter takes one payload block
 per cycle into the shared aligner, which has three stages. Stage A registers
 the block with the fill offset f of its port. Stage B shifts by the coarse part
 of f (multiples of 64). Stage C shifts by the fine part, merges into the
@@ -246,6 +258,7 @@ parity_valid [4]    1        out  parity queue heads
 parity_data [4]     64       out
 parity_index [4]    6        out  parity row j
 parity_last [4]     1        out
+parity_tail [4]     1        out  one of the codeword's last two parity rows
 parity_pop [4]      1        in
 parity_depth_max    4        out  highest parity queue depth since reset
 =================== ======== ==== ===================================================
@@ -260,7 +273,10 @@ arbiter. The bank order is the specification's. One allocation per cycle:
 payload rows first, then the bank 0 and bank 1 parity lanes. A row with index 0
 of a port whose previous codeword is not complete is not taken. A port that is
 refused a group drops its codeword: payload rows of it are taken and discarded
-until a row with index 0 arrives, parity rows until the last one. Each SRAM
+until a row with index 0 arrives, parity rows until the last one. Each parity
+lane takes one queue head per cycle in round-robin order over the ports, heads
+with the tail flag first, since a codeword's last two rows lie on both banks
+and their waits would otherwise add up. Each SRAM
 output is registered in the cycle after the read.
 
 =================== ======== ==== ===================================================
