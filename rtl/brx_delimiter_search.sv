@@ -44,8 +44,10 @@ module brx_delimiter_search
   logic                       stage_clk;
   logic [HISTORY_BITS-1:0]    history10;
   logic [HISTORY_BITS-1:0]    history25;
+  logic [HISTORY_BITS-1:0]    history;
   logic [6:0]                 burst_bits10;
   logic [6:0]                 burst_bits25;
+  logic [6:0]                 burst_bits;
   logic [KEPT_BITS-1:0]       slice_count [SEARCH_OFFSETS][SLICES];
   logic [SEARCH_OFFSETS-1:0]  tested;
   logic [3:0]                 threshold;
@@ -56,8 +58,11 @@ module brx_delimiter_search
   logic                       stage_valid;
 
   // stage 1 inputs
-  logic [HISTORY_BITS-1:0]    history;
-  logic [6:0]                 burst_bits;
+  logic                       stage_enable;
+  logic [HISTORY_BITS-1:0]    history10_next;
+  logic [HISTORY_BITS-1:0]    history25_next;
+  logic [6:0]                 burst_bits10_next;
+  logic [6:0]                 burst_bits25_next;
   logic [STREAM_BITS-1:0]     stream;
   logic [STREAM_BITS-3:0]     stream_parity;
   logic [PATTERN_TRIPLES-1:0] pattern_parity;
@@ -107,10 +112,12 @@ module brx_delimiter_search
     return levels;
   endfunction
 
-  // Gate stage 1 on words
+  // Gate stage 1 on words and codec changes
+  assign stage_enable = word_valid | rst | (next_codec != codec);
+
   brx_clock_gate u_stage_gate (
     .clk        (clk),
-    .enable     (word_valid | rst),
+    .enable     (stage_enable),
     .test_enable(test_mode),
     .gclk       (stage_clk)
   );
@@ -124,10 +131,6 @@ module brx_delimiter_search
   end
 
   // Line up history and word
-  // Each codec keeps its own history and burst bit count, because the words
-  // at the start of a burst can be read before its grant heads the queue.
-  assign history = (codec == CODEC25) ? history25 : history10;
-  assign burst_bits = (codec == CODEC25) ? burst_bits25 : burst_bits10;
   assign stream = {word_data, history};
 
   // Share triple parities
@@ -239,24 +242,44 @@ module brx_delimiter_search
   assign burst_bits10_added = burst_bits10 + 7'(LANE10_BITS);
   assign burst_bits25_added = burst_bits25 + 7'(LANE_BITS);
 
+  // Step each codec's history and burst bit count
+  // Each codec keeps its own, because the words at the start of a burst can
+  // be read before its grant heads the queue. The pair for the next head
+  // codec is selected ahead of the register, which keeps the selection off
+  // the comparators.
+  always_comb begin
+    history10_next = history10;
+    history25_next = history25;
+    burst_bits10_next = burst_bits10;
+    burst_bits25_next = burst_bits25;
+    if (word_valid && !word_burst) begin
+      burst_bits10_next = '0;
+      burst_bits25_next = '0;
+    end else if (word_valid) begin
+      burst_bits10_next = (burst_bits10_added > 7'(DELIMITER_BITS)) ? 7'(DELIMITER_BITS) : burst_bits10_added;
+      burst_bits25_next = (burst_bits25_added > 7'(DELIMITER_BITS)) ? 7'(DELIMITER_BITS) : burst_bits25_added;
+    end
+    if (word_valid) begin
+      history10_next = {word_data[LANE10_BITS-1:0], history10[HISTORY_BITS-1:LANE10_BITS]};
+      history25_next = {word_data, history25[HISTORY_BITS-1:LANE_BITS]};
+    end
+  end
+
   // Register stage 1 control. The word_valid terms are needed because
-  // test_mode can hold the gate open.
+  // test_mode and codec changes can open the gate.
   always_ff @(posedge stage_clk) begin
     if (rst) begin
       burst_bits10 <= '0;
       burst_bits25 <= '0;
+      burst_bits <= '0;
       tested <= '0;
       stage_burst <= 1'b0;
     end else begin
       tested <= tested_next;
       stage_burst <= word_burst;
-      if (word_valid && !word_burst) begin
-        burst_bits10 <= '0;
-        burst_bits25 <= '0;
-      end else if (word_valid) begin
-        burst_bits10 <= (burst_bits10_added > 7'(DELIMITER_BITS)) ? 7'(DELIMITER_BITS) : burst_bits10_added;
-        burst_bits25 <= (burst_bits25_added > 7'(DELIMITER_BITS)) ? 7'(DELIMITER_BITS) : burst_bits25_added;
-      end
+      burst_bits10 <= burst_bits10_next;
+      burst_bits25 <= burst_bits25_next;
+      burst_bits <= (next_codec == CODEC25) ? burst_bits25_next : burst_bits10_next;
     end
   end
 
@@ -271,10 +294,9 @@ module brx_delimiter_search
     end
     threshold <= (codec == CODEC25) ? threshold25 : threshold10;
     stage_data <= word_data;
-    if (word_valid) begin
-      history10 <= {word_data[LANE10_BITS-1:0], history10[HISTORY_BITS-1:LANE10_BITS]};
-      history25 <= {word_data, history25[HISTORY_BITS-1:LANE_BITS]};
-    end
+    history10 <= history10_next;
+    history25 <= history25_next;
+    history <= (next_codec == CODEC25) ? history25_next : history10_next;
   end
 
   // Qualify stage 1 on the free-running clock
