@@ -147,9 +147,9 @@ module brx_xcheck_tb;
         end
       end
 
-      // Release the lane reset after its minimum of 16 lane cycles
+      // Release the lane reset after 37 lane cycles, past its minimum of 16
       initial begin
-        repeat (16) @(posedge rx_clk[port]);
+        repeat (37) @(posedge rx_clk[port]);
         @(negedge rx_clk[port]);
         rx_rst_n[port] = 1'b1;
         $display("xcheck: lane %0d reset released at %0t ps", port, $time);
@@ -157,16 +157,18 @@ module brx_xcheck_tb;
     end
   endgenerate
 
-  // Release the core reset after 16 core cycles and the cfg reset after 8 cfg cycles
+  // Release the core reset after 64 core cycles and the cfg reset after 32 cfg cycles
+  // Each is four times its minimum, so that the outputs are checked for 56
+  // core cycles in reset.
   initial begin
-    repeat (16) @(posedge core_clk);
+    repeat (64) @(posedge core_clk);
     @(negedge core_clk);
     core_rst_n = 1'b1;
     $display("xcheck: core reset released at %0t ps", $time);
   end
 
   initial begin
-    repeat (8) @(posedge cfg_clk);
+    repeat (32) @(posedge cfg_clk);
     @(negedge cfg_clk);
     cfg_rst_n = 1'b1;
     $display("xcheck: cfg reset released at %0t ps", $time);
