@@ -120,6 +120,10 @@ module brx_tb;
   real port_mark_max [PORTS];
   real port_mark_min [PORTS];
   int port_mark_count [PORTS];
+  realtime lane_rise_time [PORTS];
+  int mark_pulses [PORTS];
+  bit entry_codec [PORTS][4];
+  int entry_next [PORTS];
 
   brx dut (
     .core_clk     (core_clk),
@@ -252,6 +256,7 @@ module brx_tb;
     lane_written[p] = lane_reset_seen[p] ? 0 : lane_written[p] + 1;
     lane_reset_seen[p] = lane_reset_first[p];
     lane_reset_first[p] = !rx_rst_n[p];
+    lane_rise_time[p] = $realtime;
 
     b = lane_driven[p];
     if (b != null) begin
@@ -763,6 +768,7 @@ module brx_tb;
       if (mk_valid[p] !== 1'b1) begin
         continue;
       end
+      mark_pulses[p]++;
       if (mark_queue[p].size() == 0) begin
         fail($sformatf("unexpected mark on port %0d", p));
         continue;
@@ -3858,6 +3864,458 @@ module brx_tb;
     final_checks();
   endtask
 
+  // Delimiter reads planned to the core edge
+
+  // A burst whose delimiter read is known ahead, with the grant planned against it
+  typedef struct {
+    brx_burst burst;
+    brx_grant grant;
+    realtime fall;
+    longint read_edge;
+    longint take_edge;
+    bit expect_mark;
+    string label;
+  } plan_t;
+
+  // First falling edge of lane p at or after time t
+  function automatic realtime lane_fall_from(int p, realtime t);
+    realtime fall;
+    fall = lane_rise_time[p] + lane_period[p] / 2.0;
+    if (t > fall) begin
+      fall += $ceil((t - fall) / lane_period[p]) * lane_period[p];
+    end
+    return fall;
+  endfunction
+
+  // Edge C+2 of the word that lane p drives at edge fall. A FIFO write within 3% of a cycle of a core edge could
+  // be sampled at either edge, so it gives -1.
+  function automatic longint read_edge_of(int p, realtime fall);
+    realtime written;
+    longint sample;
+    real lead;
+    written = fall + 1.5 * lane_period[p];
+    sample = edge_at(written);
+    lead = (time_of_edge(sample) - written) / core_period;
+    if (lead < 0.03 || lead > 0.97) begin
+      return -1;
+    end
+    return sample + 2;
+  endfunction
+
+  function automatic longint delimiter_read(brx_burst b, realtime fall);
+    return read_edge_of(b.port, fall + b.delimiter_word * lane_period[b.port]);
+  endfunction
+
+  function automatic plan_t new_plan(brx_burst b, string label);
+    plan_t plan;
+    plan.burst = b;
+    plan.grant = null;
+    plan.fall = 0.0;
+    plan.read_edge = -1;
+    plan.take_edge = -1;
+    plan.expect_mark = 1'b1;
+    plan.label = label;
+    return plan;
+  endfunction
+
+  // Start a burst on the first lane edge from t at which its delimiter read is clear of core edges. A lead of 1
+  // or 2 also asks for the word before the delimiter's last word to be read that many cycles earlier.
+  function automatic void place_burst(ref plan_t plan, input realtime t, input int lead = 0);
+    brx_burst b;
+    realtime period;
+    longint prior_read;
+    b = plan.burst;
+    period = lane_period[b.port];
+    plan.fall = lane_fall_from(b.port, t) - period;
+    do begin
+      plan.fall += period;
+      plan.read_edge = delimiter_read(b, plan.fall);
+      prior_read = read_edge_of(b.port, plan.fall + (b.delimiter_word - 1) * period);
+    end while (plan.read_edge < 0 || (lead > 0 && prior_read != plan.read_edge - lead));
+    b.start_time = plan.fall - 0.25 * period;
+  endfunction
+
+  // Queue the grant of a planned burst, its window given in cycles from the delimiter read. A grant due at C
+  // arrives after its burst has started, so the lateness check of drive_grant is moved out of its way and
+  // judge_plan checks the edge instead.
+  function automatic void plan_window(ref plan_t plan, input longint open_from, input longint close_at,
+                                      input longint issue_edge);
+    brx_grant g;
+    g = new();
+    g.port = plan.burst.port;
+    g.codec = plan.burst.codec;
+    g.length = plan.burst.length;
+    g.start_edge = plan.read_edge + open_from;
+    g.stop_edge = plan.read_edge + close_at;
+    g.start = lt_at(g.start_edge);
+    g.stop = lt_at(g.stop_edge);
+    g.burst_edge = (plan.take_edge >= 0) ? plan.read_edge + 100 : edge_at(plan.burst.start_time);
+    g.issue_edge = issue_edge;
+    g.expect_miss = !plan.expect_mark;
+    g.burst = plan.burst;
+    plan.burst.grant = g;
+    plan.grant = g;
+    queue_grant(g);
+  endfunction
+
+  // Put a planned burst on its lane, and its mark and codewords in the scoreboard when it is to be found
+  function automatic void enter_burst(plan_t plan);
+    brx_burst b;
+    b = plan.burst;
+    b.found = plan.expect_mark;
+    b.phase = phase;
+    lane_jobs[b.port].push_back(b);
+    all_bursts.push_back(b);
+    if (!b.found) begin
+      return;
+    end
+    mark_queue[b.port].push_back(b);
+    foreach (b.codeword[i]) begin
+      b.codeword[i].phase = phase;
+      b.codeword[i].serial = codeword_serial++;
+      all_codewords.push_back(b.codeword[i]);
+      expect_queue[b.codec * 4 + b.port].push_back(b.codeword[i]);
+    end
+  endfunction
+
+  // Last edge by which a planned burst has its mark or its grant has been retired
+  function automatic longint plan_done_edge(plan_t plan);
+    longint done;
+    done = plan.read_edge + 6;
+    if (plan.grant.stop_edge > done) begin
+      done = plan.grant.stop_edge;
+    end
+    return done + 20;
+  endfunction
+
+  // True when a window ending in the given word or later matches the pattern
+  function automatic bit match_from_word(brx_burst b, int first_word);
+    bit line[$];
+    for (int w = 0; w < b.word.size(); w++) begin
+      for (int j = 0; j < b.width; j++) begin
+        line.push_back(b.word[w][j]);
+      end
+    end
+    return earliest_match(line, b.pattern, b.threshold, first_word * b.width, line.size() - 1) >= 0;
+  endfunction
+
+  // Judge a planned burst. The lane must have kept the plan, a grant due at C must have been taken there, and
+  // the mark must come at C+8 or not at all.
+  function automatic void judge_plan(plan_t plan, int pulses_before);
+    brx_burst b;
+    realtime want;
+    b = plan.burst;
+    want = plan.fall + (b.delimiter_word + 0.5) * lane_period[b.port];
+    if (b.captured_words <= b.delimiter_word || b.capture[b.delimiter_word] < want - 0.002 ||
+        b.capture[b.delimiter_word] > want + 0.002) begin
+      fail($sformatf("%s: delimiter word not captured at %.3f ns as planned", plan.label, want));
+    end
+    if (plan.take_edge >= 0 && (!plan.grant.taken || plan.grant.taken_edge != plan.take_edge)) begin
+      fail($sformatf("%s: grant taken at edge %0d, planned at C = %0d", plan.label,
+                     plan.grant.taken ? plan.grant.taken_edge : -1, plan.take_edge));
+    end
+    if (!plan.expect_mark) begin
+      if (mark_pulses[b.port] != pulses_before) begin
+        fail($sformatf("%s: mark on port %0d, expected none", plan.label, b.port));
+      end
+      return;
+    end
+    if (b.mark_edge < 0) begin
+      fail($sformatf("%s: no mark, expected at edge %0d", plan.label, plan.read_edge + 6));
+      for (int i = 0; i < mark_queue[b.port].size(); i++) begin
+        if (mark_queue[b.port][i] == b) begin
+          mark_queue[b.port].delete(i);
+          break;
+        end
+      end
+      foreach (b.codeword[i]) begin
+        b.codeword[i].fate = FATE_ABORTED;
+      end
+    end else if (b.mark_edge != plan.read_edge + 6) begin
+      fail($sformatf("%s: mark at edge %0d, expected at C+8 = %0d", plan.label, b.mark_edge, plan.read_edge + 6));
+    end
+  endfunction
+
+  task automatic read_mark_miss(output int counts [PORTS][2]);
+    logic [31:0] data;
+    for (int p = 0; p < PORTS; p++) begin
+      for (int k = COUNT_MARK; k <= COUNT_MISS; k++) begin
+        read_reg(counter_address(p, k), data);
+        counts[p][k] = int'(data);
+      end
+    end
+  endtask
+
+  // Wait until every planned burst is resolved, judge each, let the hand-off drain, and check that each port's
+  // COUNT_MARK and COUNT_MISS moved by its own marks and misses
+  task automatic finish_plans(plan_t plans[$], int pulses_before [PORTS], ref int counts [PORTS][2], input string when);
+    int want [PORTS][2];
+    int now_counts [PORTS][2];
+    longint done;
+    done = 0;
+    foreach (plans[i]) begin
+      if (plan_done_edge(plans[i]) > done) begin
+        done = plan_done_edge(plans[i]);
+      end
+    end
+    while (core_edges < done || lanes_busy()) begin
+      core_wait();
+    end
+    foreach (plans[i]) begin
+      judge_plan(plans[i], pulses_before[plans[i].burst.port]);
+    end
+    settle(6000, 20);
+
+    // count changes over the round
+    want = counts;
+    foreach (plans[i]) begin
+      want[plans[i].burst.port][plans[i].expect_mark ? COUNT_MARK : COUNT_MISS]++;
+    end
+    read_mark_miss(now_counts);
+    for (int p = 0; p < PORTS; p++) begin
+      for (int k = COUNT_MARK; k <= COUNT_MISS; k++) begin
+        if (now_counts[p][k] != want[p][k] % 65536) begin
+          fail($sformatf("%s%0d rose by %0d %s, expected %0d", k == COUNT_MARK ? "COUNT_MARK" : "COUNT_MISS", p,
+                         now_counts[p][k] - counts[p][k], when, want[p][k] - counts[p][k]));
+        end
+      end
+    end
+    counts = now_counts;
+  endtask
+
+  function automatic string speed_name(bit codec);
+    return codec ? "25G" : "10G";
+  endfunction
+
+  function automatic bit edge_taken(longint take_edge, plan_t plans[$]);
+    foreach (plans[i]) begin
+      if (plans[i].take_edge >= take_edge - 1 && plans[i].take_edge <= take_edge + 1) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic string prior_word_text(int lead);
+    if (lead == 2) begin
+      return "word before read at C";
+    end
+    return "word before read at C+1";
+  endfunction
+
+  // Sweep lt_time at the delimiter read across both edges of the grant window, for a wide and a one-cycle window.
+  // The delimiter is found exactly when start <= lt < end at C+2 of the word that holds its last bit.
+  task automatic test_grant_window();
+    int widths [2] = '{300, 1};
+    int point_width [$];
+    int point_offset [$];
+    int order [PORTS][$];
+    int pulses [PORTS];
+    int counts [PORTS][2];
+    plan_t plans [$];
+    plan_t plan;
+    brx_burst b;
+    realtime start;
+    string text;
+    bit codec;
+    bit seen;
+    int width;
+    int offset;
+    int index;
+    int swap;
+
+    ready_percent[0] = 100;
+    ready_percent[1] = 100;
+    axi_write(REG_PORT_ENABLE, 32'hF);
+    settle();
+
+    // list lt - start at the delimiter read, two cycles either side of each edge
+    foreach (widths[n]) begin
+      for (int side = 0; side < 2; side++) begin
+        for (int step = -2; step <= 1; step++) begin
+          offset = side * widths[n] + step;
+          seen = 1'b0;
+          foreach (point_offset[i]) begin
+            seen |= point_width[i] == widths[n] && point_offset[i] == offset;
+          end
+          if (!seen) begin
+            point_width.push_back(widths[n]);
+            point_offset.push_back(offset);
+          end
+        end
+      end
+    end
+
+    // shuffle the points for each port
+    for (int p = 0; p < PORTS; p++) begin
+      foreach (point_offset[i]) begin
+        order[p].push_back(i);
+      end
+      for (int i = order[p].size() - 1; i > 0; i--) begin
+        swap = random_range(0, i);
+        index = order[p][i];
+        order[p][i] = order[p][swap];
+        order[p][swap] = index;
+      end
+    end
+    note($sformatf("%0d window points on every port, each at 10G on two ports and at 25G on the other two",
+                   point_offset.size()));
+
+    read_mark_miss(counts);
+    for (int round = 0; round < point_offset.size(); round++) begin
+      phase++;
+      plans.delete();
+      text = "";
+      start = cycles_from_now(280);
+      for (int p = 0; p < PORTS; p++) begin
+        index = order[p][round];
+        width = point_width[index];
+        offset = point_offset[index];
+        codec = 1'((p + index) % 2);
+        do begin
+          b = make_burst(p, codec, 3, random_range(0, codec ? threshold25 : threshold10), -1, 0, random_range(0, 2),
+                         random_range(70, 200));
+        end while (match_from_word(b, b.delimiter_word + 1));
+        plan = new_plan(b, $sformatf("port %0d %s, window %0d cycles, lt - start = %0d at C+2", p, speed_name(codec),
+                                     width, offset));
+        place_burst(plan, start + p * 29.0 * core_period);
+        plan.expect_mark = offset >= 0 && offset < width;
+        plan_window(plan, -offset, width - offset, edge_at(b.start_time) - random_range(180, 250));
+        enter_burst(plan);
+        plans.push_back(plan);
+        pulses[p] = mark_pulses[p];
+        text = {text, $sformatf(" p%0d %s %0d/%0d %s", p, speed_name(codec), offset, width,
+                                plan.expect_mark ? "mark" : "miss")};
+      end
+      note($sformatf("round %0d, lt - start / width:%s", round, text));
+      finish_plans(plans, pulses, counts, $sformatf("in round %0d", round));
+    end
+    final_checks();
+  endtask
+
+  // Bursts whose first words are read before their own grant heads the queue
+  task automatic test_codec_change();
+    int pulses [PORTS];
+    int counts [PORTS][2];
+    plan_t plans [$];
+    plan_t first;
+    plan_t second;
+    brx_burst b;
+    realtime start;
+    realtime fall;
+    longint issue;
+    string text;
+    bit codec;
+    bit entry_plan [PORTS][4][4];
+    bit stale;
+    int entry;
+    int lead;
+
+    ready_percent[0] = 100;
+    ready_percent[1] = 100;
+    axi_write(REG_PORT_ENABLE, 32'hF);
+    settle();
+
+    // A 20-block burst ending in its last word, one idle word and a 3-block burst of the other codec with its
+    // delimiter at bit 0. Both grants are queued long before.
+    read_mark_miss(counts);
+    for (int round = 0; round < 2; round++) begin
+      phase++;
+      plans.delete();
+      start = cycles_from_now(500);
+      for (int p = 0; p < PORTS; p++) begin
+        codec = 1'((p + round) % 2);
+        first = new_plan(make_burst(p, codec, 20, 0, -1, random_range(2, 6), 0),
+                         $sformatf("port %0d %s burst of 20 blocks", p, speed_name(codec)));
+        second = new_plan(make_burst(p, !codec, 3, 0, -1, 0, random_range(0, 2), 0),
+                          $sformatf("port %0d %s burst after the %s burst", p, speed_name(!codec), speed_name(codec)));
+
+        // move the pair until both delimiter reads are clear of core edges
+        fall = lane_fall_from(p, start + p * 53.0 * core_period);
+        forever begin
+          first.read_edge = delimiter_read(first.burst, fall);
+          second.fall = fall + (first.burst.words() + 1) * lane_period[p];
+          second.read_edge = delimiter_read(second.burst, second.fall);
+          if (first.read_edge >= 0 && second.read_edge >= 0) begin
+            break;
+          end
+          fall += lane_period[p];
+        end
+        first.fall = fall;
+        first.burst.start_time = fall - 0.25 * lane_period[p];
+        second.burst.start_time = first.burst.start_time;
+        issue = edge_at(first.burst.start_time) - 400;
+        plan_window(first, -100, 300, issue);
+        plan_window(second, -600, 300, issue + 1);
+        enter_burst(first);
+        enter_burst(second);
+        plans.push_back(first);
+        plans.push_back(second);
+        pulses[p] = mark_pulses[p];
+      end
+      note($sformatf("%s then %s on ports 0 and 2, the other way round on ports 1 and 3, one idle word between",
+                     speed_name(round[0]), speed_name(!round[0])));
+      finish_plans(plans, pulses, counts, $sformatf("over the %s then %s bursts", speed_name(round[0]),
+                                                    speed_name(!round[0])));
+    end
+
+    // clear the grant queues so that every entry holds 10G
+    note("core reset, which leaves 10G in every grant queue entry");
+    assert_core_reset(20 * core_period);
+    core_wait(40);
+    for (int p = 0; p < PORTS; p++) begin
+      entry_next[p] = 0;
+      for (int e = 0; e < 4; e++) begin
+        entry_codec[p][e] = 1'b0;
+      end
+    end
+
+    // Each entry is written in turn with 10G, 25G, 25G, 10G or with 25G, 25G, 10G, 10G, so that from the 10G
+    // left by the reset it meets every pair of old and new codec.
+    for (int p = 0; p < PORTS; p++) begin
+      for (int e = 0; e < 4; e++) begin
+        entry_plan[p][e] = (random_range(0, 1) == 1) ? '{1'b0, 1'b1, 1'b1, 1'b0} : '{1'b1, 1'b1, 1'b0, 1'b0};
+      end
+    end
+
+    // A 3-block burst with 40 bits of preamble on an empty queue, its grant taken at C of the delimiter's last
+    // word. The word before that one is read at C on half the ports and at C+1 on the others, because a word read
+    // at C+1 already meets the new head.
+    read_mark_miss(counts);
+    for (int round = 0; round < 16; round++) begin
+      phase++;
+      plans.delete();
+      text = "";
+      start = cycles_from_now(120);
+      for (int p = 0; p < PORTS; p++) begin
+        entry = entry_next[p];
+        codec = entry_plan[p][entry][round / 4];
+        stale = entry_codec[p][entry];
+        lead = 1 + (entry + p) % 2;
+        b = make_burst(p, codec, 3, random_range(0, codec ? threshold25 : threshold10), -1, 0, random_range(0, 2), 40);
+        first = new_plan(b, $sformatf("port %0d %s burst, grant at C into entry %0d last written %s, %s", p,
+                                      speed_name(codec), entry, speed_name(stale), prior_word_text(lead)));
+
+        // keep the grants of the round on edges of their own
+        place_burst(first, start + p * 29.0 * core_period, lead);
+        while (edge_taken(first.read_edge - 2, plans)) begin
+          place_burst(first, first.fall + 0.5 * lane_period[p], lead);
+        end
+        first.take_edge = first.read_edge - 2;
+        plan_window(first, -502, 80, first.take_edge);
+        enter_burst(first);
+        plans.push_back(first);
+        pulses[p] = mark_pulses[p];
+        entry_codec[p][entry] = codec;
+        entry_next[p] = (entry + 1) % 4;
+        text = {text, $sformatf(" p%0d %s over %s in entry %0d,", p, speed_name(codec), speed_name(stale), entry)};
+      end
+      note($sformatf("late grants, round %0d:%s", round, text));
+      finish_plans(plans, pulses, counts, $sformatf("in late-grant round %0d", round));
+    end
+    final_checks();
+  endtask
+
   // Main
 
   function automatic longint seed_for(string name);
@@ -3960,6 +4418,8 @@ module brx_tb;
         "reset_parity": test_reset_parity();
         "reset_lane": test_reset_lane();
         "status_bits": test_status_bits();
+        "grant_window": test_grant_window();
+        "codec_change": test_codec_change();
         default: fail($sformatf("unknown test %s", test_name));
       endcase
       if (tests.size() > 1) begin
