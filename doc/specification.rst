@@ -97,6 +97,22 @@ A grant whose burst does not arrive, or whose delimiter has more errors than
 the threshold, is therefore retired when its window closes, and the next grant
 applies to the next burst.
 
+The next grant applies to the words that enter the read register (edge C+2 of
+the word, see `Latency`_) at or after the edge given below. Each word is
+tested under the grant that heads the queue at that edge, including the word
+read in the cycle in which the head changes.
+
+=================== ===========================================================
+Head grant retired  Next grant applies from
+=================== ===========================================================
+burst complete      C+7 of the word that holds the last bit of the burst's last
+                    parity row, or C+5 of the burst's first word with rx_validN
+                    = 0 if that is later
+burst truncated     C+6 of the first word with rx_validN = 0
+window closed       E+3, with E the first edge at which ``lt_time`` is sampled
+                    at or after the grant's end
+=================== ===========================================================
+
 ``gr_ready`` is 1 while all four port queues have a free entry. A grant is taken
 in a cycle in which ``gr_valid`` and ``gr_ready`` are both 1, and enters its
 port's queue at the end of that cycle. The queue of a port whose lane is in
