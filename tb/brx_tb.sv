@@ -117,6 +117,7 @@ module brx_tb;
   longint watchdog_edge;
   bit lane_prompt [PORTS];
   realtime lane_release [PORTS];
+  realtime lane_restart = 0.0;
   real port_mark_max [PORTS];
   real port_mark_min [PORTS];
   int port_mark_count [PORTS];
@@ -243,6 +244,11 @@ module brx_tb;
         rx_clk[p] = 1'b0;
         lane_drive(p);
         #(lane_period[p] / 2.0);
+
+        // hold the clock low until a common restart
+        if (lane_restart > $realtime) begin
+          #(lane_restart - $realtime);
+        end
       end
     end
   end
@@ -2631,6 +2637,148 @@ module brx_tb;
     final_checks();
   endtask
 
+  // Parity-row contention
+
+  // Restart every lane clock at the rated frequency with all rising edges together. Lanes must be idle.
+  task automatic align_lanes();
+    for (int p = 0; p < PORTS; p++) begin
+      lane_ppm[p] = 0.0;
+      lane_period[p] = lane_nominal;
+    end
+
+    // restart on a whole nanosecond so that every lane's wait ends on the same femtosecond
+    lane_restart = $ceil($realtime + 4.0 * lane_nominal);
+    #(lane_restart - $realtime + 0.25 * lane_nominal);
+    note($sformatf("lane clocks restarted in phase at %.3f ns, period %.6f ns", lane_restart, lane_nominal));
+  endtask
+
+  // Plan one codeword on every port from the same lane edge: full ones without preamble on ports 1 to 3, and a
+  // shortened one behind a random preamble on port 0. Return the time at which every lane is free again.
+  function automatic realtime plan_contention_round(bit codec, int shortest, int longest, int preamble_bits,
+                                                    realtime start, ref brx_codeword measured[$]);
+    brx_burst b;
+    realtime free;
+    realtime next;
+    int blocks;
+    int preamble;
+    free = start;
+    for (int p = 0; p < PORTS; p++) begin
+      blocks = codeword_blocks(codec);
+      preamble = 0;
+      if (p == 0) begin
+        blocks = random_range(shortest, longest);
+        preamble = random_range(0, preamble_bits);
+      end
+      b = make_burst(p, codec, blocks, 0, -1, 0, 0, preamble);
+      next = plan_burst(b, start);
+      measured.push_back(b.codeword[0]);
+      free = (next > free) ? next : free;
+    end
+    return free;
+  endfunction
+
+  // Send rounds back to back, planning each once the lanes have taken the one before
+  task automatic contention_rounds(bit codec, int shortest, int longest, int preamble_bits, int rounds,
+                                   ref brx_codeword measured[$]);
+    realtime start;
+    bit waiting;
+    note($sformatf("%0d rounds of %s codewords, port 0 with %0d to %0d blocks and 0 to %0d preamble bits", rounds,
+                   codec_name(codec), shortest, longest, preamble_bits));
+    start = cycles_from_now(100);
+    for (int round = 0; round < rounds; round++) begin
+      do begin
+        waiting = 1'b0;
+        for (int p = 0; p < PORTS; p++) begin
+          waiting |= lane_jobs[p].size() > 0;
+        end
+        if (waiting) begin
+          core_wait();
+        end
+      end while (waiting);
+      start = plan_contention_round(codec, shortest, longest, preamble_bits, start, measured);
+    end
+    settle();
+  endtask
+
+  // Print the worst first beat of each port and fail every one later than 22 cycles. Port 0 ends first in
+  // every round, so each of its codewords must count.
+  function automatic real contention_summary(bit codec, brx_codeword measured[$]);
+    real worst [PORTS];
+    int count [PORTS];
+    int rounds;
+    real latency;
+    real overall;
+    brx_codeword cw;
+    overall = 0.0;
+    rounds = measured.size() / PORTS;
+    foreach (measured[i]) begin
+      cw = measured[i];
+      if (!latency_qualifies(cw)) begin
+        continue;
+      end
+      latency = codeword_latency(cw);
+      if (latency > 22.0) begin
+        fail($sformatf("codeword %0d (%s port %0d, %0d blocks): first beat %.3f cycles after its last word",
+                       cw.serial, codec_name(codec), cw.port, cw.blocks, latency));
+      end
+      if (count[cw.port] == 0 || latency > worst[cw.port]) begin
+        worst[cw.port] = latency;
+      end
+      count[cw.port]++;
+      overall = (latency > overall) ? latency : overall;
+    end
+    if (count[0] != rounds) begin
+      fail($sformatf("%0d of %0d %s codewords on port 0 waited behind another codeword", rounds - count[0], rounds,
+                     codec_name(codec)));
+    end
+    note($sformatf("%s first beat per port over %0d rounds, in core cycles", codec_name(codec), rounds));
+    $display("  port  measured  worst first beat");
+    for (int p = 0; p < PORTS; p++) begin
+      if (count[p] == 0) begin
+        $display("  %4d  %8d  %16s", p, count[p], "-");
+      end else begin
+        $display("  %4d  %8d  %16.3f", p, count[p], worst[p]);
+      end
+    end
+    return overall;
+  endfunction
+
+  task automatic test_parity_contention();
+    brx_codeword ldpc [$];
+    brx_codeword rs [$];
+    real worst;
+    real rs_worst;
+    int rounds;
+
+    ready_hold_low[0] = 1'b0;
+    ready_hold_low[1] = 1'b0;
+    ready_percent[0] = 100;
+    ready_percent[1] = 100;
+    settle();
+    align_lanes();
+    rounds = 200;
+    void'($value$plusargs("rounds=%d", rounds));
+
+    // port 0 ends while ports 1 to 3 send parity rows
+    phase++;
+    contention_rounds(1'b1, 42, 55, 39, rounds, ldpc);
+
+    // Repeat port 0's row 40 landing on row 4 of the other ports. Random rounds line the rows up this way only
+    // about once in a hundred, and even then only at some core clock phases.
+    phase++;
+    contention_rounds(1'b1, 47, 47, 7, rounds / 8, ldpc);
+
+    // port 0's last two RS parity rows meet rows 0 and 1 of the other ports, one on each bank
+    phase++;
+    contention_rounds(1'b0, 25, 25, 15, rounds, rs);
+
+    worst = contention_summary(1'b1, ldpc);
+    rs_worst = contention_summary(1'b0, rs);
+    worst = (rs_worst > worst) ? rs_worst : worst;
+    $display("FIGURE codeword_latency_cycles %.3f", worst);
+    final_checks();
+  endtask
+
   // Truncation
 
   // Let burst-valid fall at a word, so every codeword that ends at or after it is aborted
@@ -4326,6 +4474,7 @@ module brx_tb;
   function automatic longint test_budget(string name);
     longint cycles;
     cycles = (name == "offsets" || name == "reset_phase" || name == "reset_parity") ? 120000 : watchdog_cycles;
+    cycles = (name == "parity_contention") ? 300000 : cycles;
     void'($value$plusargs("watchdog=%d", cycles));
     return cycles;
   endfunction
@@ -4411,6 +4560,7 @@ module brx_tb;
         "regs": test_regs();
         "random": test_random();
         "handoff": test_handoff();
+        "parity_contention": test_parity_contention();
         "truncate": test_truncate();
         "reset_each": test_reset_each();
         "reset_phase": test_reset_phase();
