@@ -104,7 +104,7 @@
       "+test=random +seed=1",
       "+test=alternate +seed=2",
       "+test=random +seed=2",
-      "+test=handoff+parity_contention +seed=1",
+      "+test=handoff+parity_contention +seed=1 +rounds=80",
       "+test=truncate+reset_lane +seed=1",
       "+test=reset_each+reset_phase+reset_all +seed=1"
     ]
