@@ -81,8 +81,11 @@ Case  Failing case                                 Severity Fix                 
       groups free.                                                                                        fewer than 12 groups.
 5     The first read of a codeword waits three     medium   The read of a codeword's first row goes      ``alternate`` and ``workload``:
       cycles behind other ports' parity writes to           before payload and parity writes to its      ``codeword_latency_cycles`` at most 22 with
-      its bank, after its own last parity row               bank. The displaced write waits one cycle.   ports finishing codewords a few cycles apart.
-      waited three, giving 22.75 cycles.
+      its bank, after its own last parity row               bank. A codeword's last two parity rows go   ports finishing codewords a few cycles apart.
+      waited three, giving 22.75 cycles.                    first on their bank's parity lane, since     ``parity_contention``: four ports end
+                                                            their waits on the two banks added up        codewords together, port 0's last rows on
+                                                            (22.8 to 23.4 cycles with four ports).       row 4 of the others, first beat at most 22.
+                                                            The displaced write waits one cycle.
 ===== ============================================ ======== ============================================ ===============================================
 
 After the first sign-off

@@ -236,7 +236,9 @@ Bank access
 
 Each cycle a bank takes at most one payload row write (from the packer), one
 parity row write (from the parity lane of that bank) and one read (from the
-hand-off). A read uses the payload and parity macros of its bank together and
+hand-off). A parity lane takes one row per cycle from the heads of the ports'
+parity queues, a codeword's last two rows first, and otherwise in round-robin
+order over the ports. A read uses the payload and parity macros of its bank together and
 cannot share a cycle with either write to that bank. The order is:
 
 1. A read of the first row of a codeword goes first. The payload and parity
@@ -311,10 +313,12 @@ which is 7.245 plus or minus 0.5 cycles after the delimiter's last bit was
 captured.
 
 The first-beat figure holds with ready decoders and no earlier codeword of the
-same codec waiting. Contention adds to it. The last parity row can wait behind
-rows of other ports on its bank for up to three cycles, while rule 1 under
-`Bank access`_ keeps the first read from waiting. The bound of 22 cycles leaves
-3.25 cycles for that wait.
+same codec waiting. Contention adds to it. A codeword's last two parity rows
+lie on both banks, and each parity lane takes them before other rows, so they
+wait only behind the last rows of other ports' codewords and behind the first
+read of another codeword (rule 1 under `Bank access`_), which also keeps this
+codeword's first read from waiting. The bound of 22 cycles leaves 3.25 cycles
+for these waits.
 
 Registers and counters
 ----------------------
