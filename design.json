@@ -103,7 +103,7 @@
       "+test=regs+grants+status_bits+grant_window+codec_change +seed=1",
       "+test=random +seed=1",
       "+test=alternate +seed=2",
-      "+test=random +seed=2",
+      "+test=random+pool_rate +seed=2",
       "+test=handoff+parity_contention +seed=1 +rounds=80",
       "+test=truncate+reset_lane +seed=1",
       "+test=reset_each+reset_phase+reset_all +seed=1"

@@ -217,8 +217,19 @@ to the free map when the hand-off has read its last row, or when its codeword
 is dropped or aborted.
 
 A continuous 25G port holds about 9 groups, and about 11 while its codeword
-waits behind three others. Four 25G ports at full rate with ready decoders
-therefore drop nothing.
+waits behind three others. Four 25G ports at full rate with full codewords and
+ready decoders therefore drop nothing.
+
+Short codewords are limited by the hand-off instead. Every LDPC codeword takes
+57 beats, and a codec gets at most one beat every two cycles, fewer while its
+banks are written, so four ports need at least 456 cycles per codeword and
+port. Four 25G ports with ready decoders drop nothing while, on every port,
+each burst and the idle time after it last at least 520 core cycles (298 lane
+words) for each codeword in the burst. Bursts of one codeword of 36 blocks or
+more, of two codewords of 72 blocks or more, and of three or more codewords
+meet this with one idle word between bursts. Codewords that come faster fill
+the pool, and codewords of either codec are then dropped under the guarantee
+rule.
 
 A codeword is complete when its last payload row and its last parity row have
 been written. Its descriptor is then stored in the 64x28 descriptor macro at the

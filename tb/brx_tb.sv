@@ -92,6 +92,8 @@ module brx_tb;
   bit lane_reset_first [PORTS];
   bit lane_reset_seen [PORTS];
   int lane_written [PORTS];
+  int lane_gap [PORTS];
+  int lane_gaps [PORTS][$];
   bit ready_hold_low [2];
   int ready_percent [2];
   logic [1:0] ready_prev;
@@ -310,8 +312,11 @@ module brx_tb;
     // start the next burst after its planned time and an idle gap
     if (lane_current[p] == null && lane_jobs[p].size() > 0) begin
       if ($realtime >= lane_jobs[p][0].start_time && (lane_prompt[p] && lane_after_reset[p] ||
-                                                      lane_idle[p] >= (lane_after_reset[p] ? 8 : 1))) begin
+                                                      lane_idle[p] >= (lane_after_reset[p] ? 8 : lane_gap[p]))) begin
         lane_current[p] = lane_jobs[p].pop_front();
+        if (lane_gaps[p].size() > 0) begin
+          lane_gap[p] = lane_gaps[p].pop_front();
+        end
         lane_index[p] = 0;
         lane_after_reset[p] = 1'b0;
         lane_prompt[p] = 1'b0;
@@ -1095,6 +1100,23 @@ module brx_tb;
     return held;
   endfunction
 
+  // Most groups a port can have held when a codeword of several groups was refused with the decoders running. The
+  // refusal comes after the codeword's first word, so only earlier codewords whose last beat came later can count,
+  // and the codeword itself holds one group fewer than it needs.
+  function automatic int held_groups_at_most(brx_codeword dropped);
+    int held;
+    held = dropped.groups() - 1;
+    foreach (all_codewords[i]) begin
+      brx_codeword cw;
+      cw = all_codewords[i];
+      if (cw.port == dropped.port && cw.serial < dropped.serial && !cw.voided && cw.state == CW_DELIVERED &&
+          cw.last_beat_time > dropped.first_capture()) begin
+        held += cw.groups();
+      end
+    end
+    return held;
+  endfunction
+
   task automatic final_checks();
     if (!core_reset_seen) begin
       fail("the power-up core reset never took effect, so no output was checked");
@@ -1141,6 +1163,14 @@ module brx_tb;
       end
       cw.state = CW_SKIPPED;
       want[cw.port][COUNT_DROP]++;
+      if (cw.groups() > 1) begin
+        held = held_groups_at_most(cw);
+        if (held < GUARANTEE) begin
+          fail($sformatf("port %0d codeword %0d dropped while the port held at most %0d groups (fewer than %0d)",
+                         cw.port, cw.serial, held, GUARANTEE));
+        end
+        continue;
+      end
       held = held_groups(cw);
       if (held < GUARANTEE) begin
         fail($sformatf("port %0d codeword %0d dropped while the port held %0d groups (fewer than %0d)", cw.port,
@@ -4464,6 +4494,167 @@ module brx_tb;
     final_checks();
   endtask
 
+  // Codeword rate
+
+  localparam int RATE_LENGTH = 57;
+  localparam real RATE_BOUND = 520.0;
+  localparam real RATE_INSIDE = 490.0;
+
+  // Poll the free groups in STATUS until stop and keep the lowest count seen
+  task automatic free_group_reads(ref bit stop, output int lowest);
+    logic [31:0] data;
+    lowest = GROUPS;
+    while (!stop) begin
+      read_reg(REG_STATUS, data);
+      if (int'(data[6:0]) < lowest) begin
+        lowest = int'(data[6:0]);
+      end
+    end
+  endtask
+
+  // Burst length for a mixed run: one codeword, or two with a short second one, each shorter than its spacing
+  function automatic int mixed_length();
+    return (random_range(0, 9) < 6) ? random_range(1, 35) : random_range(57, 70);
+  endfunction
+
+  // Send 25G bursts on all four ports until each has sent at least count codewords. Every burst has length blocks,
+  // or a mixed length when length is 0, and is followed by gap idle words. With gap 0, the burst and its gap last
+  // spacing core cycles for each codeword it carries, rounded up to a word. Return the codewords dropped and the
+  // shortest of the ports' mean intervals between codeword ends, in core cycles.
+  task automatic rate_point(int length, int gap, real spacing, int count, bit required, output int drops,
+                            output real interval);
+    logic [31:0] drops_before [PORTS];
+    logic [31:0] data;
+    brx_codeword ends [PORTS][$];
+    brx_burst b;
+    realtime start;
+    realtime planned;
+    realtime finish;
+    real mean;
+    int first_end [PORTS];
+    int idle;
+    int lowest;
+    bit stop;
+    string text;
+
+    for (int p = 0; p < PORTS; p++) begin
+      read_reg(counter_address(p, COUNT_DROP), drops_before[p]);
+    end
+
+    // plan each lane back to back, a random fraction of a burst apart from the others
+    start = cycles_from_now(150);
+    finish = start;
+    for (int p = 0; p < PORTS; p++) begin
+      planned = -1.0;
+      while (ends[p].size() < count) begin
+        b = make_burst(p, 1'b1, (length > 0) ? length : mixed_length(), 0, -1, 0, 0);
+        if (!required) begin
+          set_droppable(b);
+        end
+        idle = gap;
+        if (gap == 0) begin
+          idle = int'($ceil(b.codeword.size() * spacing * core_period / lane_period[p])) - b.words();
+          idle = (idle < 1) ? 1 : idle;
+        end
+        if (planned < 0.0) begin
+          planned = start + random_real(0.0, 1.0) * (b.words() + idle) * lane_period[p];
+          void'(plan_burst(b, planned));
+          first_end[p] = b.codeword.size() - 1;
+        end else begin
+          // plan half a word early, so that the idle gap alone sets the start
+          void'(plan_burst(b, planned - 0.5 * lane_period[p]));
+        end
+        lane_gaps[p].push_back(idle);
+        planned += (b.words() + idle) * lane_period[p];
+        foreach (b.codeword[i]) begin
+          ends[p].push_back(b.codeword[i]);
+        end
+      end
+      finish = (planned > finish) ? planned : finish;
+    end
+    text = (length > 0) ? $sformatf("%0d-block bursts", length) : "mixed bursts";
+    text = {text, (gap > 0) ? $sformatf(", %0d idle words apart", gap) :
+            $sformatf(", %.1f cycles for each codeword with its gap", spacing)};
+    text = {text, $sformatf(", %0d codewords per port", ends[0].size())};
+    if (!required) begin
+      text = {text, ", drops allowed"};
+    end
+    note(text);
+
+    stop = 1'b0;
+    fork
+      free_group_reads(stop, lowest);
+      begin
+        settle(longint'((finish - $realtime) / core_period) + 20000);
+
+        // Settle once more after the last codewords are written. Codewords that may be dropped are not waited for,
+        // and the hand-off can be quiet when the last lane goes idle.
+        core_wait(200);
+        settle();
+        stop = 1'b1;
+      end
+    join
+    for (int p = 0; p < PORTS; p++) begin
+      lane_gaps[p].delete();
+      lane_gap[p] = 1;
+    end
+
+    // drops, and the mean interval between a port's codeword ends as captured, over whole bursts
+    drops = 0;
+    interval = 1.0e9;
+    for (int p = 0; p < PORTS; p++) begin
+      read_reg(counter_address(p, COUNT_DROP), data);
+      drops += int'(16'(data - drops_before[p]));
+      mean = (ends[p][$].last_capture() - ends[p][first_end[p]].last_capture()) /
+             (ends[p].size() - 1 - first_end[p]) / core_period;
+      interval = (mean < interval) ? mean : interval;
+    end
+    note($sformatf("%0d drops, codewords end %.1f cycles apart, %0d free groups at least", drops, interval, lowest));
+    $display("RATE length %0d gap %0d spacing %.1f codewords %0d drops %0d interval %.1f free %0d", length, gap,
+             spacing, ends[0].size(), drops, interval, lowest);
+    if (required && drops != 0) begin
+      fail($sformatf("%0d codewords dropped at %.1f cycles per codeword", drops, interval));
+    end
+  endtask
+
+  task automatic test_pool_rate();
+    int length;
+    int gap;
+    int count;
+    int drops;
+    real spacing;
+    real tighter;
+    real interval;
+
+    length = RATE_LENGTH;
+    gap = 0;
+    count = 40;
+    spacing = RATE_BOUND;
+    tighter = RATE_INSIDE;
+    void'($value$plusargs("rate_length=%d", length));
+    void'($value$plusargs("rate_count=%d", count));
+
+    // one point of a sweep, where drops are only counted
+    if ($value$plusargs("rate_gap=%d", gap) || $value$plusargs("rate_spacing=%f", spacing)) begin
+      phase = 1;
+      rate_point(length, gap, spacing, count, 1'b0, drops, interval);
+      final_checks();
+      return;
+    end
+
+    // the worst shape at the bound, then inside it
+    void'($value$plusargs("rate_bound=%f", spacing));
+    void'($value$plusargs("rate_inside=%f", tighter));
+    phase = 1;
+    rate_point(length, 0, spacing, count, 1'b1, drops, interval);
+    phase = 2;
+    rate_point(length, 0, tighter, count, 1'b0, drops, interval);
+    if (drops == 0) begin
+      note($sformatf("nothing dropped at %.1f cycles per codeword either", tighter));
+    end
+    final_checks();
+  endtask
+
   // Main
 
   function automatic longint seed_for(string name);
@@ -4516,6 +4707,9 @@ module brx_tb;
     lt_base = {28'(random32()), 20'hFFFFF - 20'(random_range(0, 3000))};
     ready_percent[0] = 100;
     ready_percent[1] = 100;
+    for (int p = 0; p < PORTS; p++) begin
+      lane_gap[p] = 1;
+    end
     ready_prev = 2'b00;
     ready_low_time[0] = 0.0;
     ready_low_time[1] = 0.0;
@@ -4570,6 +4764,7 @@ module brx_tb;
         "status_bits": test_status_bits();
         "grant_window": test_grant_window();
         "codec_change": test_codec_change();
+        "pool_rate": test_pool_rate();
         default: fail($sformatf("unknown test %s", test_name));
       endcase
       if (tests.size() > 1) begin

@@ -107,9 +107,15 @@ it.
 
 ### Known weaknesses
 
-- Back-to-back one-block 25G bursts on all four ports fill the pool, since
-  every LDPC codeword takes 57 beats, and codewords are then dropped by the
-  guarantee rule and counted.
+- Four 25G ports drop nothing only while each port's bursts, with the idle
+  time after them, last at least 520 core cycles per codeword
+  (`doc/specification.rst`, Codeword buffer). Faster short codewords fill the
+  pool, since every LDPC codeword takes 57 beats at no more than one beat
+  every two cycles, and codewords are then dropped by the guarantee rule and
+  counted. Sweeps of burst shapes found the drop-free spacing between 483 and
+  503 cycles (`runs/r25_rtl_repairs.rst`), so the bound leaves about 3%.
+  Mixed RS and LDPC traffic is not covered by it: one-block RS codewords
+  were dropped while LDPC codewords of short bursts held the pool.
 - AWREADY and WREADY rise one cycle after the request while ARREADY is high
   when idle, so whether a read and a write meet in one cycle depends on the
   master's timing. The outcome when they do meet is the one in
