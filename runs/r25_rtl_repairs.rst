@@ -65,3 +65,60 @@ The restitched chains start in the band of their clock's mean arrival
 (``reports/6_scan_chains.rpt``, start band 0 to 3 of 1 to 6 bands on the
 core_clk chains). The clock tree stage added 650 hold buffers and global
 routing 188.
+
+Codeword spacing sweep
+----------------------
+
+The specification's bound on short codewords comes from bench sweeps on
+the mended RTL (commit 2bcbe07, not committed as runs): four 25G ports,
+decoders always ready, preambles under 60 bits, 400 codewords per port,
+lanes at 644.53125 MHz with 10 to 60 ppm offsets, random phases and start
+offsets, 16 seeds a point (8 at a gap of one word). The interval is the
+shortest of the four ports' mean times between codeword ends.
+
+=================== ================== =========== ============================
+Blocks per burst    Smallest drop-free Interval    First failing gap
+                    gap (words)        (cycles)    (interval)
+=================== ================== =========== ============================
+1                   200                482.8       198 (479.3), 2 of 16 seeds
+7                   164                487.2       162 (483.7)
+14                  118                485.4       116 (481.9)
+28                  32                 492.3       30 (488.8)
+42                  1                  595.2       none
+56                  1                  752.2       none
+56 + 1              70                 500.5       68 (498.8)
+56 + 7              34                 502.8       32 (501.0), 1 of 16 seeds
+56 + 28             1                  591.7       none
+=================== ================== =========== ============================
+
+With 40 codewords per port the thresholds came out lower (184 words for
+one-block bursts), because the backlog grows slowly near the threshold.
+The threshold is not monotone in the gap (56 + 7 dropped at 32 words and
+not at 30 over 8 seeds), and aligned starts were not tried. At 520 cycles
+per codeword every shape above, and random mixes of one-codeword bursts of
+1 to 35 blocks and two-codeword bursts of 57 to 70, dropped nothing over 12
+seeds with at least 19 groups free; the mixes dropped at 480. The bench run
+`pool_rate` checks the bound on 56 + 1 bursts in 40 codewords per port and
+does not fail on the RTL before the mend, since none of the four faults
+slows the hand-off.
+
+Detailed routing and the routed repair
+--------------------------------------
+
+Detailed routing took 4,903 s on 12 threads and peaked at 39,216 MB
+(81.1% of the machine's 48,327 MB), with no violation left
+(``reports/7_route_drc.rpt``); the memory sampler read no swap at any
+sample. On the extracted routes, before the repair (``logs/7_eco.log``)::
+
+  slow  setup  core_clk  u_buffer.link_write_from[3]/D           -2.4 (TNS -3.1)
+  slow  setup  cfg_clk   s_axi_rdata[12]/D                       +31.8
+  slow  setup  rx_clk2   g_port[2].u_lane.capture_data[20]/D     +117.1
+  fast  hold   core_clk  u_buffer.u_payload_low1.u_macro/wd_in[84]  -0.5
+  fast  hold   cfg_clk   g_port[0].u_search.pattern25[42]/D      +7.2
+  fast  hold   rx_clk0   g_port[0].u_lane.fifo_memory[5][20]/D   +4.8
+  routed design: setup miss 1, hold miss 1, 22 electrical pins, 0 clock nets over the slew target
+
+The repair swapped 56 cells of the paths under 3 ps to SLVT (setup +3.11
+ps) and the drivers of the 22 slew pins (11 drivers, none left), and
+inserted 12 hold cells for the endpoints under its 5 ps margin, so 24 nets
+were routed again in a session of their own (``7_eco_route``).

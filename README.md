@@ -9,12 +9,12 @@ the RS and LDPC decoders on the east edge, and every burst start is reported
 with its local time. The block is one flat ASAP7 design with a 1.125 GHz core
 clock and seven SRAM macros.
 
-![Routed layout of brx](runs/r14_route.png)
+![Routed layout of brx](runs/r26_route.png)
 
-The picture shows run r14's routed layout, supply nets hidden. The two
-payload bank columns face their shared channel east of the middle, the
-parity pair faces its own channel at mid height, and the lane capture
-regions lie along the west edge.
+The picture shows run r26's routed layout before the routed repair,
+supply nets hidden. The two payload bank columns face their shared channel
+east of the middle, the parity pair faces its own channel at mid height,
+and the lane capture regions lie along the west edge.
 
 ## Status
 
@@ -24,52 +24,53 @@ passed `signoff run --release` with nothing on the pending list
 (`runs/r19_release11.rst`). Release 1.0 (run r13, tag `v1.0`) is signed off
 too.
 
-Release 1.2, a recovery of power and area with the function unchanged, is
-in work and **not released**. The main line differs from release 1.1 in:
+The main line is **not signed off**. It differs from release 1.1 in:
 
-- ECO 1 is in the RTL, model and bench, and `tb/brx_tb.sv` is release 1.1's
-  patched bench. ID reads 0x42525802 (`doc/interface.rst`). ECO 1's patch,
-  hints and configuration left the main line; `eco/` keeps the block's ECO
-  method (`eco/README.rst`), and `make signoff` signs off the base alone.
-- The base builds the same twice: two builds of one commit side by side
-  gave the same databases through global route (run r20,
-  `runs/r20_repeatable_base.rst`). The cause of the old difference was the
-  tool's `optimize_mirroring`, whose choice of cells follows the nets'
-  memory addresses, and whose gain the next legalization undid; it is left
-  out.
-- The power report (`make power-report`) and the hold buffer census in the
-  cell report measure where power and hold buffers go.
-- Recovery levers (run r22, `runs/r22_recovery.rst`): a clock gate on
-  each SRAM's clock, scan chains stitched again after the clock tree in
-  bands of clock arrival, the kit's hold cells in the hold repairs and
-  hold margins set from the measured drift of hold slack to the routed
-  wires.
+- Four RTL repairs, each with a bench test that fails on the RTL before it
+  (`runs/r25_rtl_repairs.rst`). The grant window is judged on `lt_time`
+  sampled at the edge at which the word enters the read register, so a
+  window of one cycle opens for one read (`grant_window`). The delimiter
+  search keeps a history per codec, so a burst whose first words are read
+  before its grant heads the queue is found, and the word read in the
+  cycle in which the head codec changes is tested too (`codec_change`). A
+  codeword's last two parity rows go first on their bank, so the first
+  beat stays within 22 cycles when the other ports write parity rows
+  (`parity_contention`). The lane FIFO's pointer clear follows a shift line
+  of the lane reset, so the four-state reset check, now with a grant and a
+  burst on every lane, sees no unknown output.
+- ECO 1 is in the RTL, model and bench, and ID reads 0x42525802
+  (`doc/interface.rst`). `make signoff` signs off the base alone. ECO 1's
+  patch, hints, configuration and held-route scripts run at tag `v1.1`
+  (commit 42f29f9); `eco/` keeps the method for the next ECO
+  (`eco/README.rst`).
+- The flow of the power and area recovery (run r22,
+  `runs/r22_recovery.rst`): a clock gate on each SRAM's clock, scan chains
+  stitched again after the clock tree in bands of clock arrival, starting
+  in the band of the clock's mean arrival, the kit's hold cells, and hold
+  margins set from the measured drift. `optimize_mirroring` is left out, so
+  the base builds the same twice through global route (r20).
 
-Run r22 is the first recovery build and is not signed off. Against the
-folded base (build A of r20), both finished from their routed databases
-without the routed repair, it has 856 hold cells instead of 9,751 hold
-buffers and 22,964 um2 of cells instead of 23,586 (the goal is 22,575). It
-met core_clk setup at +5.0 ps on the global routes. Its routed repair,
-which adds 14 hold cells, was stopped for memory; routed in a session of
-its own, the changes peak at 38.5 GB but stop with DRT-1231 on an untouched
-scan pin, as in r11 and r13. Its final netlist was found not equivalent to
-the RTL at 9 registers (a restitched chain's tail took over a repair
-buffer's other loads), so its power is not measured; that is fixed in the
-flow and not yet rebuilt. Clock gates on the wide enabled registers (run
-r23) took synthesis from 27,537 to 25,461 um2 but stopped in the clock tree
-stage (`runs/r22_recovery.rst`). `signoff/pending` lists the power and
-area goals as open.
+Run r26 lays out the repaired RTL with that flow. It met core_clk at +5.1
+ps on the global routes with no overflow, and detailed routing left no
+violation; on the extracted routes core_clk missed setup by 2.4 ps (TNS
+-3.1 ps) and one SRAM data pin missed hold at FF by 0.5 ps. The routed
+repair swapped 56 cells to SLVT (setup +3.11 ps) and added 12 hold cells,
+whose routing in a session of its own had not converged when this was
+written (`runs/r25_rtl_repairs.rst`). No sign-off run has been made on
+r26, so the table below still gives r14's layout figures. `signoff/pending`
+lists the power and area goals of the recovery as open.
 
-The figures below are r14's, with the flow of commit e8b3f63, and hold for
-r15 and for release 1.0's r13 within a few picoseconds. Figures that rest
-on the SRAM macros' typical-only views are estimates.
+The bench figures below are those of the RTL that r26 lays out. The layout
+figures are r14's, with the flow of commit e8b3f63, and hold for r15 and
+for release 1.0's r13 within a few picoseconds; r26 has none yet. Figures
+that rest on the SRAM macros' typical-only views are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Line rate, four ports at 25G | at least 103,120 Mb/s | 103,125 Mb/s | bench `workload` (r14 sign-off) |
-| Burst-start mark latency | at most 12 cycles | 10.71 cycles worst on any port | bench `alternate` (r14 sign-off `goals`) |
-| Mark latency spread | at most 1 cycle | 0.96 cycles worst on any port | bench `alternate` (r14 sign-off `goals`) |
-| First-beat latency after the last block | at most 22 cycles | 19.66 cycles worst on any port | bench `alternate` (r14 sign-off `goals`) |
+| Line rate, four ports at 25G | at least 103,120 Mb/s | 103,125 Mb/s | bench `workload` (RTL sign-off groups, e5738a6) |
+| Burst-start mark latency | at most 12 cycles | 10.71 cycles worst on any port | bench `alternate` (RTL sign-off groups, e5738a6) |
+| Mark latency spread | at most 1 cycle | 0.96 cycles worst on any port | bench `alternate` (RTL sign-off groups, e5738a6) |
+| First-beat latency after the last block | at most 22 cycles | 18.78 cycles worst on any port | bench `alternate` and `parity_contention` (RTL sign-off groups, e5738a6) |
 | Synthesized cells | about 50,000 planned (`cells = 100000` in the limits) | 153,808 | r13 synthesis, reused by r14 |
 | Outline | 1.5:1 at 52% utilization | core 282.312 by 188.190 um, die 288.792 by 192.510 um (55,595 um2), 51.97% at the floorplan | r14 cell report |
 | Setup, SS | no negative slack | +3.3 ps (core_clk; TNS 0) in func, +516.1 ps in shift | r14 sign-off `slack` |
@@ -86,20 +87,22 @@ on the SRAM macros' typical-only views are estimates.
 ### Latency per port
 
 The bench prints each port's figures on the runs with 10G and 25G bursts
-alternating on every port. These come from the bench runs of r14's
-sign-off (RTL unchanged since commit 0de2257), in core cycles, and equal
-r13's.
+alternating on every port. These come from the bench runs of the RTL
+sign-off groups (`signoff run --only lock,design,bench,coverage,mutants,faults`)
+on commit e5738a6, whose RTL r26 lays out, in core cycles. The parity lanes'
+priority for a codeword's last rows took the worst first beat from 19.661
+(r14) to 18.778.
 
 | Run | Port | Worst mark latency | Mark spread within the port | Worst first beat |
 |---|---|---|---|---|
-| `alternate` seed 1 | 0 | 10.619 | 0.689 | 19.408 |
-| `alternate` seed 1 | 1 | 10.712 | 0.961 | 18.916 |
+| `alternate` seed 1 | 0 | 10.619 | 0.689 | 18.712 |
+| `alternate` seed 1 | 1 | 10.712 | 0.961 | 18.745 |
 | `alternate` seed 1 | 2 | 10.680 | 0.917 | 18.680 |
 | `alternate` seed 1 | 3 | 10.483 | 0.678 | 18.581 |
-| `alternate` seed 2 | 0 | 10.445 | 0.629 | 19.661 |
-| `alternate` seed 2 | 1 | 10.654 | 0.641 | 18.698 |
-| `alternate` seed 2 | 2 | 10.592 | 0.623 | 18.516 |
-| `alternate` seed 2 | 3 | 10.612 | 0.755 | 18.778 |
+| `alternate` seed 2 | 0 | 10.445 | 0.629 | 18.723 |
+| `alternate` seed 2 | 1 | 10.654 | 0.896 | 18.698 |
+| `alternate` seed 2 | 2 | 10.714 | 0.590 | 18.516 |
+| `alternate` seed 2 | 3 | 10.701 | 0.844 | 18.778 |
 
 The planned size of 50,000 cells is corrected by the first synthesis (r01);
 the four 40-offset delimiter searches and the packer's queues are most of
@@ -116,6 +119,24 @@ it.
   503 cycles (`runs/r25_rtl_repairs.rst`), so the bound leaves about 3%.
   Mixed RS and LDPC traffic is not covered by it: one-block RS codewords
   were dropped while LDPC codewords of short bursts held the pool.
+- The four-state reset check (`xcheck`) runs a gate netlist in Icarus,
+  which keeps some counters unknown through reset because their reset term
+  meets their own unknown output again (the packer's queue counts and
+  pointers, the buffer's group counts, the hand-off's read pointer). During
+  reset the check stops the clocks, tries both values of each unknown flop
+  and sets a flop only where its next state is the same known value either
+  way. It makes no AXI transfer and sends one shortened codeword a lane.
+  Icarus does not compile the RTL itself.
+- The `parity_contention` test measures ports 0 and 1 only, since ports 2
+  and 3 always wait behind their hand-off; its RS rounds read 21.73 cycles
+  on the RTL before the repair and so do not fail it. Its 80 rounds fail
+  that RTL through the 10 rounds aimed at row 40 on row 4 of the other
+  ports; the random rounds alone hit the fault about once in a hundred.
+- The `grant_window` and `codec_change` tests place each delimiter's read
+  from the bench's model of the lane pipeline (FIFO write one lane cycle
+  after capture, C at the next core edge), which every found mark confirms
+  by arriving at C+8; a point at which no mark is expected has no such
+  check.
 - AWREADY and WREADY rise one cycle after the request while ARREADY is high
   when idle, so whether a read and a write meet in one cycle depends on the
   master's timing. The outcome when they do meet is the one in
