@@ -91,6 +91,7 @@ r26   placement             -9.4      -55.8        +19.2     n/a      n/a      2
 r26   clock tree            +0.2      0            +5.0      n/a      n/a      n/a          r25_rtl_repairs.rst
 r26   global route          +5.1      0            +8.0      0        n/a      n/a          r25_rtl_repairs.rst
 r26   detailed route        -2.4      -3.1         -0.5      0        0        n/a          r25_rtl_repairs.rst
+r26   routed repair         +2.2      0            +5.0      0        0        n/a          r25_rtl_repairs.rst
 ===== ===================== ========= ============ ========= ======== ======== ============ ========================
 
 WNS and TNS are those of core_clk, the worst clock, at SS. Hold is the worst

@@ -122,3 +122,22 @@ The repair swapped 56 cells of the paths under 3 ps to SLVT (setup +3.11
 ps) and the drivers of the 22 slew pins (11 drivers, none left), and
 inserted 12 hold cells for the endpoints under its 5 ps margin, so 24 nets
 were routed again in a session of their own (``7_eco_route``).
+
+The routing session walked the whole die: 183 violations after its first
+pass (M1 and M2 spacing), 135 after the second and third, none after the
+fourth, in 2,656 s with a peak of 39,284 MB. This is the first time the
+routed repair's own routing converged on added cells; r11, r13 and r22
+stopped with DRT-1231. Extracted again (``reports/7_eco_extracted.rpt``)::
+
+  slow  setup  core_clk  g_port[3].u_search.tested[17]/D         +2.2
+  slow  setup  cfg_clk   s_axi_rdata[5]/D                        +36.9
+  slow  setup  rx_clk2   g_port[2].u_lane.capture_data[20]/D     +117.1
+  fast  hold   core_clk  u_handoff.east_parity[17]/D             +5.0
+  fast  hold   cfg_clk   g_port[0].u_search.pattern25[42]/D      +7.1
+  fast  hold   rx_clk2   g_port[2].u_lane.fifo_memory[6][32]/D   +5.3
+  tns max 0.0
+  tns min 0.0
+
+These are the flow's figures with its own constraints (scan inputs free).
+The repaired setup slack of core_clk, +2.2 ps, lies under the recovery's
+goal of +3 ps.

@@ -54,10 +54,11 @@ Run r26 lays out the repaired RTL with that flow. It met core_clk at +5.1
 ps on the global routes with no overflow, and detailed routing left no
 violation; on the extracted routes core_clk missed setup by 2.4 ps (TNS
 -3.1 ps) and one SRAM data pin missed hold at FF by 0.5 ps. The routed
-repair swapped 56 cells to SLVT (setup +3.11 ps) and added 12 hold cells,
-whose routing in a session of its own had not converged when this was
-written (`runs/r25_rtl_repairs.rst`). No sign-off run has been made on
-r26, so the table below still gives r14's layout figures. `signoff/pending`
+repair swapped 56 cells to SLVT and added 12 hold cells, whose routing in
+a session of its own converged in four passes (39.3 GB). On the repaired
+routes the flow reads core_clk setup +2.2 ps at SS and hold +5.0 ps at FF
+(`runs/r25_rtl_repairs.rst`). No whole sign-off run has been made on r26,
+so the table below still gives r14's layout figures. `signoff/pending`
 lists the power and area goals of the recovery as open.
 
 The bench figures below are those of the RTL that r26 lays out. The layout
@@ -153,7 +154,9 @@ it.
   buffers (153 markers at 80% of the first pass, then DRT-1231 on an
   untouched scan pin). ECO 1 met the same stop on r15, and is now routed
   in a scratch copy with every other wire held as fixed shapes
-  (`eco/README.rst`); the routed repair does not use that method yet.
+  (`eco/README.rst`); the routed repair does not use that method yet. In
+  r26 the routed repair's 12 hold cells routed clean in four passes over
+  the whole die (2,656 s, 39.3 GB), the first time it converged.
 - Detailed routing keeps every routing window of a batch with its
   design-rule data until the batch ends, so its memory follows the shapes
   per window, not the thread count. With the rails' vias spaced out it
