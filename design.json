@@ -100,7 +100,7 @@
       "+test=offsets +seed=1",
       "+test=shortened+backpressure +seed=1",
       "+test=resets+reset_parity +seed=1",
-      "+test=regs+grants+status_bits+grant_window+codec_change +seed=1",
+      "+test=regs+grants+status_bits+grant_window+codec_change+grant_timing +seed=1",
       "+test=random +seed=1",
       "+test=alternate +seed=2",
       "+test=random+pool_rate +seed=2",

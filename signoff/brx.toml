@@ -103,8 +103,8 @@ fails = "bench:run/test=truncate+reset_lane,seed=1"
 # burst state faults, each caught by the STATUS reads of the status_bits run
 [[fault]]
 patch = "tests/cases/status_bits_tied_low.patch"
-fails = "bench:run/test=regs+grants+status_bits+grant_window+codec_change,seed=1"
+fails = "bench:run/test=regs+grants+status_bits+grant_window+codec_change+grant_timing,seed=1"
 
 [[fault]]
 patch = "tests/cases/status_bits_no_lane_reset.patch"
-fails = "bench:run/test=regs+grants+status_bits+grant_window+codec_change,seed=1"
+fails = "bench:run/test=regs+grants+status_bits+grant_window+codec_change+grant_timing,seed=1"

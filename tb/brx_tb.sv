@@ -4655,6 +4655,352 @@ module brx_tb;
     final_checks();
   endtask
 
+  // Edges from which the next grant applies
+
+  // How the head grant ahead of the next grant's burst is retired
+  typedef enum int {
+    RETIRE_COMPLETE,
+    RETIRE_TIE,
+    RETIRE_TRAILER,
+    RETIRE_TRUNCATE,
+    RETIRE_WINDOW
+  } retire_t;
+
+  // A head grant and the next grant on one port, with read edges (C+2) planned from the lane
+  typedef struct {
+    retire_t kind;
+    bit codec;
+    int early;
+    plan_t head;
+    plan_t next;
+    bit phantom_codec;
+    longint applies;
+    longint last_read;
+    longint idle_read;
+    longint copy_read;
+  } handover_t;
+
+  function automatic string retire_text(retire_t kind);
+    case (kind)
+      RETIRE_COMPLETE: return "burst complete, idle word read one edge after its last word";
+      RETIRE_TIE: return "burst complete, idle word read two edges after its last word";
+      RETIRE_TRAILER: return "burst complete, three trailer words";
+      RETIRE_TRUNCATE: return "burst truncated";
+      default: return "window closed";
+    endcase
+  endfunction
+
+  function automatic longint word_read(int p, realtime fall, int index);
+    return read_edge_of(p, fall + index * lane_period[p]);
+  endfunction
+
+  // True when codec's pattern matches anywhere in that codec's view of burst b
+  function automatic bit match_as(brx_burst b, bit codec);
+    bit line[$];
+    foreach (b.word[w]) begin
+      for (int j = 0; j < line_width(codec); j++) begin
+        line.push_back(b.word[w][j]);
+      end
+    end
+    return earliest_match(line, codec ? pattern25 : pattern10, codec ? threshold25 : threshold10, 0,
+                          line.size() - 1) >= 0;
+  endfunction
+
+  // Copy the 25G pattern into a burst's 40-bit words so that its last bit is bit offset of word index
+  function automatic void put_pattern25(brx_burst b, int index, int offset);
+    logic [39:0] value;
+    int position;
+    for (int i = 0; i < DELIMITER_BITS; i++) begin
+      position = index * LANE_BITS + offset - (DELIMITER_BITS - 1) + i;
+      value = b.word[position / LANE_BITS];
+      value[position % LANE_BITS] = pattern25[i];
+      b.word[position / LANE_BITS] = value;
+    end
+  endfunction
+
+  // Plan a head grant and the next grant on port p, with the next burst's delimiter read at the edge from which
+  // the next grant applies, or one edge before it. After a head burst the next burst follows one idle word and is
+  // 25G with no preamble, so that its delimiter ends in its second word, the earliest a window can end. A 10G
+  // delimiter cannot end before the fifth word, which is read at least four edges after the next grant applies.
+  function automatic handover_t plan_handover(int p, retire_t kind, bit codec, int early, realtime from);
+    handover_t pair;
+    plan_t head_plan;
+    plan_t next_plan;
+    brx_grant phantom;
+    brx_burst head;
+    brx_burst next;
+    realtime period;
+    realtime fall;
+    longint issue;
+    string edge_text;
+    bit other;
+    bit placed;
+    int last;
+    int idle;
+
+    pair.kind = kind;
+    pair.codec = codec;
+    pair.early = early;
+    pair.last_read = -1;
+    pair.idle_read = -1;
+    pair.copy_read = -1;
+    period = lane_period[p];
+    edge_text = "at the edge from which the next grant applies";
+    if (early) begin
+      edge_text = "one edge before the next grant applies";
+    end
+
+    // close the window of a grant with no burst three edges before the delimiter read, or two
+    if (kind == RETIRE_WINDOW) begin
+      other = codec ^ p[0];
+      pair.phantom_codec = other;
+      do begin
+        next = make_burst(p, codec, 3, random_range(0, codec ? threshold25 : threshold10), -1, -1,
+                          random_range(0, 2));
+      end while (match_from_word(next, next.delimiter_word + 1) || (other != codec && match_as(next, other)));
+      next_plan = new_plan(next, $sformatf("port %0d %s burst after a %s grant with no burst, delimiter read %s",
+                                           p, speed_name(codec), speed_name(other), edge_text));
+      place_burst(next_plan, from);
+      pair.applies = next_plan.read_edge + early;
+      phantom = plan_phantom(p, other, pair.applies - 3 - 300, pair.applies - 3);
+      next_plan.expect_mark = early == 0;
+      plan_window(next_plan, -400, 40, phantom.issue_edge + 1);
+      enter_burst(next_plan);
+      pair.next = next_plan;
+      return pair;
+    end
+
+    // head burst, complete or cut at a word inside its codeword
+    head = make_burst(p, codec, 3, random_range(0, codec ? threshold25 : threshold10), -1, -1,
+                      (kind == RETIRE_TRAILER) ? 3 : 0);
+    if (kind == RETIRE_TRUNCATE) begin
+      head.truncate_at_word(random_range(head.delimiter_word + 4, head.codeword[0].last_word - 1));
+    end
+    last = head.codeword[head.codeword.size() - 1].last_word;
+    idle = head.words();
+    head_plan = new_plan(head, $sformatf("port %0d %s head burst, %s", p, speed_name(codec), retire_text(kind)));
+
+    // Put a whole copy of the next grant's pattern in the trailer. It ends in the last trailer word, which is
+    // read at or after C+7 of the last parity word but before C+5 of the idle word.
+    if (kind == RETIRE_TRAILER) begin
+      put_pattern25(head, idle - 1, random_range(0, LANE_BITS - 1));
+    end
+
+    do begin
+      next = make_burst(p, 1'b1, 3, random_range(0, threshold25), -1, 0, random_range(0, 2), random_range(0, 14));
+    end while (match_from_word(next, next.delimiter_word + 1));
+    next_plan = new_plan(next, $sformatf("port %0d 25G burst after a %s burst (%s), delimiter read %s", p,
+                                         speed_name(codec), retire_text(kind), edge_text));
+
+    // slide the pair one lane cycle at a time until the reads fall as asked
+    fall = lane_fall_from(p, from);
+    placed = 1'b0;
+    for (int attempt = 0; attempt < 400 && !placed; attempt++) begin
+      head_plan.read_edge = delimiter_read(head, fall);
+      pair.idle_read = word_read(p, fall, idle);
+      next_plan.fall = fall + (idle + 1) * period;
+      next_plan.read_edge = delimiter_read(next, next_plan.fall);
+      placed = head_plan.read_edge >= 0 && pair.idle_read >= 0 && next_plan.read_edge >= 0;
+      if (kind == RETIRE_TRUNCATE) begin
+        // C+6 of the first word with burst-valid 0
+        pair.applies = pair.idle_read + 4;
+      end else begin
+        // C+7 of the last parity word, or C+5 of the first word with burst-valid 0 if later
+        pair.last_read = word_read(p, fall, last);
+        pair.applies = (pair.last_read + 5 > pair.idle_read + 3) ? pair.last_read + 5 : pair.idle_read + 3;
+        placed &= pair.last_read >= 0;
+      end
+      if (kind == RETIRE_COMPLETE) begin
+        placed &= pair.idle_read == pair.last_read + 1;
+      end
+      if (kind == RETIRE_TIE) begin
+        placed &= pair.idle_read == pair.last_read + 2;
+      end
+      if (kind == RETIRE_TRAILER) begin
+        pair.copy_read = word_read(p, fall, idle - 1);
+        placed &= pair.copy_read >= pair.last_read + 5 && pair.copy_read < pair.applies;
+      end
+      placed &= next_plan.read_edge == pair.applies - early;
+      if (!placed) begin
+        fall += period;
+      end
+    end
+    if (!placed) begin
+      fail($sformatf("%s: no lane edge gives the planned reads", next_plan.label));
+    end
+    head_plan.fall = fall;
+    head.start_time = fall - 0.25 * period;
+    next.start_time = head.start_time;
+
+    // queue both grants well ahead, the head's window open over its whole burst
+    issue = edge_at(head.start_time) - 300;
+    next_plan.expect_mark = early == 0;
+    plan_window(head_plan, -300, 2 * (idle - head.delimiter_word) + 20, issue);
+    plan_window(next_plan, -400, 40, issue + 1);
+    enter_burst(head_plan);
+    enter_burst(next_plan);
+    pair.head = head_plan;
+    pair.next = next_plan;
+    return pair;
+  endfunction
+
+  function automatic string handover_text(handover_t pair);
+    string text;
+    text = $sformatf("port %0d %s %s: ", pair.next.burst.port, speed_name(pair.codec), retire_text(pair.kind));
+    if (pair.kind == RETIRE_WINDOW) begin
+      text = {text, $sformatf("%s grant with no burst, lt_time at or after its end from edge %0d, ",
+                              speed_name(pair.phantom_codec), pair.applies - 3)};
+    end else if (pair.kind == RETIRE_TRUNCATE) begin
+      text = {text, $sformatf("idle word read at %0d, ", pair.idle_read)};
+    end else begin
+      text = {text, $sformatf("last parity word read at %0d, idle word at %0d, ", pair.last_read, pair.idle_read)};
+    end
+    if (pair.kind == RETIRE_TRAILER) begin
+      text = {text, $sformatf("trailer copy read at %0d, ", pair.copy_read)};
+    end
+    text = {text, $sformatf("next grant from %0d, %s delimiter read at %0d, ", pair.applies,
+                            speed_name(pair.next.burst.codec), pair.next.read_edge)};
+    if (pair.next.burst.mark_edge >= 0) begin
+      return {text, $sformatf("mark at %0d (C+8)", pair.next.burst.mark_edge)};
+    end
+    return {text, "no mark, next grant missed"};
+  endfunction
+
+  function automatic string counter_name(int k);
+    case (k)
+      COUNT_MARK: return "COUNT_MARK";
+      COUNT_MISS: return "COUNT_MISS";
+      COUNT_DROP: return "COUNT_DROP";
+      default: return "COUNT_TRUNC";
+    endcase
+  endfunction
+
+  task automatic read_counters(output int counts [PORTS][4]);
+    logic [31:0] data;
+    for (int p = 0; p < PORTS; p++) begin
+      for (int k = 0; k < 4; k++) begin
+        read_reg(counter_address(p, k), data);
+        counts[p][k] = int'(data);
+      end
+    end
+  endtask
+
+  // Wait for every pair of a round, judge both bursts and check that each counter moved by its own events
+  task automatic finish_handovers(handover_t cases[$], int pulses [PORTS], ref int counts [PORTS][4],
+                                  input int round);
+    int want [PORTS][4];
+    int now_counts [PORTS][4];
+    longint done;
+    int heads;
+    int p;
+
+    done = 0;
+    foreach (cases[i]) begin
+      if (plan_done_edge(cases[i].next) > done) begin
+        done = plan_done_edge(cases[i].next);
+      end
+      if (cases[i].kind != RETIRE_WINDOW && plan_done_edge(cases[i].head) > done) begin
+        done = plan_done_edge(cases[i].head);
+      end
+    end
+    while (core_edges < done || lanes_busy()) begin
+      core_wait();
+    end
+
+    // judge each pair
+    want = counts;
+    foreach (cases[i]) begin
+      p = cases[i].next.burst.port;
+      heads = 0;
+      if (cases[i].kind == RETIRE_WINDOW) begin
+        want[p][COUNT_MISS]++;
+      end else begin
+        judge_plan(cases[i].head, pulses[p]);
+        want[p][COUNT_MARK]++;
+        heads = 1;
+      end
+      if (cases[i].kind == RETIRE_TRUNCATE) begin
+        want[p][COUNT_TRUNC]++;
+      end
+      judge_plan(cases[i].next, pulses[p] + heads);
+      want[p][cases[i].next.expect_mark ? COUNT_MARK : COUNT_MISS]++;
+      note(handover_text(cases[i]));
+    end
+    settle(6000, 20);
+
+    // count changes over the round
+    read_counters(now_counts);
+    for (int q = 0; q < PORTS; q++) begin
+      for (int k = 0; k < 4; k++) begin
+        if (now_counts[q][k] != want[q][k] % 65536) begin
+          fail({counter_name(k), $sformatf("%0d rose by %0d in round %0d, expected %0d", q,
+                                           now_counts[q][k] - counts[q][k], round, want[q][k] - counts[q][k])});
+        end
+      end
+    end
+    counts = now_counts;
+  endtask
+
+  // Read the next burst's delimiter at the edge from which the next grant applies, after a complete burst, a
+  // truncated burst and a closed window, and one edge earlier where a delimiter can end there. After a complete
+  // burst it cannot, because a window of the next burst ends in the third word after the last parity word at the
+  // earliest, and three lane words take five edges. A copy of the pattern in the trailer stands in for it.
+  task automatic test_grant_timing();
+    retire_t kinds [7] = '{RETIRE_COMPLETE, RETIRE_TIE, RETIRE_TRAILER, RETIRE_TRUNCATE, RETIRE_TRUNCATE,
+                           RETIRE_WINDOW, RETIRE_WINDOW};
+    int early [7] = '{0, 0, 0, 0, 1, 0, 1};
+    int order [PORTS][$];
+    int pulses [PORTS];
+    int counts [PORTS][4];
+    handover_t cases [$];
+    handover_t pair;
+    realtime start;
+    string text;
+    int index;
+    int swap;
+
+    ready_percent[0] = 100;
+    ready_percent[1] = 100;
+    axi_write(REG_PORT_ENABLE, 32'hF);
+    settle();
+
+    // shuffle the cases for each port
+    for (int p = 0; p < PORTS; p++) begin
+      for (int i = 0; i < 14; i++) begin
+        order[p].push_back(i);
+      end
+      for (int i = 13; i > 0; i--) begin
+        swap = random_range(0, i);
+        index = order[p][i];
+        order[p][i] = order[p][swap];
+        order[p][swap] = index;
+      end
+    end
+    note("14 pairs of grants on every port, each of 7 cases at 10G and at 25G");
+
+    read_counters(counts);
+    for (int round = 0; round < 14; round++) begin
+      phase++;
+      cases.delete();
+      text = "";
+      start = cycles_from_now(150);
+      for (int p = 0; p < PORTS; p++) begin
+        index = order[p][round];
+        pair = plan_handover(p, kinds[index % 7], 1'(index / 7), early[index % 7], start + p * 17.0 * core_period);
+        cases.push_back(pair);
+        pulses[p] = mark_pulses[p];
+        text = {text, $sformatf(" p%0d %s ", p, speed_name(pair.codec)), retire_text(pair.kind)};
+        if (pair.early) begin
+          text = {text, " one edge early"};
+        end
+        text = {text, ","};
+      end
+      note($sformatf("round %0d:%s", round, text));
+      finish_handovers(cases, pulses, counts, round);
+    end
+    final_checks();
+  endtask
+
   // Main
 
   function automatic longint seed_for(string name);
@@ -4765,6 +5111,7 @@ module brx_tb;
         "grant_window": test_grant_window();
         "codec_change": test_codec_change();
         "pool_rate": test_pool_rate();
+        "grant_timing": test_grant_timing();
         default: fail($sformatf("unknown test %s", test_name));
       endcase
       if (tests.size() > 1) begin
