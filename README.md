@@ -137,7 +137,13 @@ it.
   from the bench's model of the lane pipeline (FIFO write one lane cycle
   after capture, C at the next core edge), which every found mark confirms
   by arriving at C+8; a point at which no mark is expected has no such
-  check.
+  check. `grant_timing` places the next delimiter at each edge of the
+  specification's table and, for a truncation and a closed window, one
+  edge earlier. After a complete burst no legal burst can put its
+  delimiter one edge earlier, so there the test shows only that the
+  stated edges are not late, with a copy of the pattern in a trailer word
+  as a coarse check of the early side. Retirement by a lane reset has no
+  row in the table and no test.
 - AWREADY and WREADY rise one cycle after the request while ARREADY is high
   when idle, so whether a read and a write meet in one cycle depends on the
   master's timing. The outcome when they do meet is the one in
@@ -195,6 +201,14 @@ it.
   length in each cycle of the 10G and 25G parity sections while the four
   ports' rows wait in their queues. It catches a count that the reset
   never clears, but not survivor 5.
+- The draw on the repaired RTL (commit e5738a6, RTL sign-off groups) leaves
+  seven survivors: the six above and survivor 29, which changes the lane
+  FIFO's clear to a pattern that the reset shift line never holds, so a
+  lane reset never clears the write pointer. The core side follows the
+  synchronized write pointer through every lane reset, so no pin differs
+  in two-state simulation. From an unknown start the pointer would stay
+  unknown, which only the four-state reset check sees, and that check is
+  not part of the draw. No bench test catches it.
 - ECO 1's route passed its own check only in round 7 of up to eight on
   r15's base (r17) and in round 4 on r19's with r17's hints, and the check
   judges only markers that a box of 4 um centred on them finds again.
