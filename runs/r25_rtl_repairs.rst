@@ -141,3 +141,29 @@ stopped with DRT-1231. Extracted again (``reports/7_eco_extracted.rpt``)::
 These are the flow's figures with its own constraints (scan inputs free).
 The repaired setup slack of core_clk, +2.2 ps, lies under the recovery's
 goal of +3 ps.
+
+Checks on r26's final views
+---------------------------
+
+No whole sign-off run was made on r26 in this session: the layout was
+finished with about half an hour left, and a whole run takes about 80
+minutes. These groups ran on r26's final views (commit ec143b1, the same
+flow inputs as da27d26), each with its own output folder:
+
+=================================== =======================================
+Check                               Result
+=================================== =======================================
+logic: size, structure, equiv,      PASS (equiv compared with scan_en and
+crossings                           test_mode at 0); ``rtl`` not finished
+layout: placement, grid             PASS; routing, power and ir not
+                                    finished; antenna N/A (no kit rules)
+timing                              not finished
+own ``xcheck`` on ``final.v``       PASS: 4 marks, 128 beats, 101 s
+own ``scan_sim`` on ``final.odb``   PASS: 17 chains, 309 s
+=================================== =======================================
+
+The RTL groups ran on commit e5738a6 (lock, design, bench 20 of 20,
+coverage 98.9% of lines and 98.3% of branches, mutants 86.7% and 85.0%
+of control mutants, faults 3 of 3): all PASS. A sum of the final
+database's core cells, without taps, fillers and decaps and not by the
+cell report, gives 159,775 cells and 23,268.1 um2, with 850 hold cells.

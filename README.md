@@ -58,7 +58,13 @@ repair swapped 56 cells to SLVT and added 12 hold cells, whose routing in
 a session of its own converged in four passes (39.3 GB). On the repaired
 routes the flow reads core_clk setup +2.2 ps at SS and hold +5.0 ps at FF
 (`runs/r25_rtl_repairs.rst`). No whole sign-off run has been made on r26,
-so the table below still gives r14's layout figures. `signoff/pending`
+so it is not signed off, and the table below still gives r14's layout
+figures. On r26's final views the sign-off's size, structure,
+equivalence, crossings, placement and grid checks passed, as did the own
+four-state reset check and scan shift simulation; timing, routing, power,
+IR, the decks and the gate simulation have not run. The RTL groups (lock,
+design, bench, coverage, mutants, faults) passed on the RTL that r26 lays
+out. `signoff/pending`
 lists the power and area goals of the recovery as open.
 
 The bench figures below are those of the RTL that r26 lays out. The layout
