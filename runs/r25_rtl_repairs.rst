@@ -155,8 +155,8 @@ Check                               Result
 =================================== =======================================
 logic: size, structure, equiv,      PASS (equiv compared with scan_en and
 crossings                           test_mode at 0); ``rtl`` not finished
-layout: placement, grid             PASS; routing, power and ir not
-                                    finished; antenna N/A (no kit rules)
+layout: placement, grid, power      PASS; routing and ir not finished;
+                                    antenna N/A (no kit rules)
 timing                              not finished
 own ``xcheck`` on ``final.v``       PASS: 4 marks, 128 beats, 101 s
 own ``scan_sim`` on ``final.odb``   PASS: 17 chains, 309 s
@@ -167,3 +167,10 @@ coverage 98.9% of lines and 98.3% of branches, mutants 86.7% and 85.0%
 of control mutants, faults 3 of 3): all PASS. A sum of the final
 database's core cells, without taps, fillers and decaps and not by the
 cell report, gives 159,775 cells and 23,268.1 um2, with 850 hold cells.
+
+The power check's instance table (``power/instances.tsv``, TT, the
+workload's activity) sums to 79.7 mW, of which the SRAM macros' Liberty
+views give 4.05 mW, against 22.1 mW on the folded base without the SRAM
+clock gates (r20 A); these rest on the macros' typical-only views and are
+estimates. The sign-off's own power figure, which also counts the
+macros' stated power, was not read, since the group had not finished.

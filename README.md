@@ -60,9 +60,9 @@ routes the flow reads core_clk setup +2.2 ps at SS and hold +5.0 ps at FF
 (`runs/r25_rtl_repairs.rst`). No whole sign-off run has been made on r26,
 so it is not signed off, and the table below still gives r14's layout
 figures. On r26's final views the sign-off's size, structure,
-equivalence, crossings, placement and grid checks passed, as did the own
-four-state reset check and scan shift simulation; timing, routing, power,
-IR, the decks and the gate simulation have not run. The RTL groups (lock,
+equivalence, crossings, placement, grid and power checks passed, as did the own
+four-state reset check and scan shift simulation; timing, routing, IR,
+the decks and the gate simulation have not run. The RTL groups (lock,
 design, bench, coverage, mutants, faults) passed on the RTL that r26 lays
 out. `signoff/pending`
 lists the power and area goals of the recovery as open.
