@@ -121,7 +121,7 @@ clean:
 cts:    $(BUILD_DIR)/6_cts.odb
 global: $(BUILD_DIR)/7_global.odb
 route:  $(BUILD_DIR)/7_route.odb
-eco:    $(BUILD_DIR)/7_eco.odb
+eco:    $(BUILD_DIR)/7_trim.odb
 finish: $(BUILD_DIR)/final.gds
 
 $(BUILD_DIR)/6_cts.odb: $(BUILD_DIR)/5_place.odb
@@ -139,9 +139,14 @@ $(BUILD_DIR)/7_eco.odb: flow/7_eco.tcl flow/7_eco_route.tcl $(BUILD_DIR)/7_route
 	$(call run_stage,7_eco_route,$(OPENROAD) flow/7_eco_route.tcl)
 	$(call run_stage,7_eco_extract,ODB=$@ SPEF=$(BUILD_DIR)/7_eco.spef TITLE=repaired $(OPENROAD) flow/extract.tcl)
 
+# The threshold trim swaps flavours on the repaired routes' last near
+# misses, so it needs no routing and keeps the repaired parasitics.
+$(BUILD_DIR)/7_trim.odb: flow/7_trim.tcl $(BUILD_DIR)/7_eco.odb $(FLOW_COMMON) $(CONSTRAINTS)
+	$(call run_stage,7_trim,$(OPENROAD) flow/7_trim.tcl)
+
 # The final views, the SPEF and the GDS come from one stage
-$(BUILD_DIR)/final.gds: flow/8_finish.tcl flow/stream_gds.py $(BUILD_DIR)/7_eco.odb $(FLOW_COMMON) $(CONSTRAINTS)
-	$(call run_stage,8_finish,$(OPENROAD) flow/8_finish.tcl)
+$(BUILD_DIR)/final.gds: flow/8_finish.tcl flow/stream_gds.py $(BUILD_DIR)/7_trim.odb $(FLOW_COMMON) $(CONSTRAINTS)
+	$(call run_stage,8_finish,FINISH_START=7_trim $(OPENROAD) flow/8_finish.tcl)
 
 # final views that the project's own checks read
 FINAL_ODB  ?= $(BUILD_DIR)/final.odb

@@ -8,7 +8,13 @@ foreach library [concat $liberty_files $macro_liberty_files] {
   read_liberty -corner slow $library
   read_liberty -corner fast [string map {_SS_ _FF_} $library]
 }
-read_db $build_dir/7_eco.odb
+
+# Start from the trimmed repair, or from an ECO's routed database
+set start 7_eco
+if {[info exists ::env(FINISH_START)]} {
+  set start $::env(FINISH_START)
+}
+read_db $build_dir/$start.odb
 set ::clock_tree_built 1
 read_sdc $flow_sdc
 set_parasitics
