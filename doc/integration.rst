@@ -294,47 +294,38 @@ the same in both releases.
 Status and measured figures
 ---------------------------
 
-Run r13 (``runs/r13_release.rst``) is ``make signoff RECORD=1`` from a
-clean checkout with an empty build folder, with the revised floorplan, the
-pin order files above and the 17 scan chains. Its ``signoff`` run gave
-SIGNOFF PASS, and all seven checks of ``make own-checks`` passed on its
-final views, which are the views this guide describes. The routed repair
-swapped 105 cells to SLVT and changed no wire. The figures below come from
-r13, at SS on extracted parasitics unless marked, and describe the views of
-release 1.0.
-
-Run r14 (``runs/r14_clock_feeds.rst``) changed only the clock tree stage,
-which now buffers the long feeds to the clock gates and a few leaf
-buffers. It also gave SIGNOFF PASS, and all own checks passed. Its figures
-are within a few picoseconds of r13's (hold at FF +3.3 ps, core_clk 271.5
-to 327.9 ps at SS), and the clock gate pins read at most 29.1 ps of slew
-at TT against 79.4 ps in r13. ``make views`` on the current flow builds
-r14's views, which have had no release run yet.
+Release 1.1 (run r19, ``runs/r19_release11.rst``) is the last release
+that gave SIGNOFF PASS. ``make views`` on the current flow builds the views
+of run r27 (``runs/r25_rtl_repairs.rst``), which lay out the repaired RTL.
+Its ``signoff`` run gave SIGNOFF OPEN: every check passed, and the only
+open item is the recovery's own cell area goal. All eight own checks
+passed on its final views. The figures below come from r27, at SS on
+extracted parasitics unless marked.
 
 =============================== ==================== ======================================== =====
 Figure                          Limit                Measured                                 Run
 =============================== ==================== ======================================== =====
-die                             1.5:1 at 52%         288.792 by 192.510 um (55,595 um2)       r13
-core_clk setup, SS              no negative slack    +3.3 ps (TNS 0)                          r13
-cfg_clk setup, SS               no negative slack    +26.0 ps (flow extraction)               r13
-rx_clk0..3 setup, SS            no negative slack    at least +118.4 ps (flow extraction)     r13
-setup, shift, SS                no negative slack    +508.1 ps                                r13
-hold, FF                        no negative slack    +3.6 ps in both modes                    r13
-core_clk insertion and skew     350 ps, 80 ps        267.8 to 326.0 ps, 58.1 ps at SS,        r13
-                                                     180.9 to 232.5 ps, 51.6 ps at FF
-cfg_clk against core_clk        within 80 ps         means 19.1 ps apart at SS, 10.4 ps at FF r13
-rx_clk0..3 insertion and skew   350 ps, 80 ps        at most 107.4 ps and 54.2 ps at SS       r13
-lane capture, pin-to-D minus    within 70 ps,        worst 12.5 ps (SS) and 10.2 ps (FF),     r13
-pin-to-clock, and spread        at most 25 ps        spread at most 4.0 ps
-signal slew, SS                 at most 0.32 ns      319.2 ps worst, no violation             r13
-clock pin slew, TT              at most 60 ps        47.4 ps worst of 21,518 pins             r13
-static IR drop (estimate)       3% shared with       1.51% (10.5 mV, VSS; VDD 1.42%), half    r13
-                                the chip             the limit, 1.49% left for your grid
-power (estimate)                                     124.3 mW at the sign-off's workload      r13
-scan chains                     17                   17, shifted in simulation                r13
+die                             1.5:1 at 52%         290.412 by 193.590 um (56,221 um2)       r27
+core_clk setup, SS              no negative slack    +5.1 ps (TNS 0)                          r27
+cfg_clk setup, SS               no negative slack    +36.9 ps (flow extraction)               r27
+rx_clk0..3 setup, SS            no negative slack    at least +117.1 ps (flow extraction)     r27
+setup, shift, SS                no negative slack    +520.9 ps                                r27
+hold, FF                        no negative slack    +4.8 ps in both modes                    r27
+core_clk insertion and skew     350 ps, 80 ps        273.0 to 329.8 ps, 56.8 ps at SS,        r27
+                                                     185.9 to 229.5 ps, 43.6 ps at FF
+cfg_clk against core_clk        within 80 ps         means 12.8 ps apart at SS, 15.5 ps at FF r27
+rx_clk0..3 insertion and skew   350 ps, 80 ps        at most 107.2 ps and 54.7 ps at SS       r27
+lane capture, pin-to-D minus    within 70 ps,        worst 13.7 ps (SS) and 10.4 ps (FF),     r27
+pin-to-clock, and spread        at most 25 ps        spread at most 4.4 ps
+signal slew, SS                 at most 0.32 ns      316.0 ps worst, no violation             r27
+clock pin slew, TT              at most 60 ps        39.3 ps worst of 22,141 pins             r27
+static IR drop (estimate)       3% shared with       1.26% (8.8 mV), 1.74% left for your      r27
+                                the chip             grid
+power (estimate)                                     107.2 mW at the sign-off's workload      r27
+scan chains                     17                   17, shifted in simulation                r27
 =============================== ==================== ======================================== =====
 
-Hold at FF has 3.6 ps of margin inside the block. Flat timing of the chip
+Hold at FF has 4.8 ps of margin inside the block. Flat timing of the chip
 with this block's netlist and SPEF can read hold a few picoseconds worse
 than the block alone, so time the block flat rather than through its
 Liberty view where hold is close.

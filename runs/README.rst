@@ -92,6 +92,9 @@ r26   clock tree            +0.2      0            +5.0      n/a      n/a      n
 r26   global route          +5.1      0            +8.0      0        n/a      n/a          r25_rtl_repairs.rst
 r26   detailed route        -2.4      -3.1         -0.5      0        0        n/a          r25_rtl_repairs.rst
 r26   routed repair         +2.2      0            +5.0      0        0        n/a          r25_rtl_repairs.rst
+r26   sign-off, goals fail  +2.2      0            +4.8      0        0        23,270       r25_rtl_repairs.rst
+r27   threshold trim        +5.3      0            +5.0      0        0        n/a          r25_rtl_repairs.rst
+r27   sign-off, OPEN        +5.1      0            +4.8      0        0        23,270       r25_rtl_repairs.rst
 ===== ===================== ========= ============ ========= ======== ======== ============ ========================
 
 WNS and TNS are those of core_clk, the worst clock, at SS. Hold is the worst

@@ -1,5 +1,5 @@
-r25 and r26: the RTL repairs laid out
-======================================
+r25 to r27: the RTL repairs laid out
+====================================
 
 Four RTL faults were mended after the layout of release 1.1 (commit
 2bcbe07): the grant window was judged one cycle early at its start and
@@ -142,35 +142,98 @@ These are the flow's figures with its own constraints (scan inputs free).
 The repaired setup slack of core_clk, +2.2 ps, lies under the recovery's
 goal of +3 ps.
 
-Checks on r26's final views
----------------------------
+Sign-off of r26
+---------------
 
-No whole sign-off run was made on r26 in this session: the layout was
-finished with about half an hour left, and a whole run takes about 80
-minutes. These groups ran on r26's final views (commit ec143b1, the same
-flow inputs as da27d26), each with its own output folder:
+``make signoff RECORD=1 SIGNOFF_JOBS=12`` ran on r26's final views from
+commit 384b835, whose flow inputs equal da27d26's. The command took about
+107 minutes (its last group, ``routing``, ended at 6,389 s) and the own
+checks 25 more. Every check group passed except ``goals``::
 
-=================================== =======================================
-Check                               Result
-=================================== =======================================
-logic: size, structure, equiv,      PASS (equiv compared with scan_en and
-crossings                           test_mode at 0); ``rtl`` not finished
-layout: placement, grid, power      PASS; routing and ir not finished;
-                                    antenna N/A (no kit rules)
-timing                              not finished
-own ``xcheck`` on ``final.v``       PASS: 4 marks, 128 beats, 101 s
-own ``scan_sim`` on ``final.odb``   PASS: 17 chains, 309 s
-=================================== =======================================
+  FAIL  goals        8 of 11 items passed, 0 s
+        fail setup_slack_ns: 0.002213 (at least 0.003)
+        fail pending/power_mw: nothing fails under the pending row brx:goals:power_mw: remove the row
+        fail cell_area_um2: 23270 (at most 22575) [open: ...]
+  SIGNOFF FAIL brx (not signed off): 28 passed; failed: goals; not applicable: frozen, antenna, rebuilt, levels, record
 
-The RTL groups ran on commit e5738a6 (lock, design, bench 20 of 20,
-coverage 98.9% of lines and 98.3% of branches, mutants 86.7% and 85.0%
-of control mutants, faults 3 of 3): all PASS. A sum of the final
-database's core cells, without taps, fillers and decaps and not by the
-cell report, gives 159,775 cells and 23,268.1 um2, with 850 hold cells.
+The locked limits were all met: setup at SS +2.213 ps in ``func`` (worst
+``g_port[3].u_search.tested[17]``) and +520.9 ps in ``shift``, hold +4.772
+ps at FF (``g_port[0].u_search.pattern25[42]`` from ``s_axi_wdata[10]``)
+and +24.9 ps at SS, bench 20 of 20, gate simulation 24 of 24, the deck on
+120 of 600 windows, IR, routing and the electrical limits. All eight own
+checks passed. The failures are the recovery's own goals. Setup lies 0.8
+ps under its goal of 3 ps, and only that one endpoint does (4 endpoints
+under 5 ps, 11 under 6 ps). Power reads 107.17 mW against 118.1, so its
+pending row was removed. The instance table's 79.7 mW of cells and the
+27.5 mW that the limits state for the seven macros make up that figure
+(estimates, typical-only SRAM views). Cell area reads 23,270 um2 against
+22,575 and stays pending.
 
-The power check's instance table (``power/instances.tsv``, TT, the
-workload's activity) sums to 79.7 mW, of which the SRAM macros' Liberty
-views give 4.05 mW, against 22.1 mW on the folded base without the SRAM
-clock gates (r20 A); these rest on the macros' typical-only views and are
-estimates. The sign-off's own power figure, which also counts the
-macros' stated power, was not read, since the group had not finished.
+r27: the threshold trim
+-----------------------
+
+The routed repair swaps the cells of paths under 3 ps to SLVT on the
+parasitics of the routes before its own detailed routing. That routing
+moved the worst path by about a picosecond (+3.11 ps in the repair's
+session, +2.2 ps once extracted), so the repair's margin equal to the goal
+left no room. Commit faf79f4 adds a stage after the repaired routes'
+extraction (``flow/7_trim.tcl``): it reads ``7_eco.spef`` and swaps the
+cells of every path under 5 ps to SLVT, with the routed repair's hold guard
+of 15 ps at the cells' outputs. A flavour swap keeps outline, pins and
+wires, so the stage routes nothing and the extracted parasitics stay exact.
+It writes ``7_trim.odb``, which the finishing stage reads.
+
+r27 is r26's build folder with the trim and the finishing stage run
+again (``make BUILD_DIR=... final.gds base-views NUM_THREADS=8``, the
+earlier stages up to date)::
+
+  repaired design: setup 2.21 ps, hold 4.97 ps
+  swap pass 1: 4 paths under 5.0 ps, 47 cells swapped, setup 5.27 ps, hold 4.97 ps
+
+======================= ============ ==============================
+Stage                   Time (s)     Peak (MB)
+======================= ============ ==============================
+7_trim (4 threads)      464          4,184
+8_finish                568          5,628
+9_views_slow, _fast     153, 156     3,520, 2,871
+======================= ============ ==============================
+
+The 47 cells are mostly XOR, XNOR and majority gates of four delimiter
+search comparator trees, one on each port, and three of their end
+registers. The
+finishing stage's extraction reads core_clk +5.3 ps at SS
+(``g_port[1].u_search.slice_count[2][19]``) and hold +5.0 ps at FF
+(``u_handoff.east_parity[17]``).
+
+Sign-off of r27
+---------------
+
+``make signoff RECORD=1 SIGNOFF_JOBS=12`` on r27's final views (commit
+9c6f232, with the power row removed from ``signoff/pending``) took about
+115 minutes, its last group ``routing`` ending at 6,915 s::
+
+  OPEN  goals        9 of 10 items passed, 0 s
+        fail cell_area_um2: 23270 (at most 22575) [open: ...]
+  SIGNOFF OPEN brx (not signed off): 28 passed; open: goals; not applicable: frozen, antenna, rebuilt, levels, record
+
+=============================== ============ ============
+Figure (sign-off)               r26          r27
+=============================== ============ ============
+setup, func, SS                 +2.213 ps    +5.077 ps
+hold, func, FF / SS             +4.772 /     +4.772 /
+                                +24.890 ps   +24.890 ps
+setup / hold, shift, SS         +520.9 /     +520.9 /
+                                +22.1 ps     +22.1 ps
+power (estimate)                107.17 mW    107.17 mW
+leakage                         1.3096 mW    1.3101 mW
+cell area                       23,270 um2   23,270 um2
+static IR drop (estimate)       1.256%       1.256%
+verdict                         FAIL (goals) OPEN (area)
+=============================== ============ ============
+
+The worst setup endpoint is now ``g_port[2].u_grants.entry_length[3][9]``
+from the ``gr_valid`` input (+5.08 ps), which the flow's constraints,
+with scan inputs free, read at +5.3 ps on another path. The only open item
+is the recovery's area goal, which r22, the register clock gates of r23
+and r26 have missed. r27 is not a clean build, since its stages up to the
+routed repair are r26's.

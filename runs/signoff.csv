@@ -11,8 +11,8 @@ brx,exceptions,12
 brx,hold_slack_ns,0.004772
 brx,max_delays_ns,4.21817
 brx,period_ns,0.888889
-brx,power_mw,107.168
-brx,setup_slack_ns,0.002213
+brx,power_mw,107.173
+brx,setup_slack_ns,0.005077
 brx,synth_cells,155651
 brx,timed_endpoints,91184
 brx,wire_length_um,1.12029e+06

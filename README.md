@@ -9,10 +9,9 @@ the RS and LDPC decoders on the east edge, and every burst start is reported
 with its local time. The block is one flat ASAP7 design with a 1.125 GHz core
 clock and seven SRAM macros.
 
-![Routed layout of brx](runs/r26_route.png)
+![Routed layout of brx](runs/r27_route.png)
 
-The picture shows run r26's routed layout before the routed repair,
-supply nets hidden. The two payload bank columns face their shared channel
+The picture shows run r27's final routed layout, supply nets hidden. The two payload bank columns face their shared channel
 east of the middle, the parity pair faces its own channel at mid height,
 and the lane capture regions lie along the west edge.
 
@@ -24,7 +23,11 @@ passed `signoff run --release` with nothing on the pending list
 (`runs/r19_release11.rst`). Release 1.0 (run r13, tag `v1.0`) is signed off
 too.
 
-The main line is **not signed off**. It differs from release 1.1 in:
+The main line is **not signed off**. Run r27, `make signoff RECORD=1` on
+the repaired RTL's layout, gave SIGNOFF OPEN: every check group passed at
+the specification's limits, and all eight own checks passed, but the
+recovery's own area goal is missed (23,270 um2 of cells against 22,575)
+and stands in `signoff/pending`. The main line differs from release 1.1 in:
 
 - Four RTL repairs, each with a bench test that fails on the RTL before it
   (`runs/r25_rtl_repairs.rst`). The grant window is judged on `lt_time`
@@ -49,54 +52,53 @@ The main line is **not signed off**. It differs from release 1.1 in:
   in the band of the clock's mean arrival, the kit's hold cells, and hold
   margins set from the measured drift. `optimize_mirroring` is left out, so
   the base builds the same twice through global route (r20).
+- A threshold trim after the routed repair (`flow/7_trim.tcl`): on the
+  repaired routes' parasitics it swaps the cells of every path under 5 ps
+  to SLVT, which needs no routing.
 
-Run r26 lays out the repaired RTL with that flow. It met core_clk at +5.1
-ps on the global routes with no overflow, and detailed routing left no
-violation; on the extracted routes core_clk missed setup by 2.4 ps (TNS
--3.1 ps) and one SRAM data pin missed hold at FF by 0.5 ps. The routed
-repair swapped 56 cells to SLVT and added 12 hold cells, whose routing in
-a session of its own converged in four passes (39.3 GB). On the repaired
-routes the flow reads core_clk setup +2.2 ps at SS and hold +5.0 ps at FF
-(`runs/r25_rtl_repairs.rst`). No whole sign-off run has been made on r26,
-so it is not signed off, and the table below still gives r14's layout
-figures. On r26's final views the sign-off's size, structure,
-equivalence, crossings, placement, grid and power checks passed, as did the own
-four-state reset check and scan shift simulation; timing, routing, IR,
-the decks and the gate simulation have not run. The RTL groups (lock,
-design, bench, coverage, mutants, faults) passed on the RTL that r26 lays
-out. `signoff/pending`
-lists the power and area goals of the recovery as open.
+Runs r26 and r27 lay out the repaired RTL with that flow
+(`runs/r25_rtl_repairs.rst`). r26 met core_clk at +5.1 ps on the global
+routes with no overflow, detailed routing left no violation, and the
+routed repair (56 cells to SLVT, 12 hold cells) routed clean in four
+passes. Its sign-off met every limit but failed the recovery's setup goal
+(+2.2 ps against +3 ps) and area goal. r27 is r26's build folder with the
+trim and the finishing stage run again: 47 cells of four delimiter search
+paths went to SLVT, and the sign-off reads core_clk setup +5.1 ps. r27 was
+not built from an empty folder. Its stages up to the routed repair are
+r26's, from the same flow inputs.
 
-The bench figures below are those of the RTL that r26 lays out. The layout
-figures are r14's, with the flow of commit e8b3f63, and hold for r15 and
-for release 1.0's r13 within a few picoseconds; r26 has none yet. Figures
+The figures below are r27's sign-off (`make signoff RECORD=1`, commit
+9c6f232) and own checks, with the bench figures of the same run. Figures
 that rest on the SRAM macros' typical-only views are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Line rate, four ports at 25G | at least 103,120 Mb/s | 103,125 Mb/s | bench `workload` (RTL sign-off groups, e5738a6) |
-| Burst-start mark latency | at most 12 cycles | 10.71 cycles worst on any port | bench `alternate` (RTL sign-off groups, e5738a6) |
-| Mark latency spread | at most 1 cycle | 0.96 cycles worst on any port | bench `alternate` (RTL sign-off groups, e5738a6) |
-| First-beat latency after the last block | at most 22 cycles | 18.78 cycles worst on any port | bench `alternate` and `parity_contention` (RTL sign-off groups, e5738a6) |
-| Synthesized cells | about 50,000 planned (`cells = 100000` in the limits) | 153,808 | r13 synthesis, reused by r14 |
-| Outline | 1.5:1 at 52% utilization | core 282.312 by 188.190 um, die 288.792 by 192.510 um (55,595 um2), 51.97% at the floorplan | r14 cell report |
-| Setup, SS | no negative slack | +3.3 ps (core_clk; TNS 0) in func, +516.1 ps in shift | r14 sign-off `slack` |
-| Hold, SS and FF | no negative slack | +3.3 ps (FF), +21.3 ps (SS) in func and shift | r14 sign-off `slack` |
-| core_clk insertion and skew, SS | at most 350 ps and 80 ps | 271.5 to 327.9 ps, skew 56.3 ps | r14 clock report |
-| cfg_clk balance to core_clk | within 80 ps | means 16.8 ps apart (SS), worst pair 43.0 ps | r14 clock report |
-| rx clocks insertion and skew, SS | at most 350 ps and 80 ps | at most 108.0 ps and 55.0 ps | r14 clock report |
-| Clock pin slew at TT | at most 60 ps | 41.2 ps worst of 21,518 register and macro pins | r14 sign-off `clocks` |
-| Clock gate pin slew at TT | at most 60 ps | 29.1 ps worst of 8 gates | r14 clock report |
-| Lane capture budget | within 70 ps, spread at most 25 ps | worst 12.4 ps (SS) and 10.4 ps (FF), spread at most 4.0 ps | r14 lane report |
-| SLVT share of cells | at most 35% | 10.27% of 166,625 cells | r14 cell report |
-| Static IR drop | at most 3% | 1.51% on VSS, 1.42% on VDD (estimates) | r14 sign-off `ir` |
+| Line rate, four ports at 25G | at least 103,120 Mb/s | 103,125 Mb/s | r27 sign-off `bench` (`workload`) |
+| Burst-start mark latency | at most 12 cycles | 10.71 cycles worst on any port | r27 sign-off `bench` (`alternate`) |
+| Mark latency spread | at most 1 cycle | 0.96 cycles worst on any port | r27 sign-off `bench` (`alternate`) |
+| First-beat latency after the last block | at most 22 cycles | 18.78 cycles worst on any port | r27 sign-off `bench` (`alternate`, `parity_contention`) |
+| Synthesized cells | about 50,000 planned (`cells = 100000` in the limits) | 155,651 | r26 synthesis, reused by r27 |
+| Outline | 1.5:1 at 52% utilization | core 283.932 by 189.270 um, die 290.412 by 193.590 um (56,221 um2), 51.94% at the floorplan | r27 cell report |
+| Setup, SS | no negative slack | +5.1 ps (core_clk; TNS 0) in func, +520.9 ps in shift | r27 sign-off `slack` |
+| Hold, SS and FF | no negative slack | +4.8 ps (FF), +22.1 ps (SS) in func and shift | r27 sign-off `slack` |
+| core_clk insertion and skew, SS | at most 350 ps and 80 ps | 273.0 to 329.8 ps, skew 56.8 ps | r27 clock report |
+| cfg_clk balance to core_clk | within 80 ps | means 12.8 ps apart (SS), worst pair 41.1 ps | r27 clock report |
+| rx clocks insertion and skew, SS | at most 350 ps and 80 ps | at most 107.2 ps and 54.7 ps | r27 clock report |
+| Clock pin slew at TT | at most 60 ps | 39.3 ps worst of 22,141 register and macro pins | r27 sign-off `clocks` |
+| Clock gate pin slew at TT | at most 60 ps | 46.7 ps worst of 15 gates | r27 clock report |
+| Lane capture budget | within 70 ps, spread at most 25 ps | worst 13.7 ps (SS) and 10.4 ps (FF), spread at most 4.4 ps | r27 lane report |
+| SLVT share of cells | at most 35% | 11.21% of 159,812 cells | r27 cell report |
+| Static IR drop | at most 3% | 1.26% (8.8 mV, estimate) | r27 sign-off `ir` |
+| Power at the workload | none (recovery goal at most 118.1 mW) | 107.2 mW (estimate) | r27 sign-off `power` |
+| Cell area | none (recovery goal at most 22,575 um2) | 23,270 um2, open | r27 sign-off `goals` |
 
 ### Latency per port
 
 The bench prints each port's figures on the runs with 10G and 25G bursts
 alternating on every port. These come from the bench runs of the RTL
 sign-off groups (`signoff run --only lock,design,bench,coverage,mutants,faults`)
-on commit e5738a6, whose RTL r26 lays out, in core cycles. The parity lanes'
+on commit e5738a6, whose RTL r27 lays out, in core cycles; r27's sign-off
+bench gives the same worst figures. The parity lanes'
 priority for a codeword's last rows took the worst first beat from 19.661
 (r14) to 18.778.
 
@@ -180,22 +182,22 @@ it.
   routes, and its checks at 5.0 GB (r17).
 - The sign-off's clock slew item does not judge clock gate pins. The clock
   report judges them against the same limit in a TT session of its own
-  (`clock_typical` in `make own-checks`). On r14's final design the
-  eight gates read 14.8 to 29.1 ps and pass. On r13's they read 63.8 to
+  (`clock_typical` in `make own-checks`). On r27's final design the
+  15 gates read 13.7 to 46.7 ps and pass. On r13's eight they read 63.8 to
   79.4 ps, and the report fails. The report also lists the inputs of the
   1,079 clock tree buffers and inverters, which have no limit. Their worst
   is 91.3 ps in r14, at a leaf buffer of the payload channel tree.
 - The clock tree stage gives some trunk buffers their net's name, and every
   later session renames them before extraction.
-- core_clk insertion reaches 327.9 ps at SS on the routed design (r14),
-  within the 350 ps limit but above the 300 ps that was aimed at. The
-  latest registers are port 3's grant queue at the north end of the
+- core_clk insertion reaches 329.8 ps at SS on the routed design (r27),
+  within the 350 ps limit but above the 300 ps that was aimed at. In r14
+  the latest registers were port 3's grant queue at the north end of the
   payload channel tree, whose tap is fed through five delay buffers that
-  match its mean arrival to the west tree's. Hold repair adds about 9,800
-  buffers, most of them on scan inputs.
-- The margins left at sign-off are small: core_clk setup +3.3 ps at SS,
-  hold +3.3 ps at FF, and the worst signal slew at SS 317.9 ps against
-  320 ps (r14).
+  match its mean arrival to the west tree's. The hold repairs leave 850
+  hold cells in r27, 586 of them at SRAM inputs (cell report).
+- The margins left at sign-off are small: core_clk setup +5.1 ps at SS,
+  hold +4.8 ps at FF, and the worst signal slew at SS 316.0 ps against
+  320 ps (r27).
 - Six mutants survive the sign-off's draw. Five were read on the frozen RTL
   (`runs/r04_mutants.rst`). The sixth (survivor 5) lets port 2's flush
   branch of the packer's parity queue count ignore the reset. Flush is
@@ -329,7 +331,7 @@ command, which is the project's sign-off tool.
 | `.ci/run` | the test command: `make ci` |
 | `make ci` | sign-off of the RTL and bench (lock, design, bench, coverage, mutants), the flow through global placement, the floorplan and scan check, and `signoff --early` on the placed database |
 | `make synth floorplan pdn scan place` | the flow stage by stage, checkpoints in `build/brx/` |
-| `make cts global route eco finish` | clock tree, global routing with repair on its parasitics, detailed routing, the repair of the routed design, fill, extraction and GDS |
+| `make cts global route eco finish` | clock tree, global routing with repair on its parasitics, detailed routing, the repair of the routed design and its threshold trim, fill, extraction and GDS |
 | `make views` | hand-off views of the final design: GDS, Liberty at each corner, abstract LEF, netlist, SPEF, both modes' SDC and the lane capture report at SS and FF in `build/brx/views/` |
 | `make signoff` | the flow and its views, then `signoff run` on `signoff/brx.toml` followed by `make own-checks` on the final views (`RECORD=1` adds `--record`, `RELEASE=1` adds `--release`, `SIGNOFF_JOBS` sets the cores, 8) |
 | `make power-report` | the sign-off's power at the workload by group, floorplan band, instance and master (`build/brx/reports/power_report.rpt`), after `make signoff` |
