@@ -94,8 +94,9 @@ The head grant is retired in one of three ways:
 * Its window closes with no delimiter found. The grant is counted as missed.
 
 A grant whose burst does not arrive, or whose delimiter has more errors than
-the threshold, is therefore retired when its window closes, and the next grant
-applies to the next burst.
+the threshold, is therefore retired when its window closes, or at once when it
+starts to apply if its window has already closed, and the next grant applies to
+the next burst.
 
 The next grant applies to the words that enter the read register (edge C+2 of
 the word, see `Latency`_) at or after the edge given below. Each word is
@@ -110,8 +111,12 @@ burst complete      C+7 of the word that holds the last bit of the burst's last
                     = 0 if that is later
 burst truncated     C+6 of the first word with rx_validN = 0
 window closed       E+3, with E the first edge at which ``lt_time`` is sampled
-                    at or after the grant's end
+                    at or after the grant's end, or A+2 if that is later, with
+                    A the edge from which the grant applies
 =================== ===========================================================
+
+While its port waits for burst-valid to fall after a complete burst, the head
+grant is not retired, even when its window closes.
 
 ``gr_ready`` is 1 while all four port queues have a free entry. A grant is taken
 in a cycle in which ``gr_valid`` and ``gr_ready`` are both 1, and enters its
